@@ -121,16 +121,16 @@ The rows and bands, from north to south:
      - x = 495.36 + 794.88 (n - 4), y = 880.74
    * - ``u_core.u_fifo_core.u_ram.u_mem``
      - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
-     - MX
-     - 798.24, 2664.90
+     - R0
+     - 798.24, 2895.48
    * - ``u_core.u_fifo_enh.u_ram.u_mem``
      - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
-     - MX
-     - 1228.32, 2664.90
+     - R0
+     - 1228.32, 2895.48
    * - ``u_core.u_nuc_table.u_mem``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-     - MX
-     - 1658.40, 2664.90
+     - R0
+     - 1658.40, 2895.48
 
 The top row is flush with the west core edge and the bottom row flush with the east edge (within
 one site), so that each row leaves one channel: 157.76 um at the east end of the top row, for the
@@ -138,15 +138,18 @@ write data and the clock between the north band and the spine, and 157.44 um at 
 bottom row, for the read data to the output registers. Bank n of the top row stands 157.44 um west
 of bank n + 4. Banks of a row are 10.40 um apart (10 um rounded up to the site grid), and the rows
 stop 10 um short of every macro, which is the macros' whole halo. The FIFOs and the table face their
-pins north to the logic of the north band and stand 80.16 um above the top row, east of the
-keep-out's halo. The corridor between them carries the nets that run along the band to the gaps
-between banks. At 54 um its tiles overflowed by up to three tracks in global routing (Metal3 and
-Metal5 at 20 to 21 tracks a tile against a demand of 21 to 23), so the north band was widened to
-530 um and the corridor to 80 um, which the south band gives up.
+pins south, to the band's logic between them and the top row, and stand 82.27 um under the core's
+north edge (their top at 3032.45 um), east of the keep-out's halo, which leaves 310.74 um between
+them and the top row for the band's logic. The first routed chip had them the other way round,
+pins north and 80 um above the top row: the placer still put the band's logic in the corridor
+under them, nearer the spine, and about 200 nets wrapped round the macros to their pins through
+the 10 um gaps and past the table's east end. Global routing overflowed there and detailed
+routing did not converge over the table (``runs/detailed_route.rst``). The 80 um above them carry
+the input pads' nets to the band.
 
 The script fails unless these hold: orientation per row, one y per row, gaps of 10 to 10.49 um,
 flush edges within a site, channels of 130 to 170 um, a spine within a row of 450 um, a north band
-within a row of 530 um, at least 80 um between the north macros and the top row, the table east of
+within a row of 530 um, at least 250 um between the north macros and the top row, at least 80 um between them and the core's north edge, pins south (R0), the table east of
 both FIFOs, every macro inside the core, on the site grid, fixed, clear of the keep-out's halo and
 of the other macros.
 

@@ -27,18 +27,18 @@ foreach inst [::kh::macros $block $::kh::bank_master] {
   }
 }
 
-# FIFOs and table, pins up
+# FIFOs and table, pins south to the band's logic
 foreach inst [::kh::macros $block $::kh::fifo_master] {
   if { [string match *u_fifo_core* [$inst getName]] } {
-    place_fixed $inst $::kh::fifo_core_x $::kh::north_macro_y MX
+    place_fixed $inst $::kh::fifo_core_x $::kh::north_macro_y R0
   } elseif { [string match *u_fifo_enh* [$inst getName]] } {
-    place_fixed $inst $::kh::fifo_enh_x $::kh::north_macro_y MX
+    place_fixed $inst $::kh::fifo_enh_x $::kh::north_macro_y R0
   } else {
     utl::error FLW 920 "FIFO macro [$inst getName] belongs to neither layer."
   }
 }
 foreach inst [::kh::macros $block $::kh::table_master] {
-  place_fixed $inst $::kh::table_x $::kh::north_macro_y MX
+  place_fixed $inst $::kh::table_x $::kh::north_macro_y R0
 }
 
 set errors [::kh::macro_rule_errors $block]

@@ -68,10 +68,13 @@ set ::kh::table_width 702.83
 set ::kh::north_macro_height 136.97
 
 # bands, rows and gaps
-# The corridor between the top row and the north SRAMs carries the nets along the band to
-# the gaps between banks; at 54 um its tiles overflowed by up to 3 tracks in global routing.
+# The FIFOs and the table face their pins south, to the band's logic between them and the top
+# row. With their pins facing north, that logic sat in an 80 um corridor under them and about
+# 200 nets wrapped round the macros to their pins: global routing overflowed there and detailed
+# routing did not converge over the table.
 set ::kh::north_band 530.0
-set ::kh::north_clearance 80.0
+set ::kh::north_top_clearance 80.0
+set ::kh::north_corridor_min 250.0
 set ::kh::spine 450.0
 set ::kh::macro_gap 10.0
 set ::kh::macro_halo 10.0
@@ -85,7 +88,8 @@ set ::kh::bottom_row_y [expr { $::kh::core_lly + [::kh::snap \
   [expr { $::kh::top_row_y - $::kh::core_lly - $::kh::spine - $::kh::bank_height }] $::kh::row_height] }]
 set ::kh::bottom_row_top [expr { $::kh::bottom_row_y + $::kh::bank_height }]
 set ::kh::north_macro_y [expr { $::kh::core_lly + [::kh::snap \
-  [expr { $::kh::top_row_top + $::kh::north_clearance - $::kh::core_lly }] $::kh::row_height up] }]
+  [expr { $::kh::core_ury - $::kh::north_top_clearance - $::kh::north_macro_height \
+  - $::kh::core_lly }] $::kh::row_height down] }]
 set ::kh::bank_pitch [::kh::snap [expr { $::kh::bank_width + $::kh::macro_gap }] $::kh::site_width up]
 
 # top row flush west, bottom row flush east
@@ -284,11 +288,14 @@ proc ::kh::macro_rule_errors { block } {
     set inst [lindex $item 0]
     set box [$inst getBBox]
     set name [$inst getName]
-    if { [$inst getOrient] ne "MX" } {
-      lappend errors "$name is [$inst getOrient], expected MX (pins to the north band's logic)"
+    if { [$inst getOrient] ne "R0" } {
+      lappend errors "$name is [$inst getOrient], expected R0 (pins south, to the north band's logic)"
     }
-    if { [::kh::um [$box yMin]] < $top(0) + $::kh::north_clearance - $::kh::grid } {
-      lappend errors "$name is less than $::kh::north_clearance um above the top row"
+    if { [::kh::um [$box yMin]] < $top(0) + $::kh::north_corridor_min - $::kh::grid } {
+      lappend errors "$name is less than $::kh::north_corridor_min um above the top row"
+    }
+    if { [::kh::um [$box yMax]] > $::kh::core_ury - $::kh::north_top_clearance + $::kh::grid } {
+      lappend errors "$name is less than $::kh::north_top_clearance um below the core's north edge"
     }
     if { [::kh::um [$box yMax]] > $::kh::core_ury } {
       lappend errors "$name leaves the core"
