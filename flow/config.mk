@@ -86,7 +86,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN    ?= 0.3
 export HOLD_SLACK_MARGIN     ?= 0.1
 export TX_HOLD_MARGIN        ?= 0.1
-export CLOCK_WINDOW          ?= 0.4
+export CLOCK_WINDOW          ?= 0.3
+export CLOCK_SRAM_SPAN       ?= 0.4
 
 # routing. About 110 tracks of overflow stay where nets enter the band over the north SRAMs'
 # lower edge, from round 30 on; the global router leaves them to the detailed router, which

@@ -356,6 +356,7 @@ foreach clock { clk_core clk_rx clk_spi } {
     set leaves [::kh::leaf_nets $clock]
   }
   set arrivals [concat {*}[dict values [::kh::leaf_nets $clock]]]
+  set ::kh::latest_register($clock) [tcl::mathfunc::max {*}$arrivals]
   puts [format "Clock %s: registers from %.3f to %.3f ns, target %.3f" $clock \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $late]
 }
@@ -363,7 +364,11 @@ puts "Clock skew: $delayed leaf nets delayed."
 
 # SRAM clock pins back on the tree, ahead of their read registers (or, for a write-only
 # port, of the registers that drive it) by about 0.15 ns; the skew limit leaves room for it
+# The skew limit (0.6 ns) spans the registers and the macro clock pins, so no SRAM pin may come
+# more than CLOCK_SRAM_SPAN before its clock's latest register; routing takes part of the rest.
+# The first routed run had the table's write clock 0.63 ns ahead of the latest register.
 set sram_lead 0.15
+set sram_span $::env(CLOCK_SRAM_SPAN)
 set stage_delay 0.25
 set hung {}
 set count 0
@@ -387,6 +392,7 @@ foreach entry $::kh::sram_clocks {
   set clocks [get_property [get_pins [::kh::pin_name [lindex $partners 0]]] clocks]
   set clock [get_name [lindex $clocks 0]]
   set target [expr { [::kh::mean [lmap partner $partners { ::kh::late $partner }]] - $sram_lead }]
+  set target [expr { max($target, $::kh::latest_register($clock) - $sram_span) }]
   set pin [$inst findITerm $pin_name]
   if { ![info exists tree($clock)] } {
     set tree($clock) [::kh::tree_nets $clock]
@@ -435,32 +441,45 @@ foreach item $hung {
 }
 estimate_parasitics -placement
 
-# delay cells in front of each buffer that still comes early
+# delay cells in front of each buffer that still comes early, measured again after each round,
+# since a small cell in front of a strong buffer can add less than its own delay
 set padded 0
-foreach item $hung {
-  lassign $item pin buffer clock target partners
-  set gap [expr { $target - [::kh::late $pin] }]
-  if { $gap < 0.1 } {
-    continue
+for { set round 0 } { $round < 3 } { incr round } {
+  set added 0
+  foreach item $hung {
+    lassign $item pin buffer clock target partners
+    set gap [expr { $target - [::kh::late $pin] }]
+    if { $gap < 0.08 } {
+      continue
+    }
+    set cells [::kh::delay_cells [expr { $gap + 0.15 }]]
+    if { [llength $cells] == 0 || [lindex $cells end] eq "sg13g2_buf_2" } {
+      set cells [lreplace $cells end end sg13g2_dlygate4sd1_1]
+    }
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    set index 0
+    foreach master $cells {
+      set cell [odb::dbInst_create $block [$db findMaster $master] [$buffer getName]_delay_${round}_$index]
+      set out [odb::dbNet_create $block [$buffer getName]_delay_${round}_${index}_net]
+      $out setSigType CLOCK
+      [$cell findITerm A] connect $feed
+      [$cell findITerm X] connect $out
+      lassign [$buffer getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set feed $out
+      incr index
+    }
+    $input connect $feed
+    incr padded
+    incr added
   }
-  set input [$buffer findITerm A]
-  set feed [$input getNet]
-  $input disconnect
-  set index 0
-  foreach master [::kh::delay_cells [expr { $gap + 0.15 }]] {
-    set cell [odb::dbInst_create $block [$db findMaster $master] [$buffer getName]_delay_$index]
-    set out [odb::dbNet_create $block [$buffer getName]_delay_${index}_net]
-    $out setSigType CLOCK
-    [$cell findITerm A] connect $feed
-    [$cell findITerm X] connect $out
-    lassign [$buffer getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set feed $out
-    incr index
+  if { $added == 0 } {
+    break
   }
-  $input connect $feed
-  incr padded
+  estimate_parasitics -placement
 }
 puts "Clock pins: $padded taps padded with delay cells."
 estimate_parasitics -placement
