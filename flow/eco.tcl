@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
+source [file join [file dirname [info script]] port_pins.tcl]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -43,6 +44,7 @@ set hold [sta::worst_slack_cmd min]
 # the repair aims at the margins, but only a violation starts it
 if { $setup >= 0.0 && $hold >= 0.0 } {
   puts "ECO: setup [format %.3f $setup] ns and hold [format %.3f $hold] ns are met; no change."
+  ::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
   write_db $::env(ECO_OUT)
   exit
 }
@@ -119,4 +121,5 @@ puts "ECO after repair:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
 write_db $::env(ECO_OUT)
