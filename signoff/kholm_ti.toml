@@ -138,3 +138,9 @@ reason = "scan flops, chains and lockup latches are added in the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) join scan chain segments of different clock trees, so that shift holds at every crossing between them"
+
+# The kit's extra DRC rules run single-threaded on the flat chip; on the first routed chip one of
+# their decks took 1.9 hours and another had not ended after 2. A release of over 10,000 cells
+# leaves them out, and so does this run; the main rules, density and the pad rules all run.
+[decks]
+extra_rules = false
