@@ -45,12 +45,16 @@ ECO_STAMP        := $(BUILD_DIR)/5_4_eco.done
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.05
 ECO_ROUTE_ITERATIONS ?= 64
+# ECO_REPAIR=0 writes the routed database with the ports moved and no repair
+ECO_REPAIR       ?= 1
+ECO_ANTENNA_ROUNDS ?= 3
 route: cts
 	$(ORFS) route
 	if [ ! -e $(ECO_STAMP) ] || [ $(BUILD_DIR)/5_3_fillcell.odb -nt $(ECO_STAMP) ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_IN=$(BUILD_DIR)/5_3_fillcell.odb \
 	    ECO_OUT=$(BUILD_DIR)/5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	    ECO_REPAIR=$(ECO_REPAIR) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	    RUN_LOG_NAME_STEM=5_4_eco && \
 	  touch $(ECO_STAMP); \
 	fi

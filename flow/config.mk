@@ -70,6 +70,11 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/pad_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_SETUP_MARGIN   ?= 0.1
+# Register groups on either side of the top bank row in global placement (flow/place_regions.tcl).
+# Tried once: the groups split the logic cones between the sides, 1,698 nets crossed the row
+# against 292 without them, and placement ended at -4.77 ns; off until the cut follows the
+# registers (runs/detailed_route.rst).
+export PLACE_REGIONS        ?= 0
 export SCAN_CHAINS          = 8
 export SKIP_REPORT_METRICS ?= 1
 
@@ -104,6 +109,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
 # does the work.
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
+# The antenna repair after detailed routing inserted 1,107 diodes for 172 nets, and the detailed
+# route that followed stalled at about 455 violations for 20 iterations of 1 to 2 minutes (the
+# first pass had ended at 4), with up to four more such rounds to come. It is left out until
+# the diodes have room; the antenna item stays open.
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # the kit's decap cells break Metal1 spacing (M1.b), so the rows take plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -42,8 +42,8 @@ report_tns
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 # the repair aims at the margins, but only a violation starts it
-if { $setup >= 0.0 && $hold >= 0.0 } {
-  puts "ECO: setup [format %.3f $setup] ns and hold [format %.3f $hold] ns are met; no change."
+if { ($setup >= 0.0 && $hold >= 0.0) || !$::env(ECO_REPAIR) } {
+  puts "ECO: setup [format %.3f $setup] ns and hold [format %.3f $hold] ns; no change (ECO_REPAIR $::env(ECO_REPAIR))."
   ::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
   write_db $::env(ECO_OUT)
   exit
@@ -106,7 +106,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 \
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
-for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+for { set round 0 } { $round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] } { incr round } {
   repair_antennas
   detailed_route {*}$route_args
 }
