@@ -106,7 +106,7 @@ rules = [
     ('gatpoly', 5, (5.0, 1.4), 3.6, None, True),
 ] + [
     (f'metal{n}', number, (3.5, 3.5), spacing, 0.42, n <= 4)
-    for n, number, spacing in [(1, 8, 1.5), (2, 10, 1.5), (3, 30, 2.0), (4, 50, 2.0), (5, 67, 2.0)]
+    for n, number, spacing in [(1, 8, 1.2), (2, 10, 1.2), (3, 30, 1.2), (4, 50, 1.2), (5, 67, 1.2)]
 ] + [
     (f'topmetal{n}', number, (5.0, 10.0), 3.05, 3.0, False)
     for n, number in [(1, 126), (2, 134)]
@@ -115,9 +115,13 @@ rules = [
 tile = um(200.0)
 frame = inside.bbox()
 for name, number, size, space, clearance, sram_blocked in rules:
-    # metal takes 1 um squares where the large ones do not fit, between the rails of a row
+    # metal takes bars of 5 x 2.4 um where the large squares do not fit, between the rails of a
+    # row of filler cells (3.78 um rows less the rails and 0.42 um clearance leave about 2.5 um),
+    # and 1 um squares where neither fits; the first routed chip's Metal1 and Metal2 fell short of
+    # the density rules (M1.j, M2.j, M1Fil.h, M2Fil.h) with only the squares
     patterns = [(pattern(f'fill_{name}', number, *size), size)]
     if clearance is not None and number < 100:
+        patterns.append((pattern(f'fill_{name}_bar', number, 5.0, 2.4), (5.0, 2.4)))
         patterns.append((pattern(f'fill_{name}_small', number, 1.0, 1.0), (1.0, 1.0)))
     area_filled = 0
     for x in range(frame.left, frame.right, tile):
