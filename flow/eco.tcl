@@ -43,7 +43,7 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 # the repair aims at the margins, but only a violation starts it
 if { ($setup >= 0.0 && $hold >= 0.0) || !$::env(ECO_REPAIR) } {
-  puts "ECO: setup [format %.3f $setup] ns and hold [format %.3f $hold] ns; no change (ECO_REPAIR $::env(ECO_REPAIR))."
+  puts "ECO: setup [format %.3f [expr { $setup * 1e9 }]] ns and hold [format %.3f [expr { $hold * 1e9 }]] ns; no change (ECO_REPAIR $::env(ECO_REPAIR))."
   ::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
   write_db $::env(ECO_OUT)
   exit

@@ -8,9 +8,10 @@
 # each (8.5 mm at most), and global-route setup slack was -7.0 ns. Each group below must stay
 # on its side of the row, so that only the nets between the groups go round it.
 # Only registers keep their module's name after flat synthesis; the logic follows them.
-# Each movable cell joins the group of the registers nearest to it in the netlist (breadth first
-# from the named registers, over nets of at most 40 pins), since the placer keeps every cell that
-# is in no group outside all regions.
+# Each movable cell joins a group, since the placer keeps every cell that is in no group outside
+# all regions: first the logic in the fan-in of the named registers, then the cells nearest to a
+# cell with a group (breadth first, over nets of at most 40 pins). A first version that went
+# breadth first from the start split cones between the sides: 1,698 nets crossed the row.
 proc ::kh::region_groups { block named } {
   array set group {}
   set frontier {}
@@ -33,6 +34,43 @@ proc ::kh::region_groups { block named } {
           break
         }
       }
+    }
+  }
+  # first the fan-in cone of each register, back to the registers that feed it, so that the
+  # groups part at register outputs
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach inst $frontier {
+      set key $group([$inst getName])
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ni { SIGNAL } || [llength [$net getITerms]] > 40 } {
+          continue
+        }
+        set driver [::kh::driver $net]
+        if { $driver eq "NULL" } {
+          continue
+        }
+        set source [$driver getInst]
+        set source_name [$source getName]
+        if { [info exists group($source_name)] || [::kh::is_flop $source] ||
+          [$source getPlacementStatus] in { FIRM LOCKED COVER } || [[$source getMaster] getType] ne "CORE" } {
+          continue
+        }
+        set group($source_name) $key
+        lappend next $source
+      }
+    }
+    set frontier $next
+  }
+  # then the rest, such as logic that drives only SRAM pins, from every cell with a group
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if { [info exists group([$inst getName])] } {
+      lappend frontier $inst
     }
   }
   while { [llength $frontier] > 0 } {

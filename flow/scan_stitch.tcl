@@ -65,12 +65,38 @@ set chain_order [lmap item [lsort -integer -index 1 $ends] { lindex $item 0 }]
 
 # balanced strips
 set flops [lsort -integer -index 1 $flops]
+for { set strip 0 } { $strip < $chain_count } { incr strip } {
+  set first [expr { $strip * $flop_count / $chain_count }]
+  set last [expr { ($strip + 1) * $flop_count / $chain_count - 1 }]
+  set strips($strip) [lrange $flops $first $last]
+}
+# A strip's share of a clock tree made only of synchronisers' first stages would end its run on
+# one; such a share joins the neighbouring strip.
+for { set strip 0 } { $strip < $chain_count } { incr strip } {
+  array unset share
+  foreach member $strips($strip) {
+    lappend share($::kh::tree([lindex $member 0])) $member
+  }
+  foreach tree [array names share] {
+    set firsts [lmap member $share($tree) {
+      expr { [::kh::is_sync_first_stage [lindex $member 0]] ? $member : [continue] }
+    }]
+    if { [llength $firsts] < [llength $share($tree)] } {
+      continue
+    }
+    set target [expr { $strip + 1 < $chain_count ? $strip + 1 : $strip - 1 }]
+    set strips($strip) [lmap member $strips($strip) {
+      expr { [lsearch -exact $firsts $member] >= 0 ? [continue] : $member }
+    }]
+    lappend strips($target) {*}$firsts
+    puts "Scan: [llength $firsts] first stages of $tree move from strip $strip to strip $target."
+  }
+}
+array unset share
 set lockups 0
 for { set strip 0 } { $strip < $chain_count } { incr strip } {
   set chain [lindex $chain_order $strip]
-  set first [expr { $strip * $flop_count / $chain_count }]
-  set last [expr { ($strip + 1) * $flop_count / $chain_count - 1 }]
-  set members [lrange $flops $first $last]
+  set members $strips($strip)
 
   # tree by tree from the north, snaking in 60 um bands
   foreach member $members {
