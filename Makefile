@@ -51,7 +51,10 @@ ECO_ANTENNA_ROUNDS ?= 3
 route: cts
 	$(ORFS) route
 	if [ ! -e $(ECO_STAMP) ] || [ $(BUILD_DIR)/5_3_fillcell.odb -nt $(ECO_STAMP) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) EXTRACT_IN=$(BUILD_DIR)/5_3_fillcell.odb \
+	    EXTRACT_STEM=$(BUILD_DIR)/5_4_eco_in RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_IN=$(BUILD_DIR)/5_3_fillcell.odb \
+	    ECO_SPEF_STEM=$(BUILD_DIR)/5_4_eco_in \
 	    ECO_OUT=$(BUILD_DIR)/5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	    ECO_REPAIR=$(ECO_REPAIR) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \

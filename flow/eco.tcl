@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 source [file join [file dirname [info script]] port_pins.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -13,26 +14,11 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Parasitics of the routed database. The platform's rules are nominal; each corner's copy
-# scales the capacitance by the spread of the kit's other rule sets, as sign-off does.
-proc ::eco_parasitics { stem } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stem.spef
-  foreach corner { slow fast } scale { 1.12 0.88 } {
-    set source [open $stem.spef]
-    set text [read $source]
-    close $source
-    if { [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text] != 1 } {
-      utl::error FLW 991 "$stem.spef has no C_UNIT line to scale."
-    }
-    set target [open ${stem}_$corner.spef w]
-    puts -nonewline $target $text
-    close $target
-    read_spef -corner $corner ${stem}_$corner.spef
-  }
+# parasitics of the routed database from flow/eco_extract.tcl, which ran in its own session
+source [file join [file dirname [info script]] eco_extract.tcl]
+foreach corner { slow fast } {
+  read_spef -corner $corner $::env(ECO_SPEF_STEM)_$corner.spef
 }
-define_process_corner -ext_model_index 0 X
-::eco_parasitics $::env(RESULTS_DIR)/5_4_eco_in
 
 puts "ECO before repair:"
 report_worst_slack -max
@@ -45,6 +31,7 @@ set hold [sta::worst_slack_cmd min]
 if { ($setup >= 0.0 && $hold >= 0.0) || !$::env(ECO_REPAIR) } {
   puts "ECO: setup [format %.3f [expr { $setup * 1e9 }]] ns and hold [format %.3f [expr { $hold * 1e9 }]] ns; no change (ECO_REPAIR $::env(ECO_REPAIR))."
   ::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
+  ::kh::connect_supplies $block
   write_db $::env(ECO_OUT)
   exit
 }
@@ -116,10 +103,16 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
+::kh::connect_supplies $block
+write_db $::env(ECO_OUT)
+# the extraction comes after the database is written, since it drops the router's patches
+define_process_corner -ext_model_index 0 X
 ::eco_parasitics $::env(RESULTS_DIR)/5_4_eco_out
+foreach corner { slow fast } {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out_$corner.spef
+}
 puts "ECO after repair:"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
-write_db $::env(ECO_OUT)

@@ -4,6 +4,7 @@
 # it rises, so this takes more than the receiver's 1.0 ns.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
@@ -54,10 +55,8 @@ detailed_placement
 estimate_parasitics -placement
 puts "Output delay cells added: $added"
 
-# the delay cells' supply pins, which no later stage connects (482 pins open at sign-off)
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+# the delay cells' supply pins, which no later stage connects (534 pins open at sign-off)
+::kh::connect_supplies $block
 foreach port $ports {
   puts [format "hold %-18s %.3f" $port [hold_slack $port]]
 }
