@@ -395,26 +395,32 @@ Routing
 -------
 
 Signals use Metal2 to Metal5. The global router derates Metal2 by 0.65 and Metal3 by 0.5,
-since the cells' pins crowd them, and Metal4 and Metal5 by 0.15. The channels of the bank rows
-and the corridor between the top row and the north SRAMs hold few cells and are derated by 0.15
-only.
+since the cells' pins crowd them, and Metal4 and Metal5 by 0.15. A region derating of the
+channels was tried and removed: it underflowed the router's capacity (GRT-0113).
 
 The SRAMs block Metal1 to Metal3 entirely, while on Metal4 they have supply straps 2.3 um wide
 at a 5.6 um pitch, between which signals may cross. The global router, however, blocks a
 macro's layer across the bounding box of its obstructions. For routing, each SRAM therefore
 takes a copy of its view without the Metal4 obstructions, and every strap is placed as an
 obstruction of the block (``flow/route_pre.tcl``); after detailed routing the SRAMs take their
-own views back and the copies are removed (``flow/route_post.tcl``). Global routing ends after
-40 rounds, leaving about 60 tracks of overflow at the north SRAMs' lower edge to the detailed
-router. The port of each signal pad keeps one pin, on its
-bond pad; the pad placer also gives it one on the pad cell, and the detailed router stops on a
-port with two pins. The rows are filled with ``sg13g2_fill_*`` cells only, because the kit's
-decap cells break Metal1 spacing.
+own views back and the copies are removed (``flow/route_post.tcl``). With the north SRAMs
+facing south, global routing ends with no overflow and detailed routing with 4 violations
+(``runs/north_srams_south.rst``). The top row leaves one way between the north band and the
+spine, its east channel, so nets between them run round the row; the placer and the resizer
+take them for straight lines, which is the main open item of the layout.
+
+The port of each signal pad keeps one pin, on its bond pad; the pad placer also gives it one on
+the pad cell, and the detailed router stops on a port with two pins. After routing, the ECO
+stage moves each port's pin from the bond pad's TopMetal2 plate to its Metal5 plate, the same
+node of the bond pad's stack (``flow/port_pins.tcl``), so that no signal stands above Metal5.
+The rows are filled with ``sg13g2_fill_*`` cells only, because the kit's decap cells break
+Metal1 spacing.
 
 Chip finishing
 --------------
 
 ``flow/chip_gds.py`` adds to the flow's GDS, in its top cell, the kit's seal ring along the die
 edge and fill on every layer inside it: Activ and GatPoly off every cell, metal on Metal1 to
-TopMetal2, each with the kit's fill sizes and clearances, drawn in tiles of 200 um. The
+TopMetal2, each with the kit's fill sizes and clearances, drawn in tiles of 200 um; metal fill
+stands 1.2 um apart, and 5 x 2.4 um bars fill between the rails of rows of filler cells. The
 keep-out stays empty on every layer, and the five reserved pad sites hold I/O filler only.

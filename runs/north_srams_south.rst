@@ -105,3 +105,38 @@ the legaliser keeps new cells out of them, so every cell joins a group and the g
 removed after global placement. Assigned breadth first from the registers, the groups split
 logic cones between the sides: 1,698 nets crossed the row (against 292) and placement ended at
 -4.77 ns. The SRAMs' tie cells, which reach no register, had first gone to the spine too.
+
+Register groups, second try
+---------------------------
+
+With each register's fan-in cone taken first (then the cells nearest a grouped cell, then the
+SRAM tie cells by the side of the pins they drive), 344 nets crossed the top row, 249 of them
+register outputs of the north band, and placement ended at -2.22 ns (the SPI path that the tree
+stage repairs, as without groups). With the clk_core sinks north of the row on a branch buffer
+at the channel's north mouth (``CLOCK_NORTH_BRANCH=1``), the tree no longer crosses the row, but
+every north register is reached through the channel: clk_core insertion 3.81 to 4.39 ns (skew
+0.58 ns), and clk_spi, whose registers the groups put in the north band, 5.47 to 5.79 ns, at the
+slow corner with placement parasitics. The 3.5 ns insertion limit is then out of reach from the
+east pad at the spine's mid-height. Global routing of that database left 1,002 tracks of overflow
+after 40 rounds, in the north band, and its repair with global-route parasitics had not ended
+after 35 minutes; the run was stopped. Neither option is on in the flow.
+
+ECO on the routed database
+--------------------------
+
+The ECO stage's repair (``ECO_REPAIR=1``), tried on a copy of the routed database with the
+antenna rounds off: repair_design fixed 280 slew, 203 capacitance and 2 fanout misses with 375
+buffers and 151 resized cells, and repair_timing took setup from -11.14 to -5.91 ns (TNS from
+-2,453 to -142.5 ns) and hold from -1.80 ns to +0.05 ns (flow's extraction, both corners in one
+session). Its detailed route then stopped on its first pass::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1615.2, 1958.17) end=(1617.12, 1951.2), layer Metal2 on net net4
+
+at the top row's pin edge. The routed database of this run therefore carries no ECO
+(``ECO_REPAIR=0``: ports and supplies only).
+
+Sign-off's routing check on the first GDS of this run found 8,259 Metal2, 1,131 Metal3 and 335
+Metal4 min-area markers: the ECO stage had extracted parasitics before writing its database, and
+extract_parasitics drops the router's patches. The extraction now runs in a session of its own
+(``flow/eco_extract.tcl``), the database was written again and the GDS streamed again before the
+sign-off run recorded in ``signoff.rst``.

@@ -15,6 +15,32 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - register groups on either side of the top row (``PLACE_REGIONS=1``), clk_core north branch
+       (``CLOCK_NORTH_BRANCH=1``), repair at global route (``north_srams_south``), N_CH = 4
+     - global route with repair, stopped for time
+     - clock tree: +0.16 / 0 (propagated); placement -2.22 (clk_spi, as before)
+     - +0.04 (slow, after the tree)
+     - 1,002 after 40 rounds (north band)
+     - not run
+     - 344 nets cross the top row; clk_core insertion 3.81 to 4.39 ns, skew 0.58 ns; clk_spi 5.47 to
+       5.79 ns
+   * - register groups, first assignment (``north_srams_south``), N_CH = 4
+     - placement
+     - -4.77 / -63.7
+     - not run
+     - not run
+     - not run
+     - 1,698 nets cross the top row
+   * - north SRAMs facing south, SRAM clock pins within 0.4 ns of the latest register, leaf window
+       0.3 ns, antenna repair after routing left out, GDS, full sign-off (``north_srams_south``,
+       ``signoff``), N_CH = 4
+     - sign-off, not passed
+     - -11.14 / -2466 (extracted, sign-off); -6.48 / -562 at global route; +0.35 / 0 after the tree
+     - -1.45 (fast, sign-off); +0.08 (fast) after the tree
+     - 0 after 40 rounds (12.4 minutes)
+     - 4 router violations after 64 iterations (34.5 minutes at 12 threads)
+     - 292 nets cross the top row; clk_core after the tree 2.99 to 3.41 ns, skew 0.42 ns; 635,412
+       um2 in 37,025 cells, 53.0%
    * - detailed route capped at 10 iterations, GDS, full sign-off (``detailed_route``, ``signoff``), N_CH = 4
      - sign-off, not passed
      - -22.51 / -1962 (extracted, sign-off)
