@@ -18,10 +18,41 @@ proc ::kh::rect { x1 y1 x2 y2 } {
     [expr { max($x1, $x2) }] [expr { max($y1, $y2) }]]
 }
 
+# Vias of a net with a cut on the given layer that overlap a box are removed: where a core strap
+# crosses the ring inside a pad strap, pdngen's TopVia2 array and the pad strap's own overlapped
+# on grids of their own, and the deck found 24 TV2.a and TV2.b markers at two south supply pads.
+proc ::kh::clear_vias { net cut_layer x1 y1 x2 y2 } {
+  set removed 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] || [$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 ||
+        [$box yMin] >= $y2 } {
+        continue
+      }
+      set via [$box getBlockVia]
+      if { $via eq "NULL" } {
+        set via [$box getTechVia]
+      }
+      set cuts [lmap shape [$via getBoxes] {
+        expr { [[$shape getTechLayer] getName] eq $cut_layer ? 1 : [continue] }
+      }]
+      if { [llength $cuts] > 0 } {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
 # TopVia2 array
 proc ::kh::via_array { swire name rect } {
   set tech [ord::get_db_tech]
   lassign [lmap value $rect { ::kh::dbu $value }] x1 y1 x2 y2
+  set cleared [::kh::clear_vias [$swire getNet] TopVia2 $x1 $y1 $x2 $y2]
+  if { $cleared > 0 } {
+    puts "Supply pads: $cleared TopVia2 arrays under $name removed."
+  }
   set cut 900
   set spacing 1060
   set enclosure 550
