@@ -140,3 +140,16 @@ Metal4 min-area markers: the ECO stage had extracted parasitics before writing i
 extract_parasitics drops the router's patches. The extraction now runs in a session of its own
 (``flow/eco_extract.tcl``), the database was written again and the GDS streamed again before the
 sign-off run recorded in ``signoff.rst``.
+
+The router's last violations
+----------------------------
+
+The detailed route's 4 remaining violations are Metal5 shorts: wrong-way Metal5 jogs of
+``net3829`` over bank 1 and of ``u_core.ch_stride[8]`` over bank 3 across the SRAMs' 2 um
+supply stripes, where Metal4 is taken by the SRAMs' straps. A scripted reroute of the nets named
+in the violation report (wires destroyed, incremental global and detailed routing) was tried on
+a copy of the routed database: its detailed route started from 149 violations and stood at 84
+after 22 iterations, and was stopped. That session had the SRAMs' own views, not the routing
+views with the Metal4 straps as block obstructions (``flow/route_pre.tcl``) that the route stage
+uses, which is the likely cause of the new markers, and may be the cause of the ECO trial's
+DRT-1010 too: both ECO sessions need the routing views.
