@@ -1,12 +1,15 @@
-Sign-off of the first routed chip
-=================================
+Sign-off of the second routed chip
+==================================
 
-The full sign-off run (``signoff run signoff/kholm_ti.toml -j 8 --record``) ran at commit fad9377
-on the first routed database: the flow of commit 2e5dd0f with the detailed route capped at 10
-iterations and the antenna repair after routing left out (``runs/detailed_route.rst``), and with
-the 118 fillers under the keep-out removed from the routed database by hand before the final
-report. ``build/kholm_ti/final.gds`` holds the seal ring and the tiled fill. The verdict is
-SIGNOFF FAIL: the checks below that fail are listed in ``signoff/pending`` with their figures.
+The full sign-off run (``signoff run signoff/kholm_ti.toml -j 14 --record``) ran at commit e30ad9a
+on the routed database of the floorplan with the north SRAMs facing south
+(``north_srams_south.rst``): placement, clock tree and routing at the settings of commit ac97768,
+the ECO stage with ``ECO_REPAIR=0`` (ports to the bond pads' Metal5 plate, supply pins of the
+hold delay cells connected, no repair) and the GDS with seal ring and tiled fill of commit
+e30ad9a. The kit's extra DRC rules are left out, as at a release over 10,000 cells
+(``[decks] extra_rules = false``). Its figures are in ``runs/signoff.csv``. The verdict is
+SIGNOFF FAIL (85 min 46 s): the checks below that fail are listed in ``signoff/pending`` with
+their figures; grid and ir fail only on their stale pending rows, which are now removed.
 
 .. list-table::
    :header-rows: 1
@@ -16,47 +19,59 @@ SIGNOFF FAIL: the checks below that fail are listed in ``signoff/pending`` with 
      - figure or cause
    * - lock, design, size, structure, equiv, crossings
      - pass
-     - 25,842 logic cells of 60,000 planned; 10 listed lockup latches; equivalence with
-       ``scan_en`` and ``test_mode`` at 0
+     - 25,842 logic cells of 60,000 planned; lockup latches listed; equivalence with ``scan_en``
+       and ``test_mode`` at 0
    * - bench, coverage, mutants, gatesim, rtl, power
      - pass
-     - 12 runs; gate-level runs on the synthesized and the final netlist pass; the final netlist
-       matches the RTL
+     - 17 items of the bench; gate-level runs on the synthesized and the final netlist pass; the
+       final netlist matches the RTL
    * - placement, macros, parasitics, corners, sdc, constrained, exceptions
      - pass
      - the capacitance of the nominal rules is scaled by 1.12 and 0.88 for the slow and fast corners
+   * - grid, ir
+     - pass (the pending rows of the first chip were still listed, so each reads FAIL with
+       "nothing fails under the pending row"; the rows are removed)
+     - static drop VDD 0.31% (3.75 mV), VSS 0.40% (4.83 mV), fed at the six pin shapes of each
+       supply's pads on TopMetal2
    * - slack
      - fail (pending)
-     - setup -22.51 ns at the slow corner (674 of 8,812 endpoints), hold -3.39 ns (slow) and
-       -3.58 ns (fast), recovery -2.48 ns
+     - setup -11.14 ns at the slow corner (749 of 8,810 endpoints, worst from the register file's
+       ``nr`` setting to the aligner), hold -2.64 ns (slow) and -1.45 ns (fast)
    * - electrical
-     - fail
-     - 1,292 slew and 249 capacitance misses at the slow corner, worst 17.1 ns and 1.5 pF;
-       5 clock buffers with a fanout of 16
+     - fail (pending)
+     - 1,461 slew and 257 capacitance misses at the slow corner, worst 23.5 ns and 1.25 pF;
+       6 clock buffers with a fanout of 16
    * - clocks
-     - fail
-     - port-register skew clk_core 0.55 ns, clk_rx 0.79 ns (bar 0.5); clock-pin slew up to
-       2.49 ns at typical
+     - fail (pending)
+     - port-register skew clk_core 0.84 ns (bar 0.5), 2.11 ns in shift and capture (bar 1.2);
+       clock-pin slew up to 2.1 ns at typical on 86 pins
    * - routing
      - fail (pending)
-     - 709 rule markers (492 Metal5 and 217 Metal4 shorts), 463 traced shorts, 63 pad nets on
-       TopMetal2
+     - 4 router markers, all Metal5 shorts; 3 traced shorts: VDD and VSS to ``net3829`` over
+       bank 1 and VSS to ``u_core.ch_stride[8]`` over bank 3, each with the SRAMs' supply stripes
    * - antenna
-     - fail
-     - 196 nets over a ratio of 200, worst 472.6
-   * - grid, ir
-     - fail, error
-     - 482 supply pins of the output pads' hold delay cells unconnected, so the drop could not be
-       computed
+     - fail (pending)
+     - 172 nets over a ratio of 200, worst 473
+   * - drc
+     - fail (pending)
+     - front-end and well decks clean; back end: 6 TV2.a and 18 TV2.b markers where pdngen's
+       TopVia2 array overlaps a VSS pad strap's own at two south supply pads (fixed in
+       ``flow/pdn_pads.tcl`` for the next floorplan run); density: M1.j and M2.j (global
+       Metal1 and Metal2 under 35%), M1Fil.h in 17 and M2Fil.h in 4 windows of 800 um, AFil.g2
+       in the window at the keep-out, the same count as on the first chip despite the denser
+       metal fill; 1,124 Pad.fR markers where a bond pad meets its pad cell are noted and not
+       counted by sign-off
+   * - lvs
+     - fail (pending)
+     - 25 of 26 items pass; the shorts item finds VDD, VSS and ``u_core.ch_stride[8]`` joined
+       through the router's Metal5 shorts
 
-LVS passed 25 of its 26 items; the one that fails finds VDD, VSS and signal nets joined
-through the routing shorts. The DRC decks were still running on the 110 MB GDS when this record
-was written (two of them for over 1.5 hours), so the run had not ended. Of the decks that
-ended, the density deck found 27 markers (Metal1 and Metal2 density and the fill rules AFil.g2,
-M1Fil.h and M2Fil.h), and another deck 1,178, of which 1,124 are the pad rule Pad.fR on Metal2
-to TopMetal2 (``Min. recommended M2 exit length is 7.0 um``) and the rest spacing on Metal4,
-Metal5 and TopVia2 where the routing shorts are. ``runs/signoff.csv`` was not yet recorded.
-
-The own checks on the final database: floorplan check pass (52.9%), hold buffers 3.18% pass, TopMetal2 spacing pass, scan
-shift pass on all 8 chains, four-state netlist simulation pass, clock tree fail (``clock_tree`` in
+The own checks on the final database (``make -f scripts/checks.mk checks`` and the floorplan
+check): floorplan pass (53.0%), hold buffers 3.80% pass, TopMetal2 spacing pass, scan shift pass
+on all 8 chains, four-state netlist simulation pass, clock tree fail: clk_core insertion 2.38 to
+5.37 ns and skew 2.99 ns, clk_spi skew 1.20 ns at the slow corner in func mode (``clock_tree`` in
 ``signoff/pending``).
+
+An earlier run on the same routing, with the ECO's parasitics extracted before its database was
+written, had 8,259 Metal2, 1,131 Metal3 and 335 Metal4 min-area markers in routing and 534 open
+supply pins in grid; it was stopped in DRC once both causes were fixed (``north_srams_south.rst``).

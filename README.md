@@ -10,32 +10,35 @@ about 36,700 standard cells after routing, seal ring and fill.
 
 ![routed chip with seal ring, from the GDS](runs/kholm_ti_routed.png)
 
-The design is **not signed off**. The first full pass reached a routed, filled GDS with seal ring,
-but its detailed route was capped at 10 iterations with 694 violations left in one congested
-region, and sign-off timing fails there (see Status and signoff/pending).
+The design is **not signed off** (verdict SIGNOFF FAIL, runs/signoff.rst). The second full pass, on the floorplan with the north SRAMs
+facing south, routes to 4 router violations with no global-route overflow, but sign-off timing,
+electrical, clock, antenna, routing, DRC and LVS items fail (see Status and signoff/pending).
+The cause of most of them is one: nets between the north band and the spine run round the top
+bank row, which the placer, the resizer and the clock tree builder take for straight lines.
 
 ## Targets and results
 
-Slow corner (1.08 V, 125 C) unless stated. N_CH = 4. "Sign-off" is the full `signoff run` on the
-routed database of commit 2e5dd0f's flow (clock gates moved, detailed route capped at 10
-iterations), run at commit fad9377; its excerpts are in runs/signoff.rst.
+Slow corner (1.08 V, 125 C) unless stated. N_CH = 4. "Sign-off" is the full `signoff run -j 14
+--record` at commit e30ad9a on the routed database of that commit's flow (ECO_REPAIR=0);
+its excerpts are in runs/signoff.rst and its figures in runs/signoff.csv. "After the tree" is
+`make timing-report TIMING_STAGE=cts` with placement parasitics on the same run.
 
 | target | specification | result | from |
 |---|---|---|---|
 | throughput | 1000 cells per 1000 core cycles | 1000 | sign-off bench |
-| core clock `clk_core` | 87.5 MHz, setup slack >= 0 | **-22.51 ns** routed (detoured nets of the unfinished route); +0.30 ns after the clock tree | sign-off slack; `make timing-report TIMING_STAGE=cts` |
-| input clock `clk_rx`, SPI clock `clk_spi` | 100 MHz, 20 MHz | +2.41, +0.46 ns after the clock tree; routed figures within the same failing run | same |
-| hold, fast corner (1.32 V, -40 C) | >= 0 | **-3.58 ns** routed; +0.02 ns after the clock tree | same |
-| output bus vs `tx_clk` | 5.0 ns setup, 1.0 ns hold at 10 pF | +0.58 ns setup, +0.11 ns hold after the clock tree | `make timing-report` |
-| insertion delay per domain | <= 3.5 ns from the pad | clk_core 2.68 to 3.17, clk_rx 2.36 to 2.71, clk_spi 2.13 to 2.44 ns after the clock tree; routed: see runs/signoff.rst | same; scripts/clock_tree_report.tcl |
-| skew, flops and macro clock pins | <= 0.6 ns | clk_core 0.49 (0.59 at fast) after the clock tree; routed port-register skew clk_core 0.55, clk_rx 0.79 ns (sign-off bar 0.5) | same; sign-off clocks |
-| hold buffers | < 10% of cell area | 3.18% (1,234 cells) on the final database | scripts/hold_buffer_area.tcl |
-| static IR drop | <= 3% per rail | sign-off ir did not run (hold delay cells with open supply pins); 1.31% on VDD from the flow's final report at the timer's default activity | sign-off ir; `make gds` |
-| utilization | 53%, (cells + macros) / (core - keep-out) | 53.0% at freeze by construction; 52.9% on the final database | doc/plan.rst; floorplan check on final.odb |
-| cells | about 30,000 (estimate) | 25,921 logic cells after synthesis; 36,706 standard cells routed | `make synth`; floorplan check |
+| core clock `clk_core` | 87.5 MHz, setup slack >= 0 | **-11.14 ns** routed (nets round the top row); -6.48 ns at global route; +0.35 ns after the tree | sign-off slack; timing reports |
+| input clock `clk_rx`, SPI clock `clk_spi` | 100 MHz, 20 MHz | +2.61, +0.53 ns after the tree; routed: within the failing slack item, the worst paths are clk_core's | same |
+| hold, fast corner (1.32 V, -40 C) | >= 0 | **-1.45 ns** routed; +0.08 ns after the tree | same |
+| output bus vs `tx_clk` | 5.0 ns setup, 1.0 ns hold at 10 pF | +0.39 ns setup, +0.13 ns hold (fast) after the tree | `make timing-report` |
+| insertion delay per domain | <= 3.5 ns from the pad | **clk_core 2.38 to 5.37 ns** routed; 2.99 to 3.41 after the tree; clk_rx 1.88 to 2.04, clk_spi 2.19 to 3.39 routed | scripts/clock_tree_report.tcl; timing report |
+| skew, flops and macro clock pins | <= 0.6 ns | **clk_core 2.99 ns, clk_spi 1.20 ns** routed; clk_core 0.42 (0.49 at fast) after the tree | same |
+| hold buffers | < 10% of cell area | 3.80% (1,490 cells) on the final database | scripts/hold_buffer_area.tcl |
+| static IR drop | <= 3% per rail | VDD 0.31% (3.75 mV), VSS 0.40% (4.83 mV), static, fed at the supply pads | sign-off ir |
+| utilization | 53%, (cells + macros) / (core - keep-out) | 53.0% on the final database (635,412 um2 in 37,025 cells) | floorplan check on final.odb |
+| cells | about 30,000 (estimate) | 25,921 logic cells after synthesis; 37,025 standard cells routed | `make synth`; floorplan check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | pass | scripts/tm2_spacing.py on final.gds |
 | scan | 8 chains, flush in shift mode | 8 chains of 498 to 499 flops flush on the final netlist | scripts/scan_shift_sim.sh |
-| DRC, LVS, antennas | clean | antennas: 196 nets over (no repair after the capped route); DRC and LVS were still running when this was committed, and the GDS holds the router's 709 markers | sign-off |
+| DRC, LVS, antennas | clean | DRC: density short (M1.j, M2.j, M1Fil.h in 17 and M2Fil.h in 4 windows, AFil.g2 at the keep-out) and 24 TopVia2 markers at two pad straps (fixed in the flow for the next run); LVS 25 of 26 items, the shorts item from the router's 4 Metal5 shorts; antennas: 172 nets over (repair after routing left out) | sign-off |
 
 ## Status
 
@@ -51,11 +54,16 @@ Closed:
   mutants 29 of 30 and 18 of 20 caught (doc/verification.rst lists the three survivors).
 - N_CH: 25,921 logic cells at N_CH = 4 and 19,579 at N_CH = 2, so N_CH = 4 is nearest the
   30,000-cell estimate and is built.
-- Sign-off passes lock, design, size, structure, equiv, crossings, placement, parasitics, corners,
-  sdc, constrained, exceptions, coverage, power and gatesim on the routed chip.
-- Floorplan on the frozen outline, pad ring, power grid, scan (8 chains, 11 lockup latches, no
-  chain or tree run ending on a synchronizer's first stage), clock trees with SRAM clock taps and
-  clock gates on earlier tree nets, the forwarded `tx_clk`, routing, seal ring and tiled fill.
+- Sign-off passes lock, design, size, structure, equiv, crossings, placement, macros, parasitics,
+  corners, sdc, constrained, exceptions, bench, coverage, mutants, gatesim, rtl, power, grid and ir
+  on the routed chip (grid and ir read FAIL in that run only because their pending rows from the
+  first chip were still listed; the rows are removed).
+- Floorplan on the frozen outline with the north SRAMs facing south (doc/floorplan.rst), pad ring,
+  power grid, scan (8 chains, 9 lockup latches, no chain or tree run ending on a synchronizer's
+  first stage), clock trees with SRAM clock taps within 0.4 ns of their clock's latest register
+  and clock gates on earlier tree nets, the forwarded `tx_clk`, routing (no global-route
+  overflow, 4 router violations), seal ring and tiled fill; signal ports on their bond pads'
+  Metal5 plate; supply pins of every cell connected (sign-off grid passes).
 - Own checks (scripts/checks.mk, run by `make signoff`), each seen to fail on a planted fault:
   clock insertion and skew per domain, mode and corner; hold-buffer area; TopMetal2 spacing; scan
   shift through every chain; four-state reset simulation of the RTL and the netlist; the floorplan
@@ -63,19 +71,23 @@ Closed:
   is needed.
 
 Open (each with its figure in signoff/pending):
-- Routing congestion in the corridor between the top bank row and the north SRAMs, over the
-  table and bank 2: the placer splits the combiner and the register file's channel settings
-  across the top row. The detailed route did not converge (4 to 17 minutes an iteration from the
-  9th on), so the first pass was capped at 10 iterations: 694 violations, nets detoured up to
-  1 pF, and from them the sign-off slack, slew, capacitance and clock misses. The next run needs
-  the datapath kept to one side of the top row (runs/detailed_route.rst).
-- The ECO stage (flow/eco.tcl) has not completed on a routed database; the antenna repair after
-  detailed routing was left out of the capped pass.
-- The output pads' hold delay cells had their supply pins unconnected (fixed in the flow, not yet
-  rebuilt).
+- Timing, electrical and clock items: nets between the north band and the spine run round the top
+  bank row through its east channel (355 nets over 1 mm longer than the estimate, up to 8.5 mm;
+  5.58 m of global route against 2.37 m of half-perimeter), and the placer, the resizer and the
+  clock tree builder see them as straight lines (runs/north_srams_south.rst). Tried and not in
+  the flow: register groups on either side of the row, and a clk_core branch through the channel
+  for the north band; the branch makes the tree honest but puts clk_core insertion at 3.8 to
+  4.4 ns, over the 3.5 ns limit, from the east pad at the spine's mid-height.
+- The ECO's repair (flow/eco.tcl, ECO_REPAIR=1) took setup from -11.14 to -5.91 ns and hold to
+  +0.05 ns on a copy of the routed database, but its detailed route stopped with DRT-1010 (a
+  non-orthogonal Metal2 wire at the top row's pin edge); the routed database carries no ECO.
+- Antennas: the repair after detailed routing inserted 1,107 diodes and stalled the router; left
+  out (172 nets over).
+- Routing, DRC and LVS: see signoff/pending (the router's last violations are Metal5 shorts with
+  the SRAMs' supply stripes, which join VDD, VSS and two signals in LVS).
 - Hand-off views (`make handoff`) were tried on the clock-tree database only.
-- spi_mosi meets its 22.5 ns input budget with 0.46 ns to spare after the tree, which rests on the
-  SCLK tree's insertion.
+- spi_mosi meets its 22.5 ns input budget only through the SCLK tree's insertion (+0.53 ns after
+  the tree).
 
 ## Building
 
@@ -92,7 +104,7 @@ and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 k
 | `make pad-list` | the pad list with bond order |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` took 11 min 36 s on 8 threads from a clean clone at commit 680e778.
+`make ci` (`bash .ci/run`) took 10 min 58 s on 8 threads from a clean clone at commit 920cb00.
 
 ## Layout of the repository
 
