@@ -10,8 +10,8 @@ about 36,700 standard cells after routing, seal ring and fill.
 
 ![routed chip with seal ring, from the GDS](runs/kholm_ti_routed.png)
 
-The design is **not signed off** (verdict SIGNOFF FAIL, runs/signoff.rst). The second full pass, on the floorplan with the north SRAMs
-facing south, routes to 4 router violations with no global-route overflow, but sign-off timing,
+The design is **not signed off** (verdict SIGNOFF FAIL, runs/signoff.rst). The second full
+pass, on the floorplan with the north SRAMs facing south, routes to 4 router violations with no global-route overflow, but sign-off timing,
 electrical, clock, antenna, routing, DRC and LVS items fail (see Status and signoff/pending).
 The cause of most of them is one: nets between the north band and the spine run round the top
 bank row, which the placer, the resizer and the clock tree builder take for straight lines.
@@ -84,7 +84,11 @@ Open (each with its figure in signoff/pending):
 - Antennas: the repair after detailed routing inserted 1,107 diodes and stalled the router; left
   out (172 nets over).
 - Routing, DRC and LVS: see signoff/pending (the router's last violations are Metal5 shorts with
-  the SRAMs' supply stripes, which join VDD, VSS and two signals in LVS).
+  the SRAMs' supply stripes, which join VDD, VSS and two signals in LVS; a reroute of those nets
+  outside the SRAM routing views did not converge). DRC: Metal1 and Metal2 density fall short
+  where fill is blocked (SRAMs, keep-out), and 24 TopVia2 markers at two pad straps, fixed in the
+  flow for the next floorplan run. The kit's extra DRC rules are left out, as at a release over
+  10,000 cells.
 - Hand-off views (`make handoff`) were tried on the clock-tree database only.
 - spi_mosi meets its 22.5 ns input budget only through the SCLK tree's insertion (+0.53 ns after
   the tree).
