@@ -10,11 +10,12 @@ about 36,700 standard cells after routing, seal ring and fill.
 
 ![routed chip with seal ring, from the GDS](runs/kholm_ti_routed.png)
 
-The design is **not signed off** (verdict SIGNOFF FAIL, runs/signoff.rst). The second full
-pass, on the floorplan with the north SRAMs facing south, routes to 4 router violations with no global-route overflow, but sign-off timing,
-electrical, clock, antenna, routing, DRC and LVS items fail (see Status and signoff/pending).
-The cause of most of them is one: nets between the north band and the spine run round the top
-bank row, which the placer, the resizer and the clock tree builder take for straight lines.
+The design is **not signed off** (verdict SIGNOFF FAIL, runs/signoff.rst). The second full pass, on
+the floorplan with the north SRAMs facing south, routes to 4 router violations with no global-route
+overflow, but sign-off timing, electrical, clock, antenna, routing, DRC and LVS items fail (see
+Status and signoff/pending). The cause of most of them is one: nets between the north band and the
+spine run round the top bank row, which the placer, the resizer and the clock tree builder take for
+straight lines.
 
 ## Targets and results
 
