@@ -109,7 +109,7 @@ and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 k
 | `make pad-list` | the pad list with bond order |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 10 min 58 s on 8 threads from a clean clone at commit 920cb00.
+`make ci` (`bash .ci/run`) took 9 min 11 s on 8 threads from a clean clone at commit 27e8e53.
 
 ## Layout of the repository
 
