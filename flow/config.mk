@@ -75,6 +75,15 @@ export PLACE_SETUP_MARGIN   ?= 0.1
 # against 292 without them, and placement ended at -4.77 ns; off until the cut follows the
 # registers (runs/detailed_route.rst).
 export PLACE_REGIONS        ?= 0
+# Nets across a bank row are buffered in the row's channel, and global placement runs again
+# with the buffers held (flow/channel_buffers.tcl).
+export CHANNEL_BUFFERS      ?= 1
+# The combiner in a region at the top row's channel mouth (flow/combiner_region.tcl). Tried
+# once: global placement diverged (GPL-0305) and, with a larger box, refused the region at
+# 153% utilization (GPL-0301); off (runs/channel_buffers.rst).
+export COMBINER_REGION      ?= 0
+# timing repair keeps the channel buffers
+export SKIP_BUFFER_REMOVAL   = 1
 export SCAN_CHAINS          = 8
 export SKIP_REPORT_METRICS ?= 1
 
@@ -91,6 +100,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN    ?= 0.3
 export HOLD_SLACK_MARGIN     ?= 0.1
 export TX_HOLD_MARGIN        ?= 0.1
+# clk_core sinks beyond the bank rows on branch buffers at the channels' mouths (cts_pre.tcl)
+export CLOCK_BRANCHES        ?= 1
 export CLOCK_WINDOW          ?= 0.3
 export CLOCK_SRAM_SPAN       ?= 0.4
 

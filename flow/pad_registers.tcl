@@ -125,6 +125,11 @@ foreach entry [::kh::read_pad_list $::env(PAD_LIST)] {
 }
 puts "Pad registers: $placed flops fixed in front of their pads."
 
+# the combiner beside the channel's north mouth (COMBINER_REGION)
+if { [::kh::env_or COMBINER_REGION 0] } {
+  source [file join [file dirname [info script]] combiner_region.tcl]
+}
+
 # register groups on either side of the top bank row, for global placement only (PLACE_REGIONS)
 if { [::kh::env_or PLACE_REGIONS 0] } {
   source [file join [file dirname [info script]] place_regions.tcl]

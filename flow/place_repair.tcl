@@ -3,7 +3,7 @@
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 
 detailed_placement
 optimize_mirroring
