@@ -127,6 +127,8 @@ set ::kh::keepout [lmap value $::kh::keepout { ::kh::fix $value }]
 set ::kh::anchor(spine) [::kh::fix [expr { ($::kh::bottom_row_top + $::kh::top_row_y) / 2.0 }]]
 set ::kh::anchor(spine_top) $::kh::top_row_y
 set ::kh::anchor(spine_bottom) $::kh::bottom_row_top
+set ::kh::anchor(north_band) $::kh::top_row_top
+set ::kh::anchor(top_channel) [::kh::fix [expr { ($::kh::top_row_y + $::kh::top_row_top) / 2.0 }]]
 
 # pad list as { side name position }
 proc ::kh::read_pad_list { path } {
