@@ -7,6 +7,87 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# The root of clk_core. The tree builder treats the three branch buffers of cts_pre.tcl as
+# the sinks of a tree of their own, which it built four buffers deep for three loads: the
+# branches came 2.1 to 2.5 ns after the pad, and every register at least 4.4 ns. That tree is
+# replaced by a buffer at the pad, which drives the spine and north branches, and by a chain
+# of repeaters along the spine and down the bottom row's channel to the south branch.
+if { [::kh::env_or CLOCK_BRANCHES 1] } {
+  set root [$block findNet $::kh::clock_root_net]
+  set branches {}
+  foreach name { clk_core_spine_branch clk_core_north_branch clk_core_south_branch } {
+    lappend branches [$block findInst $name]
+  }
+  set removed 0
+  set nets [list $root]
+  while { [llength $nets] > 0 } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { ![$iterm isInputSignal] || $inst in $branches } {
+          continue
+        }
+        if { ![::kh::is_buffer $inst] } {
+          utl::error FLW 973 "Clock root net [$net getName] drives [$inst getName], not a buffer."
+        }
+        set out [[$inst findITerm X] getNet]
+        lappend next $out
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+      if { $net ne $root } {
+        odb::dbNet_destroy $net
+      }
+    }
+    set nets $next
+  }
+  # a buffer at the pad, so that the pad cell drives one input
+  set pad_net $root
+  set root_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_core_root_buffer]
+  set root [odb::dbNet_create $block clk_core_root]
+  $root setSigType CLOCK
+  foreach iterm [$pad_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  [$root_buffer findITerm A] connect $pad_net
+  [$root_buffer findITerm X] connect $root
+  set pad_driver [::kh::driver $pad_net]
+  set py [expr { ([[$pad_driver getBBox] yMin] + [[$pad_driver getBBox] yMax]) / 2 }]
+  $root_buffer setLocation [::kh::dbu [::kh::snap [expr { $::kh::core_urx - 20.0 }] $::kh::site_width]] \
+    [::kh::dbu [::kh::snap [::kh::um $py] $::kh::row_height]]
+  $root_buffer setPlacementStatus PLACED
+  # Repeaters every 800 um from the top row's channel along the spine, on Metal5; the last
+  # drives the south branch down the bottom row's channel, which has no rows.
+  set south [$block findInst clk_core_south_branch]
+  set channel_x [::kh::um [lindex [$south getLocation] 0]]
+  set spine_y [::kh::snap $::kh::anchor(spine) $::kh::row_height]
+  set previous $root
+  set index 0
+  for { set x [expr { $::kh::core_urx - 20.0 }] } { $x > $channel_x + 400.0 } { set x [expr { $x - 800.0 }] } {
+    set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_core_root_repeater_$index]
+    set net [odb::dbNet_create $block clk_core_root_$index]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm X] connect $net
+    $repeater setLocation [::kh::dbu [::kh::snap $x $::kh::site_width]] [::kh::dbu $spine_y]
+    $repeater setPlacementStatus PLACED
+    set previous $net
+    incr index
+  }
+  foreach branch $branches {
+    set net [expr { [$branch getName] eq "clk_core_south_branch" ? $previous : $root }]
+    [$branch findITerm A] connect $net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "Clock tree: root tree of $removed buffers replaced by a pad buffer and $index repeaters\
+    to the south branch."
+}
+
 proc ::kh::pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -84,7 +165,8 @@ proc ::kh::tree_nets { clock } {
       continue
     }
     set driver [::kh::driver $net]
-    if { $driver eq "NULL" || [string match *_clock*_buffer [[$driver getInst] getName]] } {
+    if { $driver eq "NULL" || [string match *_clock*_buffer [[$driver getInst] getName]] ||
+         [string match clk_core_root* [[$driver getInst] getName]] } {
       continue
     }
     set loads [expr { [llength [$net getITerms]] - 1 }]
@@ -119,21 +201,40 @@ proc ::kh::tree_nets { clock } {
   return $nets
 }
 
-# tree net whose buffered copy best reaches a target arrival near a pin
+# the part of the core a point lies in, parted by the bank rows: north, spine or south
+proc ::kh::core_part { x y } {
+  set y [::kh::um $y]
+  if { $y >= $::kh::top_row_top } {
+    return north
+  }
+  if { $y <= $::kh::bottom_row_y } {
+    return south
+  }
+  return spine
+}
+
+# Tree net whose buffered copy best reaches a target arrival near a pin. Only nets driven
+# from the pin's own part of the core count, since a net across a bank row is routed through
+# its channel, however near it looks.
 proc ::kh::pick_net { candidates target pin stage_delay } {
   lassign [::kh::centre $pin] px py
+  set part [::kh::core_part $px $py]
   set best ""
   foreach candidate $candidates {
     lassign $candidate net driver
     lassign [::kh::centre $driver] dx dy
+    if { [::kh::core_part $dx $dy] ne $part } {
+      continue
+    }
     set distance [::kh::um [expr { abs($px - $dx) + abs($py - $dy) }]]
-    # a near net that comes early is best, since delay cells make up the rest; a late one
-    # cannot be mended
+    # a near net that comes a little early is best, since delay cells make up the rest; a
+    # late one cannot be mended. The root chain is left out, since a gate on it needed
+    # 2.7 ns of delay cells, which overshot at the slow corner and fell short at the fast one.
     set gap [expr { $target - [::kh::late $driver] - $stage_delay }]
     if { $gap < -0.05 } {
       set score [expr { 100.0 - $gap }]
     } else {
-      set score [expr { 0.001 * $distance + 0.1 * $gap }]
+      set score [expr { 0.001 * $distance + 0.5 * $gap }]
     }
     if { $best eq "" || $score < [lindex $best 0] } {
       set best [list $score $net]
@@ -503,7 +604,7 @@ estimate_parasitics -placement
 # Legalising the hold buffers moved cells up to 330 um and cost the reset fanout 0.27 ns, so
 # setup is repaired once more on the legal placement, with the margin that global routing
 # takes back.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 utl::info FLW 971 "Placement violations after the clock tree: [check_placement -verbose]."
 estimate_parasitics -placement
