@@ -41,14 +41,18 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The routers take the SRAMs' routing views, as in the route stage: with their own views the
+# first trial's detailed route stopped on a non-orthogonal Metal2 wire at the top row's pin
+# edge (DRT-1010), and a reroute made new shorts over the SRAMs' straps.
 remove_fillers
+source [file join [file dirname [info script]] route_pre.tcl]
 global_route -start_incremental
 
 # the resizer takes its wire model for new buffers from the platform
 source $::env(PLATFORM_DIR)/setRC.tcl
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_buffer_removal -verbose
 
 # Only the new and resized cells move in legalisation; every other cell keeps its place and
 # its wiring.
@@ -98,6 +102,7 @@ for { set round 0 } { $round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] } 
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+source [file join [file dirname [info script]] route_post.tcl]
 
 filler_placement $::env(FILL_CELLS)
 check_placement
