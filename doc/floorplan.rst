@@ -185,8 +185,14 @@ the pad frame (up to 20 um short of the pads' inner edge) by obstructions on Met
    * - east
      - 9 (``core_clk``, ``rst_n``, SPI, ``irq``, ``scan_en``, ``test_mode``)
      - 4
-     - ``core_clk`` at the spine's mid-height (y 1732.74)
-     - 136 below the spine, 548 above
+     - ``core_clk`` at the top row's mid-height (y 2271.39), ``spi_sclk`` at the top row's
+       upper edge (y 2584.74)
+     - 337 below ``core_clk``, 104 up to ``spi_sclk``, 120 above
+
+The SPI pads and ``irq`` stand at the north end of the east side, beside the register file,
+which the placer puts at the north band's east end, next to the mappers, the combiner and the
+table that it sets. ``core_clk`` enters beside the top row's channel, midway between the north
+band and the spine, so that both branches of its tree start about 300 um from the pad.
    * - west
      - 14 (``txd_q``)
      - 4
@@ -301,6 +307,18 @@ in turn from north to south, with a lockup latch where a chain changes clock tre
 a synchronizer's first stage. Chain k enters on ``rxe_label[k]`` and leaves through the tie in front
 of ``txd_i[k]``, whose place the stitcher records in the database.
 
+Nets across a bank row run through that row's channel, however short their half-perimeter,
+so ``flow/channel_buffers.tcl`` buffers them there. After a first global placement, every
+signal net with pins on both sides of a row gets an ``sg13g2_buf_4`` in the row's channel,
+which drives the pins on the far side from the driver. Global placement then runs again with
+the buffers held, so that the placer, the resizer and the clock tree builder see each part of
+such a net where it will be routed. The channels hold no logic: their rows are removed but for
+the rows that take the buffers side by side, since the crossing nets need the tracks. Timing
+repair runs with buffer removal off everywhere in the flow, so that it keeps them. A clock gate
+whose registers lie on both sides of a row gets a copy on each further side, on the same clock
+and enables. On the current placement 266 nets cross the top row and 27 the bottom row, and 15
+more and 13 scan links are buffered after the second placement and the stitching.
+
 After detailed placement the flow repairs setup at the slow corner with placement parasitics
 and a margin of 0.1 ns (``flow/place_repair.tcl``), reading the flow's constraints again, since
 their scan-link exception matches only once the chains are stitched. The flow's constraints
@@ -312,16 +330,41 @@ sign-off.
 Clock trees
 -----------
 
-``clk_core`` enters at the east pad at spine height and ``clk_rx`` and ``clk_spi`` leave the
-test clock muxes. The tree builder places ``sg13g2_buf_16`` every 300 um along the trunks and
-groups registers in clusters of at most 8, which the kit's fanout limit of 8 requires of clock
-nets too. No spacing rule is given to the clock nets, because the north band has no tracks to
-spare for them.
+``clk_core`` enters at the east pad beside the top row's channel, and ``clk_rx`` and
+``clk_spi`` leave the test clock muxes. ``clk_core`` is split into three branches before the
+tree is built (``flow/cts_pre.tcl``), each an ``sg13g2_buf_16`` on which the tree builder
+starts a tree of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - place
+     - sinks
+   * - north
+     - north mouth of the top row's channel
+     - everything north of the top row
+   * - spine
+     - south mouth of the top row's channel
+     - the spine and the channels
+   * - south
+     - south mouth of the bottom row's channel
+     - everything south of the bottom row, and the output registers of the west pads
+
+From a branch at a channel's mouth, every path to its sinks runs the way it will be routed.
+After the build, ``flow/cts_post.tcl`` replaces the builder's own tree over the three branch
+buffers, which was four buffers deep for three loads, by a buffer at the pad that drives the
+north and spine branches and a chain of four ``sg13g2_buf_16`` about 800 um apart along the
+spine to the south branch. Clock nets are routed on Metal4 and Metal5, whose resistance is a
+quarter of Metal2's, and the tree builder and the placement estimates take those layers'
+figures (``flow/clock_rc.tcl``). The tree builder places ``sg13g2_buf_16`` every 300 um along
+the trunks and groups registers in clusters of at most 8, which the kit's fanout limit of 8
+requires of clock nets too. No spacing rule is given to the clock nets.
 
 The builder balances the tree to the clock gates' inputs against the tree to the free
 registers, but not the gates and the trees below them. ``flow/cts_post.tcl`` therefore balances
 the built tree at the slow corner. The latest register of each clock sets its target, and the
-registers of every leaf net that arrive more than 0.4 ns (``CLOCK_WINDOW``) before it are moved
+registers of every leaf net that arrive more than 0.3 ns (``CLOCK_WINDOW``) before it are moved
 behind delay cells and a copy of the leaf's driver, so that none passes the target.
 
 The SRAM clock pins are kept off the tree while it is built, since the builder would balance
@@ -342,23 +385,23 @@ the input pins' hold margin, within the skew limit of 0.6 ns.
      - fast corner (ns)
      - skew, fast (ns)
    * - ``clk_core``
-     - 3,864
-     - 2.81 to 3.33
-     - 0.51
-     - 1.58 to 1.98
-     - 0.40
+     - 3,861
+     - 2.31 to 2.91
+     - 0.60
+     - 1.05 to 1.46
+     - 0.41
    * - ``clk_rx``
-     - 110
-     - 2.03 to 2.39
-     - 0.36
-     - 0.99 to 1.30
-     - 0.31
+     - 111
+     - 1.85 to 2.07
+     - 0.22
+     - 0.83 to 1.03
+     - 0.20
    * - ``clk_spi``
-     - 49
-     - 1.89 to 2.25
-     - 0.37
-     - 1.00 to 1.21
-     - 0.21
+     - 51
+     - 1.44 to 1.60
+     - 0.17
+     - 0.67 to 0.75
+     - 0.09
 
 The flow reads its constraints again once the tree is built, with ``::clock_tree_built`` set,
 so that the port budgets follow the tree, and then repairs setup and hold with margins of
@@ -383,19 +426,22 @@ them, so the flow's own repair leaves the output bus out.
      - output setup slack (ns)
      - output hold slack (ns)
    * - slow
-     - 3.88 to 4.39
-     - +0.60
-     - +2.26
+     - 3.71 to 4.24
+     - +0.75
+     - +2.16
    * - fast
-     - 1.69 to 1.83
-     - +3.73
+     - 1.67 to 1.79
+     - +3.82
      - +0.11
 
 Routing
 -------
 
-Signals use Metal2 to Metal5. The global router derates Metal2 by 0.65 and Metal3 by 0.5,
-since the cells' pins crowd them, and Metal4 and Metal5 by 0.15. A region derating of the
+Signals use Metal2 to Metal5, clock nets Metal4 and Metal5. The global router derates Metal2
+and Metal3 by 0.5, since the cells' pins crowd them, Metal4 by 0.05 and Metal5 by 0.15. The
+channels carry every net across the bank rows on Metal2 and Metal4 and hold no logic; at the
+earlier derating of 0.65 and 0.15 the top row's channel, 148 um wide, had about 370 vertical
+tracks against 346 crossing nets and the clock, and overflowed. A region derating of the
 channels was tried and removed: it underflowed the router's capacity (GRT-0113).
 
 The SRAMs block Metal1 to Metal3 entirely, while on Metal4 they have supply straps 2.3 um wide
@@ -406,8 +452,8 @@ obstruction of the block (``flow/route_pre.tcl``); after detailed routing the SR
 own views back and the copies are removed (``flow/route_post.tcl``). With the north SRAMs
 facing south, global routing ends with no overflow and detailed routing with 4 violations
 (``runs/north_srams_south.rst``). The top row leaves one way between the north band and the
-spine, its east channel, so nets between them run round the row; the placer and the resizer
-take them for straight lines, which is the main open item of the layout.
+spine, its east channel, which the channel buffers make the placer, the resizer and the tree
+builder see (``runs/channel_buffers.rst``).
 
 The port of each signal pad keeps one pin, on its bond pad; the pad placer also gives it one on
 the pad cell, and the detailed router stops on a port with two pins. After routing, the ECO
