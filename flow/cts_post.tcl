@@ -507,6 +507,25 @@ foreach entry $::kh::sram_clocks {
   incr count
 }
 
+# test clock muxes, so that in the test modes the registers behind them come with clk_core's
+foreach name $::kh::test_muxes {
+  set mux [$block findInst $name]
+  set functional [$mux findITerm A0]
+  set output [$mux findITerm X]
+  set clock [get_name [lindex [get_property [get_pins [::kh::pin_name $output]] clocks] 0]]
+  set tree_delay [expr { $::kh::latest_register($clock) - [::kh::late $output] }]
+  set mux_delay [expr { [::kh::late $output] - [::kh::late $functional] }]
+  set target [expr { $::kh::latest_register(clk_core) - 0.5 * $window - $tree_delay - $mux_delay }]
+  set pin [$mux findITerm A1]
+  if { ![info exists tree(clk_core)] } {
+    set tree(clk_core) [::kh::tree_nets clk_core]
+  }
+  set tree_net [::kh::pick_net $tree(clk_core) $target $pin $stage_delay]
+  set buffer [::kh::hang $pin $tree_net test_clock_$count]
+  lappend hung [list $pin $buffer clk_core $target 0]
+  incr count
+}
+
 # tx_clk from the tree net of the output registers' leaf
 set tx_pad [$block findInst $::kh::tx_clock_pad]
 set outputs {}

@@ -21,6 +21,19 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [llength $::kh::sram_clocks] SRAM clock pins taken off the clock nets."
 
+# The test clock muxes' clk_core inputs are taken off too: in the test modes they start the
+# clk_rx and clk_spi trees, which would then come a whole tree after the clk_core registers.
+# cts_post.tcl hangs them on a tree net early by that tree's delay.
+set ::kh::test_muxes {}
+foreach name { u_core.u_clkmux_rx.u_cell u_core.u_clkmux_spi.u_cell } {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 974 "No test clock mux $name."
+  }
+  lappend ::kh::test_muxes $name
+  [$inst findITerm A1] disconnect
+}
+
 # tx_clk leaves from the output registers' leaf, which exists only after the build
 set ::kh::tx_clock_pad [[::kh::pad_of_port $block tx_clk] getName]
 set iterm [[$block findInst $::kh::tx_clock_pad] findITerm c2p]

@@ -100,3 +100,32 @@ insertion of every register after balancing (4.1 to 5.0 ns); on Metal5 the branc
 Open after run C: the clk_core skew after global routing (0.65 ns slow) is over the 0.6 ns
 limit, since the balancing reads the placement estimate; the chain keeps the south branch
 latest. Detailed routing, the ECO and sign-off follow in ``signoff.rst``.
+
+Test clock muxes
+----------------
+
+In the test modes ``clk_core`` reaches the clk_rx and clk_spi registers through the test clock
+muxes, whose clk_core inputs the tree builder had balanced as sinks of the north branch, so that
+the clk_rx tree came a whole tree after the clk_core registers. On run C's global route the
+capture-mode hold slack at the fast corner was -0.29 ns on the FIFO pointers' synchronizers,
+which the flow, repairing the functional mode only, does not see. ``flow/cts_pre.tcl`` now takes
+the muxes' clk_core inputs off the tree and ``flow/cts_post.tcl`` hangs each on a clk_core net
+early by its tree's delay. Run D is run C's placement with this change, to the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (after the tree, placement parasitics)
+     - run C
+     - run D
+   * - capture-mode hold, fast corner (ns)
+     - -0.30
+     - -0.07
+   * - clk_core setup, slow (ns)
+     - +0.09
+     - +0.06
+   * - clk_rx insertion, slow (ns)
+     - 1.85 to 2.07
+     - 1.69 to 1.96
+
+The routed chip of this record is run C's, built before this change; run D was not routed.
