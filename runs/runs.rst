@@ -15,6 +15,29 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run D: run C's placement, test clock muxes hung early (``channel_buffers``), N_CH = 4
+     - clock tree
+     - +0.06 / 0 after the tree
+     - +0.015 (fast); capture mode -0.07 (fast)
+     - not run
+     - not run
+     - clk_rx 1.69 to 1.96 ns
+   * - run B: channel buffers, channels' rows removed, router derating 0.65 / 0.15
+       (``channel_buffers``), N_CH = 4
+     - global route, stopped
+     - placement -0.98 / -3.3 (clk_spi, met after the tree)
+     - not run
+     - 1,354 congested edges after 10 rounds, in the top row's channel
+     - not run
+     - 346 nets across the top row, 34 across the bottom row
+   * - run A: channel buffers, channels open to logic, clk_core branches (``channel_buffers``), N_CH = 4
+     - global route
+     - -5.66 / -246 at global route; +0.31 / 0 after the tree
+     - -1.03 (fast, global route)
+     - 0 after 40 rounds (9.3 minutes)
+     - not run
+     - 185 nets over 1 mm longer than their half-perimeter; about 3,600 cells in the top row's
+       channel
    * - register groups on either side of the top row (``PLACE_REGIONS=1``), clk_core north branch
        (``CLOCK_NORTH_BRANCH=1``), repair at global route (``north_srams_south``), N_CH = 4
      - global route with repair, stopped for time
