@@ -97,9 +97,53 @@ insertion of every register after balancing (4.1 to 5.0 ns); on Metal5 the branc
 1.5 ns earlier. Against the second routed chip, global-route setup slack went from -6.48 to
 -0.41 ns and the clk_core skew from 2.56 to 0.65 ns (``make timing-report TIMING_STAGE=grt``).
 
-Open after run C: the clk_core skew after global routing (0.65 ns slow) is over the 0.6 ns
-limit, since the balancing reads the placement estimate; the chain keeps the south branch
-latest. Detailed routing, the ECO and sign-off follow in ``signoff.rst``.
+Open after run C's global route: the clk_core skew (0.65 ns slow) is over the 0.6 ns limit,
+since the balancing reads the placement estimate, and the chain keeps the south branch latest.
+
+Run C routed
+------------
+
+Detailed routing ended with no violation after 10 iterations (20 min 19 s at 12 threads),
+against 4 left after 64 iterations on the second routed chip. The ECO stage, now with the SRAMs'
+routing views in its routers, found and repaired with the extracted parasitics::
+
+    ECO before repair:
+    worst slack max -1.73
+    worst slack min -0.15
+    tns max -13.86
+    [INFO RSZ-0038] Inserted 254 buffers in 113 nets.
+    [INFO RSZ-0032] Inserted 111 hold buffers.
+    ECO: 3884 nets to route again.
+
+Setup repair stopped at -0.333 ns by its own estimate (3 endpoints). The incremental detailed
+route reached no violation, and the antenna repair after it ran its three rounds, each with a
+detailed route that ended clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets over the antenna ratio
+     - diodes inserted
+   * - 1
+     - 360
+     - 809
+   * - 2
+     - 51
+     - 83
+   * - 3
+     - 21
+     - 22
+   * - after
+     - 12
+     - none
+
+The extraction after the ECO then gave setup -1.76 ns (TNS -13.77) and hold +0.01 ns. The
+diodes and the rerouted nets came after the repair, which sized the cells for the wiring before
+them: on the worst path a ``sg13g2_nor4_2`` drives 0.26 pF with a 3.39 ns slew into a channel
+buffer, on the datapath's soft reset from the register file through both sides of the top row
+to the seed logic. The repair belongs after the antenna rounds, with one more incremental route;
+that was not run. The sign-off run on this database is in ``signoff.rst``.
 
 Test clock muxes
 ----------------
