@@ -138,12 +138,18 @@ detailed route that ended clean:
      - 12
      - none
 
-The extraction after the ECO then gave setup -1.76 ns (TNS -13.77) and hold +0.01 ns. The
-diodes and the rerouted nets came after the repair, which sized the cells for the wiring before
-them: on the worst path a ``sg13g2_nor4_2`` drives 0.26 pF with a 3.39 ns slew into a channel
-buffer, on the datapath's soft reset from the register file through both sides of the top row
-to the seed logic. The repair belongs after the antenna rounds, with one more incremental route;
-that was not run. The sign-off run on this database is in ``signoff.rst``.
+The extraction after the ECO then gave setup -1.76 ns (TNS -13.77) and hold +0.01 ns. On the
+worst path a ``sg13g2_nor4_2`` drives 0.26 pF with a 3.39 ns slew into a channel buffer, on the
+datapath's soft reset from the register file through both sides of the top row to the seed
+logic. To tell the antenna rounds from the incremental route, a second ECO pass ran on a copy of
+the final database with the antenna rounds off (``ECO_ANTENNA_ROUNDS=0``, build ``kholm_e2``): its
+repair inserted 350 buffers in 289 nets and 25 hold buffers and reached +0.06 ns setup by its
+own estimate, and after the incremental route of its 3,959 nets the extraction gave -3.73 ns
+(TNS -149.5) and hold +0.05 ns, with no diode added. The loss therefore comes with the
+incremental route of the repaired nets around the routing already in place, not with the
+diodes; its paths were not traced in this session. Repair with global-route parasitics before
+detailed routing, which took over an hour on the first floorplan and should now be short (global
+routing takes 3 minutes), is the next step. The sign-off run on this database is in ``signoff.rst``.
 
 Test clock muxes
 ----------------
