@@ -5,7 +5,8 @@ The plan was read against the statement of work by readers who had no part in it
 concrete cases through it. Every finding below was shown with a failing case. The fix is in the
 specification (Kholm-TI specification and Kholm-TI interface) and the last column names the test or
 run that covers it. R1 to R12 come from the first reading of the plan, R13 to R17 from a second
-reading.
+reading, and R18 to R22 from a reading of the floorplan change that buffers the nets across the
+bank rows in the channels and splits the core clock into branches (doc/floorplan.rst).
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +148,44 @@ reading.
      - A request and acknowledge toggle handshake with a pending bit carries every overflow to the
        status bit, which sets again after it has been cleared.
      - bench run ``test=overflow``: two overflows with a clear between
+   * - R18
+     - With every net across a bank row buffered in its channel and the channel free of logic, the
+       top row's channel is crossed by 319 to 403 nets at each horizontal cut, against about 370
+       vertical tracks at the router's derating of Metal2 (0.65) and Metal4 (0.15).
+     - high
+     - Metal2 and Metal4 derating eased to 0.5 and 0.05, which the empty channels allow. Moving the
+       combiner's logic to one side of the row (a placement region) was tried and made global
+       placement diverge.
+     - global route of run C: no overflow after 5 extra rounds, 49 nets over 1 mm of detour
+       (``runs/channel_buffers.rst``)
+   * - R19
+     - clk_core insertion reaches 3.4 to 3.9 ns after the tree, and 5.2 ns after global routing,
+       because every leaf is padded up to the latest register, which the feed through the channel
+       and the repeater chain to the south branch make late.
+     - high
+     - ``core_clk`` moved beside the top row's channel; clock nets on Metal4 and Metal5, with those
+       layers' RC in the estimates.
+     - own clock-tree check on the routed chip: insertion 2.45 to 3.44 ns
+   * - R20
+     - clk_core skew at the fast corner is 0.69 ns after the tree, since the balancing reads the slow
+       corner only and the chain to the south branch is mostly wire.
+     - high
+     - Chain on Metal5 with repeaters 800 um apart. Balancing at both corners is not done.
+     - own clock-tree check: 0.42 ns at the fast corner routed; 1.00 ns at the slow corner, open
+   * - R21
+     - The output registers of the west pads beside the spine hang on the spine branch while
+       ``tx_clk`` and the other output registers hang on the south branch, so output hold fails
+       on ``txd_q[13]``.
+     - medium
+     - Every output register takes the south branch.
+     - sign-off slack: output hold -0.15 ns on 11 outputs at the fast corner, open (the output
+       delay cells are set on the tree's estimate)
+   * - R22
+     - In the test modes the clk_rx registers come 4 ns after the pad, behind the test clock mux
+       that the tree builder balanced as a sink, and capture-mode hold fails on the FIFO pointers'
+       synchronizers, which the flow's functional-mode repair does not see.
+     - medium
+     - The muxes' clk_core inputs are taken off the tree and hung on a net early by the tree behind
+       them.
+     - run D after the tree: capture-mode hold -0.30 to -0.07 ns at the fast corner; sign-off of
+       run C (without it): -0.37 ns
