@@ -15,6 +15,16 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run C: channel buffers, channels free of logic, router derating 0.5 / 0.05, clock nets on
+       Metal4 and Metal5, clk_core branches with a rebuilt root, ECO with repair and antenna
+       rounds in the SRAMs' routing views, GDS, full sign-off (``channel_buffers``, ``signoff``),
+       N_CH = 4
+     - sign-off, not passed
+     - -1.76 / -20.4 (extracted, sign-off); -0.41 / -1.19 at global route; +0.09 / 0 after the tree
+     - +0.01 (ECO's extraction); sign-off: functional met at fast, -0.37 in shift and capture
+     - 0 after 5 extra rounds (3.2 minutes at 12 threads)
+     - no router violation after 10 iterations (20 minutes); sign-off decks clean but density (running)
+     - 645,651 um2 in 38,372 cells, 53.1%; clk_core routed 2.45 to 3.44 ns, skew 1.00 ns
    * - run D: run C's placement, test clock muxes hung early (``channel_buffers``), N_CH = 4
      - clock tree
      - +0.06 / 0 after the tree

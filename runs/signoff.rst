@@ -1,5 +1,67 @@
+Sign-off of the third routed chip
+=================================
+
+The full sign-off run (``signoff run signoff/kholm_ti.toml -j 14 --record``) ran at commit df316cc
+on the routed database of run C (``channel_buffers.rst``): channel buffers, channels free of logic,
+clk_core in branches from the channels' mouths with its nets on Metal4 and Metal5, placement,
+clock tree, routing and ECO with the flow of commit 452dc9f, and the GDS with seal ring and
+tiled fill of that commit's ``flow/chip_gds.py``. The kit's extra DRC rules are left out, as at a
+release over 10,000 cells. Its verdict and the figures for ``runs/signoff.csv`` come at the end of the run, whose DRC
+density deck was still running when this record was written (about 90 minutes into the run);
+``runs/signoff.csv`` still holds the second chip's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, design, size, structure, equiv, crossings, placement, macros, grid, ir, parasitics,
+       corners, sdc, constrained, exceptions, bench, coverage, mutants, gatesim, rtl, power
+     - pass
+     - static drop VDD 0.23% (2.78 mV), VSS 0.22% (2.63 mV)
+   * - routing
+     - pass (reads FAIL on the second chip's pending row, now removed)
+     - no router marker, no short or open traced
+   * - slack
+     - fail (pending)
+     - setup -1.76 ns at the slow corner (41 of 8,814 endpoints, 20.4 ns in all), worst from the
+       register file's datapath soft reset to the seed logic; setup -0.68 ns (typical) and
+       -0.45 ns (fast) on a scan link through lockup latch ``scan_lockup_7_3``; hold -0.19 ns at
+       the slow corner from ``rxe_label[7]`` (scan in) into the SPI's ``miso``; output hold
+       -0.15 ns at the fast corner on 11 of 33 outputs; hold -0.37 ns in shift and capture on
+       the FIFO pointers' synchronizers
+   * - electrical
+     - fail (pending)
+     - 327 slew, 45 capacitance and 4 fanout misses at the slow corner, worst 2.25 ns at bank 2's
+       ``A_DIN`` pins and 539 fF on ``wire7613``; two gated clock buffers of the combiner with a
+       fanout of 16
+   * - clocks
+     - fail (pending)
+     - port-register skew passes in every mode; clock-pin slew 189 ps at typical on 3 of 3,995
+       pins (bar 150)
+   * - antenna
+     - fail (pending)
+     - 12 nets over a ratio of 200 on Metal2, worst 237
+   * - drc
+     - front-end, back-end and well decks: pass; density: running at this record
+     - no marker but the kit's bond pad against its I/O cell (Pad.fR, 1,124 markers, noted and
+       not counted by sign-off); the 24 TopVia2 markers of the second chip are gone
+   * - lvs
+     - pass (reads FAIL on the second chip's pending row, now removed)
+     - all 26 items: opens, shorts, ports and devices; the kit's SRAMs, pads and bond pads are
+       black boxes
+
+Against the second routed chip: setup -11.14 to -1.76 ns, functional hold at the fast corner
+-1.45 ns to met, port-register skew from 0.84 ns (bar 0.5) to within it, slew misses 1,461 to
+327, antenna nets 172 to 12, router markers 4 to 0.
+
+A second ECO pass on a copy of this database, with the antenna rounds off, was run to test the
+cause of the slack and electrical items: its repair reached +0.06 ns by its own estimate, and
+after the incremental route of its 3,959 nets the extraction gave -3.73 ns (``channel_buffers.rst``).
+
 Sign-off of the second routed chip
-==================================
+----------------------------------
 
 The full sign-off run (``signoff run signoff/kholm_ti.toml -j 14 --record``) ran at commit e30ad9a
 on the routed database of the floorplan with the north SRAMs facing south
