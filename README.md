@@ -11,8 +11,8 @@ about 38,400 standard cells after routing, seal ring and fill.
 ![routed chip with seal ring, from the GDS](runs/kholm_ti_routed.png)
 
 The design is **not signed off** (runs/signoff.rst; the sign-off run's density deck was still
-running at this commit, so its verdict and runs/signoff.csv are not yet in). The third routed chip buffers every net
-across a bank row in that row's channel, keeps the channels free of logic and splits the core
+running at this commit, so its verdict and runs/signoff.csv are not yet in). The third routed
+chip buffers every net across a bank row in that row's channel, keeps the channels free of logic and splits the core
 clock into branches at the channels' mouths (runs/channel_buffers.rst). It routes with no
 violation, and sign-off setup slack went from -11.14 to -1.76 ns, but slack, electrical, clock
 slew, antenna and DRC items still fail (see Status and signoff/pending).
@@ -21,8 +21,8 @@ slew, antenna and DRC items still fail (see Status and signoff/pending).
 
 Slow corner (1.08 V, 125 C) unless stated. N_CH = 4. "Sign-off" is the full `signoff run -j 14
 --record` at commit df316cc on the routed database of run C (runs/channel_buffers.rst), built
-with the flow of commit 452dc9f; its excerpts are in runs/signoff.rst and its figures in
-runs/signoff.csv. "After the tree" and "global route" are `make timing-report` on the same run.
+with the flow of commit 452dc9f; its excerpts are in runs/signoff.rst (its figures go to
+runs/signoff.csv at the run's end, which had not come at this commit). "After the tree" and "global route" are `make timing-report` on the same run.
 The flow at the head of main adds the test clock taps of run D, which this chip does not have.
 
 | target | specification | result | from |
