@@ -23,7 +23,7 @@ Overflow is from a global route of the placed database.
      - -1.76 / -20.4 (extracted, sign-off); -0.41 / -1.19 at global route; +0.09 / 0 after the tree
      - +0.01 (ECO's extraction); sign-off: functional met at fast, -0.37 in shift and capture
      - 0 after 5 extra rounds (3.2 minutes at 12 threads)
-     - no router violation after 10 iterations (20 minutes); sign-off decks clean but density (running)
+     - no router violation after 10 iterations (20 minutes); sign-off decks clean but density (M1.j, M2.j, M1Fil.h 15, M2Fil.h 9, AFil.g2 1)
      - 645,651 um2 in 38,372 cells, 53.1%; clk_core routed 2.45 to 3.44 ns, skew 1.00 ns
    * - run D: run C's placement, test clock muxes hung early (``channel_buffers``), N_CH = 4
      - clock tree

@@ -6,9 +6,9 @@ on the routed database of run C (``channel_buffers.rst``): channel buffers, chan
 clk_core in branches from the channels' mouths with its nets on Metal4 and Metal5, placement,
 clock tree, routing and ECO with the flow of commit 452dc9f, and the GDS with seal ring and
 tiled fill of that commit's ``flow/chip_gds.py``. The kit's extra DRC rules are left out, as at a
-release over 10,000 cells. Its verdict and the figures for ``runs/signoff.csv`` come at the end of the run, whose DRC
-density deck was still running when this record was written (about 90 minutes into the run);
-``runs/signoff.csv`` still holds the second chip's figures.
+release over 10,000 cells. Its figures are in ``runs/signoff.csv``. The verdict is SIGNOFF FAIL (105 min 25 s): 22 checks
+pass, routing and lvs read FAIL only on the second chip's pending rows (now removed), and
+antenna, drc, slack, clocks and electrical are open with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,11 @@ density deck was still running when this record was written (about 90 minutes in
      - fail (pending)
      - 12 nets over a ratio of 200 on Metal2, worst 237
    * - drc
-     - front-end, back-end and well decks: pass; density: running at this record
-     - no marker but the kit's bond pad against its I/O cell (Pad.fR, 1,124 markers, noted and
-       not counted by sign-off); the 24 TopVia2 markers of the second chip are gone
+     - fail (pending), density only
+     - front-end, back-end and well decks: no marker but the kit's bond pad against its I/O cell
+       (Pad.fR, 1,124 markers, noted and not counted); the 24 TopVia2 markers of the second chip
+       are gone. Density: M1.j and M2.j (global), M1Fil.h in 15 and M2Fil.h in 9 windows,
+       AFil.g2 in one window at the keep-out, with the fill of commit 452dc9f
    * - lvs
      - pass (reads FAIL on the second chip's pending row, now removed)
      - all 26 items: opens, shorts, ports and devices; the kit's SRAMs, pads and bond pads are

@@ -10,8 +10,7 @@ about 38,400 standard cells after routing, seal ring and fill.
 
 ![routed chip with seal ring, from the GDS](runs/kholm_ti_routed.png)
 
-The design is **not signed off** (runs/signoff.rst; the sign-off run's density deck was still
-running at this commit, so its verdict and runs/signoff.csv are not yet in). The third routed
+The design is **not signed off** (SIGNOFF FAIL, runs/signoff.rst). The third routed
 chip buffers every net across a bank row in that row's channel, keeps the channels free of logic and splits the core
 clock into branches at the channels' mouths (runs/channel_buffers.rst). It routes with no
 violation, and sign-off setup slack went from -11.14 to -1.76 ns, but slack, electrical, clock
@@ -21,8 +20,8 @@ slew, antenna and DRC items still fail (see Status and signoff/pending).
 
 Slow corner (1.08 V, 125 C) unless stated. N_CH = 4. "Sign-off" is the full `signoff run -j 14
 --record` at commit df316cc on the routed database of run C (runs/channel_buffers.rst), built
-with the flow of commit 452dc9f; its excerpts are in runs/signoff.rst (its figures go to
-runs/signoff.csv at the run's end, which had not come at this commit). "After the tree" and "global route" are `make timing-report` on the same run.
+with the flow of commit 452dc9f; its excerpts are in runs/signoff.rst and its figures in
+runs/signoff.csv. "After the tree" and "global route" are `make timing-report` on the same run.
 The flow at the head of main adds the test clock taps of run D, which this chip does not have.
 
 | target | specification | result | from |
@@ -40,7 +39,7 @@ The flow at the head of main adds the test clock taps of run D, which this chip 
 | cells | about 30,000 (estimate) | 25,921 logic cells after synthesis; 38,372 standard cells routed | `make synth`; floorplan check |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | pass | scripts/tm2_spacing.py on final.gds |
 | scan | 8 chains, flush in shift mode | 8 chains of 498 to 499 flops flush on the final netlist | scripts/scan_shift_sim.sh |
-| routing, DRC, LVS, antennas | clean | routing: no router violation; DRC: front-end, back-end and well decks clean but for the kit's bond-pad Pad.fR markers (noted, not counted; the TopVia2 markers of the second chip are gone), density deck still running at this commit; LVS: all 26 items pass; antennas: 12 nets over (worst ratio 237 against 200) | sign-off |
+| routing, DRC, LVS, antennas | clean | routing: no router violation; DRC: front-end, back-end and well decks clean but for the kit's bond-pad Pad.fR markers (noted, not counted; the TopVia2 markers of the second chip are gone), density: M1.j, M2.j, M1Fil.h in 15 and M2Fil.h in 9 windows, AFil.g2 in one; LVS: all 26 items pass; antennas: 12 nets over (worst ratio 237 against 200) | sign-off |
 
 ## Status
 
@@ -90,9 +89,11 @@ Open (each with its figure in signoff/pending):
   reads the placement estimate, and the south branch's chain routes faster on Metal5 than
   estimated. Clock-pin slew 189 ps at typical on 3 pins (sign-off clocks).
 - Antennas: 12 nets over after the ECO's three rounds (worst ratio 237 against 200).
-- DRC: the density deck of the run was still running when this was written (its Metal1 window
-  rule alone took 23 minutes); the second chip fell short on Metal1 and Metal2 density, and this
-  chip's fill is the same. The kit's extra DRC rules are left out, as at a release over 10,000
+- DRC: density only (M1.j, M2.j, M1Fil.h in 15 and M2Fil.h in 9 windows, AFil.g2 in one). The
+  fill of flow/chip_gds.py was reworked after this run (bars on the row grid, fill that the
+  first pattern rejects passed on to the next, Metal2 at 0.8 um spacing): by a measurement of
+  its own on this database, Metal1 46.6% and Metal2 38.3% globally, with two Metal2 windows and
+  the Activ window at the keep-out still under 25%. It has not been through sign-off. The kit's extra DRC rules are left out, as at a release over 10,000
   cells.
 - The combiner region (flow/combiner_region.tcl) made global placement diverge and is off.
 - Hand-off views (`make handoff`) were tried on the clock-tree database only.
