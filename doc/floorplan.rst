@@ -467,6 +467,8 @@ Chip finishing
 
 ``flow/chip_gds.py`` adds to the flow's GDS, in its top cell, the kit's seal ring along the die
 edge and fill on every layer inside it: Activ and GatPoly off every cell, metal on Metal1 to
-TopMetal2, each with the kit's fill sizes and clearances, drawn in tiles of 200 um; metal fill
-stands 1.2 um apart, and 5 x 2.4 um bars fill between the rails of rows of filler cells. The
+TopMetal2, each with the kit's fill sizes and clearances, drawn in tiles of 200 um. Metal1 takes
+3.5 um squares 1.2 um apart, then 5 x 2.4 um and 1 x 2.4 um bars centred between the rails of
+the rows, then 1 um squares; Metal2 takes squares and upright bars 0.8 um apart; Metal3 to
+Metal5 take the squares alone, since their windows at the pad ring's corners come near 60%. The
 keep-out stays empty on every layer, and the five reserved pad sites hold I/O filler only.

@@ -97,33 +97,52 @@ def pattern(name, number, width, height):
     return cell
 
 
+# rows of the standard cells, for the bars between their rails
+filler = next(instance for instance in top.each_inst() if instance.cell.name.startswith('sg13g2_fill_'))
+row = filler.cell.bbox_per_layer(layer(189, 4)).transformed(filler.trans)
+
 # Activ and GatPoly fill stays 1.5 um off every cell, which covers their clearances to
 # the cells' own shapes and wells. Metal fill keeps its clearance to the metal of the
 # standard cells and the routing, and stays out of the SRAMs up to Metal4 and the pad cells.
-# name, layer, fill size, space, metal clearance, SRAMs blocked
+# patterns: suffix, width, height, space, aligned to the rows
+squares = [('', 3.5, 3.5, 1.2, False)]
+# Metal1 takes bars between the rails of a row of filler cells, where 3.78 um less the rails
+# and 0.42 um clearance leave 2.5 um, so the bars stand on the row grid, not on the squares'.
+metal1 = squares + [('_bar', 5.0, 2.4, 1.2, True), ('_narrow', 1.0, 2.4, 1.2, True),
+                    ('_small', 1.0, 1.0, 1.2, False)]
+# Metal2 fill stands 0.8 um apart, since at 1.2 um the narrow gaps between the vertical
+# routing left Metal2 at 35.0%, on the limit of M2.j.
+metal2 = [('', 3.5, 3.5, 0.8, False), ('_bar', 2.4, 5.0, 0.8, False), ('_narrow', 1.0, 5.0, 0.8, False),
+          ('_small', 1.0, 1.0, 0.8, False)]
+# Metal3 to Metal5 take the squares alone, because with the routing they already come near
+# 60% in the windows at the pad ring's corners.
+# name, layer, patterns, metal clearance, SRAMs blocked, least space between fill shapes
 rules = [
-    ('activ', 1, (3.4, 3.4), 1.6, None, True),
-    ('gatpoly', 5, (5.0, 1.4), 3.6, None, True),
-] + [
-    (f'metal{n}', number, (3.5, 3.5), spacing, 0.42, n <= 4)
-    for n, number, spacing in [(1, 8, 1.2), (2, 10, 1.2), (3, 30, 1.2), (4, 50, 1.2), (5, 67, 1.2)]
-] + [
-    (f'topmetal{n}', number, (5.0, 10.0), 3.05, 3.0, False)
-    for n, number in [(1, 126), (2, 134)]
+    ('activ', 1, [('', 3.4, 3.4, 1.6, False)], None, True, 0.42),
+    ('gatpoly', 5, [('', 5.0, 1.4, 3.6, False)], None, True, 0.8),
+    ('metal1', 8, metal1, 0.42, True, 0.42),
+    ('metal2', 10, metal2, 0.42, True, 0.42),
+    ('metal3', 30, squares, 0.42, True, 0.42),
+    ('metal4', 50, squares, 0.42, True, 0.42),
+    ('metal5', 67, squares, 0.42, False, 0.42),
+    ('topmetal1', 126, [('', 5.0, 10.0, 3.05, False)], 3.0, False, 3.0),
+    ('topmetal2', 134, [('', 5.0, 10.0, 3.05, False)], 3.0, False, 3.0),
 ]
 
 tile = um(200.0)
 frame = inside.bbox()
-for name, number, size, space, clearance, sram_blocked in rules:
-    # metal takes bars of 5 x 2.4 um where the large squares do not fit, between the rails of a
-    # row of filler cells (3.78 um rows less the rails and 0.42 um clearance leave about 2.5 um),
-    # and 1 um squares where neither fits; the first routed chip's Metal1 and Metal2 fell short of
-    # the density rules (M1.j, M2.j, M1Fil.h, M2Fil.h) with only the squares
-    patterns = [(pattern(f'fill_{name}', number, *size), size)]
-    if clearance is not None and number < 100:
-        patterns.append((pattern(f'fill_{name}_bar', number, 5.0, 2.4), (5.0, 2.4)))
-        patterns.append((pattern(f'fill_{name}_small', number, 1.0, 1.0), (1.0, 1.0)))
-    area_filled = 0
+for name, number, patterns, clearance, sram_blocked, fill_space in rules:
+    cells = []
+    for suffix, width, height, space, rows in patterns:
+        cell = pattern(f'fill_{name}{suffix}', number, width, height)
+        if rows:
+            origin = pya.Point(0, row.bottom + (row.height() - um(height)) // 2)
+            pitch_y = pya.Vector(0, row.height())
+        else:
+            origin = pya.Point(0, 0)
+            pitch_y = pya.Vector(0, um(height + space))
+        cells.append((cell, pya.Box(0, 0, um(width), um(height)), pya.Vector(um(width + space), 0), pitch_y,
+                      origin, pya.Vector(um(space), um(space))))
     for x in range(frame.left, frame.right, tile):
         for y in range(frame.bottom, frame.top, tile):
             box = pya.Box(x, y, min(x + tile, frame.right), min(y + tile, frame.top))
@@ -157,15 +176,19 @@ for name, number, size, space, clearance, sram_blocked in rules:
             blocked += pya.Region(top.begin_shapes_rec_touching(layer(number, 24), reach))
             if name == 'gatpoly':
                 blocked += pya.Region(top.begin_shapes_rec_touching(layer(1, 22), reach)).sized(um(1.1))
+            # fill of the tiles done before reaches up to this tile's edge
+            blocked += pya.Region(top.begin_shapes_rec_touching(layer(number, 22), reach)).sized(um(fill_space))
             area -= blocked
-            for cell, (width, height) in patterns:
+            for cell, cell_box, pitch_x, pitch_y, origin, margin in cells:
                 if area.is_empty():
                     break
+                # fill_region hands back a polygon that takes no fill apart from the remnants
+                # of the filled ones, and both go on to the next pattern
                 left = pya.Region()
-                top.fill_region(area, cell.cell_index(), pya.Box(0, 0, um(width), um(height)),
-                                pya.Vector(um(width + space), 0), pya.Vector(0, um(height + space)),
-                                pya.Point(0, 0), left, pya.Vector(um(space), um(space)))
-                area = left
+                unfilled = pya.Region()
+                top.fill_region(area, cell.cell_index(), cell_box, pitch_x, pitch_y, origin,
+                                left, margin, unfilled)
+                area = left + unfilled
     print(f'chip_gds: {name} fill done')
 
 layout.write(output)
