@@ -6,7 +6,7 @@ on the routed database of run C (``channel_buffers.rst``): channel buffers, chan
 clk_core in branches from the channels' mouths with its nets on Metal4 and Metal5, placement,
 clock tree, routing and ECO with the flow of commit 452dc9f, and the GDS with seal ring and
 tiled fill of that commit's ``flow/chip_gds.py``. The kit's extra DRC rules are left out, as at a
-release over 10,000 cells. Its figures are in ``runs/signoff.csv``. The verdict is SIGNOFF FAIL (105 min 25 s): 22 checks
+release over 10,000 cells. Its figures are in ``runs/signoff.csv``. The verdict is SIGNOFF FAIL (about 105 minutes, 08:03 to 09:49): 22 checks
 pass, routing and lvs read FAIL only on the second chip's pending rows (now removed), and
 antenna, drc, slack, clocks and electrical are open with their figures in ``signoff/pending``.
 
