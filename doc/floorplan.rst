@@ -357,7 +357,8 @@ buffers, which was four buffers deep for three loads, by a buffer at the pad tha
 north and spine branches and a chain of four ``sg13g2_buf_16`` about 800 um apart along the
 spine to the south branch. Clock nets are routed on Metal4 and Metal5, whose resistance is a
 quarter of Metal2's, and the tree builder and the placement estimates take those layers'
-figures (``flow/clock_rc.tcl``). The tree builder places ``sg13g2_buf_16`` every 300 um along
+figures from the flow's wire model (``flow/wire_rc.tcl``), which is fitted to the extraction
+of a routed chip of this floorplan (``runs/rc_model.rst``). The tree builder places ``sg13g2_buf_16`` every 300 um along
 the trunks and groups registers in clusters of at most 8, which the kit's fanout limit of 8
 requires of clock nets too. No spacing rule is given to the clock nets.
 

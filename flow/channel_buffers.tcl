@@ -308,3 +308,43 @@ proc ::kh::channel_buffer_insts { } {
   }
   return $found
 }
+
+# Rows back in the channels, for the ECO on the routed database: the rows' Metal1 rails run
+# across the channels (the grid was built before the rows went), and the resizer's new buffers
+# on the crossing nets stand in the channels. Without rows there, the legaliser moved them up
+# to 374 um, out of the channel past the row's banks, and their nets were routed that far
+# (runs/rc_model.rst).
+proc ::kh::channel_rows_restore { } {
+  set block [ord::get_db_block]
+  set reference [lindex [$block getRows] 0]
+  set site [$reference getSite]
+  set origin_y [::kh::um [lindex [$reference getOrigin] 1]]
+  set origin_orient [$reference getOrient]
+  set other_orient [expr { $origin_orient eq "R0" ? "MX" : "R0" }]
+  set added 0
+  foreach row { top bottom } {
+    lassign [::kh::channel_box $row] llx lly urx ury
+    set taken {}
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if { [$box xMax] > [::kh::dbu $llx] && [$box xMin] < [::kh::dbu $urx] } {
+        dict set taken [$box yMin] 1
+      }
+    }
+    set first [expr { int(ceil(($lly - $origin_y) / $::kh::row_height - 1e-6)) }]
+    set last [expr { int(floor(($ury - $origin_y) / $::kh::row_height + 1e-6)) - 1 }]
+    set x [::kh::snap $llx $::kh::site_width up]
+    set sites [expr { int(floor(($urx - $x) / $::kh::site_width + 1e-6)) }]
+    for { set index $first } { $index <= $last } { incr index } {
+      set y [::kh::dbu [::kh::fix [expr { $origin_y + $index * $::kh::row_height }]]]
+      if { [dict exists $taken $y] } {
+        continue
+      }
+      set orient [expr { $index % 2 ? $other_orient : $origin_orient }]
+      odb::dbRow_create $block ECO_CHANNEL_${row}_$index $site [::kh::dbu $x] $y $orient HORIZONTAL \
+        $sites [$site getWidth]
+      incr added
+    }
+  }
+  puts "Channel rows: $added rows restored in the channels."
+}

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] clock_rc.tcl]
+source [file join [file dirname [info script]] wire_rc.tcl]
 set block [ord::get_db_block]
 
 # The tree builder would put the SRAM clock pins on a macro tree of their own, balanced

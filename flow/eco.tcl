@@ -14,11 +14,30 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# parasitics of the routed database from flow/eco_extract.tcl, which ran in its own session
+# Parasitics of the routed database from flow/eco_extract.tcl, which ran in its own session.
+# The placement estimate comes first, with the flow's wire model, so that the nets that the
+# repair makes, which the extraction does not name, are estimated with it; every other net
+# takes the extraction.
 source [file join [file dirname [info script]] eco_extract.tcl]
-foreach corner { slow fast } {
-  read_spef -corner $corner $::env(ECO_SPEF_STEM)_$corner.spef
+source [file join [file dirname [info script]] wire_rc.tcl]
+set ::kh::flow_dir [file dirname [info script]]
+proc ::kh::eco_parasitics { { estimated {} } } {
+  estimate_parasitics -placement
+  foreach corner { slow fast } {
+    set spef $::env(ECO_SPEF_STEM)_$corner.spef
+    if { [llength $estimated] > 0 } {
+      set listing $::env(RESULTS_DIR)/5_4_eco_estimated.txt
+      set stream [open $listing w]
+      puts $stream [join $estimated \n]
+      close $stream
+      set filtered $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef
+      puts [exec python3 [file join $::kh::flow_dir spef_drop.py] $spef $listing $filtered]
+      set spef $filtered
+    }
+    read_spef -corner $corner $spef
+  }
 }
+::kh::eco_parasitics
 
 puts "ECO before repair:"
 report_worst_slack -max
@@ -46,45 +65,92 @@ foreach inst [$block getInsts] {
 # edge (DRT-1010), and a reroute made new shorts over the SRAMs' straps.
 remove_fillers
 source [file join [file dirname [info script]] route_pre.tcl]
+source [file join [file dirname [info script]] channel_buffers.tcl]
+::kh::channel_rows_restore
 global_route -start_incremental
 
-# the resizer takes its wire model for new buffers from the platform
-source $::env(PLATFORM_DIR)/setRC.tcl
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_buffer_removal -verbose
+# The ECO repairs transitions over ECO_MAX_TRANSITION, above the flow's 1 ns, so that it
+# changes only the nets that the route made much slower than their estimate.
+set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 
 # Only the new and resized cells move in legalisation; every other cell keeps its place and
 # its wiring.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
-    [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# wiring of every net at a new, resized or moved cell is routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists before($name)] && $before($name) eq
-    [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+proc ::kh::eco_legalise { block } {
+  upvar #0 before before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  set moving {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      dict set moving [$inst getName] [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # the legaliser's moves of the new and resized cells, for the log
+  set far {}
+  dict for { name location } $moving {
+    lassign $location x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set distance [::kh::um [expr { abs($x1 - $x0) + abs($y1 - $y0) }]]
+    if { $distance > 20.0 } {
+      lappend far [list $distance $name]
+    }
+  }
+  puts "ECO legalisation: [dict size $moving] cells placed, [llength $far] moved over 20 um."
+  foreach item [lrange [lsort -real -decreasing -index 0 $far] 0 9] {
+    puts [format "  %-60s %7.1f um" [lindex $item 1] [lindex $item 0]]
+  }
 }
+
+# nets at a new, resized or moved cell, by name
+proc ::kh::eco_touched { block } {
+  upvar #0 before before
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists before($name)] && $before($name) eq
+      [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# Two passes: the second sees the new cells where the legaliser put them, with their nets
+# estimated again and every other net from the extraction. The parasitics are read again
+# first, since the steps above leave nets with changed connections (EST-0104).
+::kh::eco_parasitics
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  repair_design
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  ::kh::eco_legalise $block
+  set touched [::kh::eco_touched $block]
+  ::kh::eco_parasitics [dict keys $touched]
+  puts "ECO pass $pass, legal placement, [dict size $touched] nets estimated:"
+  report_worst_slack -max
+  report_tns
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_buffer_removal -verbose
+::kh::eco_legalise $block
+
+# wiring of every net at a new, resized or moved cell is routed again
+set touched [::kh::eco_touched $block]
 foreach net [dict values $touched] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]

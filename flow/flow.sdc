@@ -4,6 +4,12 @@
 source $::env(CONSTRAINTS_DIR)/func.sdc
 unset_case_analysis [get_ports scan_en]
 
+# The flow repairs transitions to 1 ns, against the library's 2.5 ns. With the library's limit
+# alone, weak gates and one-drive fanout buffers drove 0.2 to 0.6 pF across the channels at 1.5
+# to 4 ns, where each small change of wiring moved the delay by a nanosecond
+# (runs/rc_model.rst).
+set_max_transition 1.0 [current_design]
+
 # A scan link into a register of another clock (a chain head behind rxe_label, or the flop
 # after a lockup latch) carries data only in the test modes, where every register runs on
 # clk_core. With scan_en free these links would be timed between asynchronous clocks, so

@@ -37,7 +37,7 @@ if { $routed } {
 } else {
   # a database before detailed routing, tried for early views, gets the platform's estimate
   puts "Warning: $::env(HANDOFF_ODB) has no detailed routing, so the SPEF is estimated from placement"
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] wire_rc.tcl]
   estimate_parasitics -placement -spef_file $stem.spef
 }
 read_spef $stem.spef

@@ -1,7 +1,11 @@
-# Setup repair on the legal placement. The flow SDC is read again, since its scan-link
-# exceptions match only once the chains are stitched.
+# Transition and setup repair on the legal placement. The flow SDC is read again, since its
+# scan-link exceptions match only once the chains are stitched, and it sets the flow's
+# transition limit; the detailed placement step took the platform's wire model.
+source [file join [file dirname [info script]] wire_rc.tcl]
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
+
+repair_design
 
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 

@@ -6,8 +6,7 @@ read_db $::env(TIMING_ODB)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set ::clock_tree_built [expr { [llength [get_nets -quiet clknet_*]] > 0 }]
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] clock_rc.tcl]
+source [file join [file dirname [info script]] wire_rc.tcl]
 set corner [lindex $::env(CORNERS) 0]
 if { [info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne "" } {
   read_spef $::env(TIMING_SPEF)

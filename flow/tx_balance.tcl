@@ -9,8 +9,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] clock_rc.tcl]
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,0 +1,95 @@
+Wire model, transition limit and ECO legalisation
+=================================================
+
+Why the third routed chip (run C, ``channel_buffers.rst``) lost slack between the global route
+and the extraction, and what the flow does about it. Every figure here is at the slow corner
+with the flow's constraints, from run C's databases (flow of commit 452dc9f), read with
+analysis scripts in sessions of their own.
+
+Global route against extraction
+-------------------------------
+
+Run C's global-route database gave setup -0.41 ns with the global-route estimate; its detailed
+route, extracted (``flow/eco_extract.tcl``, the kit's nominal rules scaled by 1.12 for the slow
+corner), gave -1.73 ns on the same netlist. Endpoint by endpoint:
+
+- The worst endpoints (``u_ti_addrgen`` of channel 0, ``read_word[8]``: -1.73 extracted against
+  +0.10 estimated) end paths that cross the top row's channel three times, from the register
+  file's ``nr`` registers to the address generator and back. On them a ``sg13g2_o21ai_1`` drove
+  0.19 pF at 2.83 ns slew (2.27 ns of delay; 0.13 pF and 1.96 ns estimated), another 0.11 pF at
+  1.08 ns, and a one-drive fanout buffer 0.25 pF at 1.54 ns. The library's transition limit is
+  2.5 ns, so no repair had touched them, and on such nets each small change of wiring moves the
+  delay by up to a nanosecond.
+- Clock pins came 0.21 ns later on average in the extraction than in the estimate, and by up to
+  0.50 ns in channel 0's address generator, while the output registers on the south branch came
+  about as estimated: the estimate's clk_core skew of 0.56 ns became 1.07 ns.
+
+Wire model
+----------
+
+``flow/rc_nets.tcl`` wrote, for each of run C's 37,483 signal and clock nets, its global-route
+length per layer and its wire capacitance and resistance from the estimate (platform figures)
+and from the extraction (nominal rules). For nets of 50 um or more with 80% of their length on
+one layer, the extracted over estimated capacitance was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - signal nets
+     - clock nets
+   * - Metal2
+     - 0.78 (810 nets)
+     - 0.62 (41)
+   * - Metal3
+     - 0.79 (852)
+     - 0.75 (20)
+   * - Metal4
+     - 1.15 (211)
+     - 0.80 (14)
+   * - Metal5
+     - 1.81 (468)
+     - 1.30 (111)
+
+The platform's Metal5 figure (0.086 fF/um) is about half of what the extraction finds, and the
+clock nets run on Metal4 and Metal5, so the clock tree was balanced on delays that the route
+did not give. ``flow/rc_fit.py`` fits the capacitance per layer by least squares over the
+24,249 nets of 20 um or more (total error +0.1%, median error per net 20%): Metal2 0.127,
+Metal3 0.130, Metal4 0.191, Metal5 0.147 fF/um, and takes the resistance as the higher of the
+platform's and the fit's. Its output, ``flow/wire_rc.tcl``, is committed with the generator and
+is the wire model of every estimate in the flow (``LAYER_PARASITICS_FILE``; the clock tree,
+timing reports, output-delay balancing and ECO source it too). Each corner scales the
+capacitance as the extraction does (1.12 slow, 0.88 fast): the estimates had been at nominal
+capacitance against a slow-corner extraction 12% higher.
+
+Transition limit
+----------------
+
+The flow's constraints (``flow/flow.sdc``, not the sign-off constraints) set a transition limit
+of 1 ns, and placement repair now runs ``repair_design`` under it before setup repair
+(``flow/place_repair.tcl``), so that long nets get drive on the placement estimate rather than
+in the ECO.
+
+ECO legalisation
+----------------
+
+A second ECO pass on a copy of run C (``channel_buffers.rst``) estimated +0.06 ns after its
+repair and measured -3.73 ns after its incremental route. Its worst path ran through a new
+one-drive fanout buffer that drove 0.64 pF at 4.05 ns. A test of the ECO's repair on run C's
+routed database (repair with a 1.5 ns transition limit, legalisation with the unchanged cells
+locked) found 156 new or resized cells moved more than 20 um by the legaliser, up to 374 um:
+the resizer had put buffers on the crossing nets in the channels, whose rows the placement had
+removed, and the legaliser took them out of the channel past the bank rows. The timing after
+the repair did not see this, since the moved cells' nets kept their pre-legalisation estimate.
+
+The ECO (``flow/eco.tcl``) now:
+
+- restores the channels' rows (``::kh::channel_rows_restore``; the rows' Metal1 rails cross the
+  channels, since the grid was built before the rows went),
+- estimates every net with the flow's wire model and then reads the extraction over it, so
+  that the nets that the repair makes are estimated with the same model and every other net
+  keeps its extraction,
+- repairs transitions over 1.5 ns (``ECO_MAX_TRANSITION``) and setup in two passes, each
+  followed by legalisation and new parasitics, so that the second pass sees the new cells where
+  they stand,
+- then repairs hold and legalises once more.
