@@ -313,14 +313,17 @@ signal net with pins on both sides of a row gets an ``sg13g2_buf_4`` in the row'
 which drives the pins on the far side from the driver. Global placement then runs again with
 the buffers held, so that the placer, the resizer and the clock tree builder see each part of
 such a net where it will be routed. The channels hold no logic: their rows are removed but for
-the rows that take the buffers side by side, since the crossing nets need the tracks. Timing
+the rows that take the buffers side by side, since the crossing nets need the tracks, and the
+second global placement runs with placement blockages over both channels, so that it leaves the
+spare sites of those rows alone (without them it put 40 registers and their clock leaf into
+the top row's channel, ``runs/rc_model.rst``). Timing
 repair runs with buffer removal off everywhere in the flow, so that it keeps them. A clock gate
 whose registers lie on both sides of a row gets a copy on each further side, on the same clock
 and enables. On the current placement 266 nets cross the top row and 27 the bottom row, and 15
 more and 13 scan links are buffered after the second placement and the stitching.
 
-After detailed placement the flow repairs setup at the slow corner with placement parasitics
-and a margin of 0.1 ns (``flow/place_repair.tcl``), reading the flow's constraints again, since
+After detailed placement the flow repairs transitions to 1 ns and then setup at the slow
+corner with placement parasitics and a margin of 0.1 ns (``flow/place_repair.tcl``), reading the flow's constraints again, since
 their scan-link exception matches only once the chains are stitched. The flow's constraints
 are the functional ones with ``scan_en`` free. A scan link from a register of one functional
 clock into the scan data pin of a register of another carries data only in the test modes,
@@ -363,8 +366,11 @@ the trunks and groups registers in clusters of at most 8, which the kit's fanout
 requires of clock nets too. No spacing rule is given to the clock nets.
 
 The builder balances the tree to the clock gates' inputs against the tree to the free
-registers, but not the gates and the trees below them. ``flow/cts_post.tcl`` therefore balances
-the built tree at the slow corner. The latest register of each clock sets its target, and the
+registers, but not the gates and the trees below them. A gate whose registers come late
+therefore takes its clock from an earlier ungated net of the tree, through a buffer beside it;
+the nets that a pad or the root chain drives are left out, since on the pad's own net seven such
+buffers slowed the whole tree's root by 0.1 ns (``runs/rc_model.rst``). ``flow/cts_post.tcl``
+then balances the built tree at the slow corner. The latest register of each clock sets its target, and the
 registers of every leaf net that arrive more than 0.3 ns (``CLOCK_WINDOW``) before it are moved
 behind delay cells and a copy of the leaf's driver, so that none passes the target.
 

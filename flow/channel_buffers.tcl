@@ -348,3 +348,20 @@ proc ::kh::channel_rows_restore { } {
   }
   puts "Channel rows: $added rows restored in the channels."
 }
+
+# Placement blockages over both channels for the second global placement, so that it draws
+# the cells to the channels' mouths and not onto the spare sites of the buffers' rows: with
+# the rows open to it, it put 40 registers, 132 other cells and their clock leaf into the top
+# row's channel, whose clock came 0.4 to 0.9 ns after the rest, as the delay cells that the
+# balancing gave that leaf had to stand outside the full channel (runs/rc_model.rst). The
+# legaliser runs without them, since it would refuse the buffers in a blockage.
+proc ::kh::channel_blockages { } {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach row { top bottom } {
+    lassign [::kh::channel_box $row] llx lly urx ury
+    lappend blockages [odb::dbBlockage_create $block [::kh::dbu $llx] [::kh::dbu $lly] \
+      [::kh::dbu $urx] [::kh::dbu $ury]]
+  }
+  return $blockages
+}

@@ -164,9 +164,13 @@ proc ::kh::tree_nets { clock } {
     if { [$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]] } {
       continue
     }
+    # Nets from a pad cell are left out too: on the pad's own net, seven gate buffers up to
+    # 600 um away doubled the pad's load and slowed the whole tree's root by 0.1 ns.
     set driver [::kh::driver $net]
     if { $driver eq "NULL" || [string match *_clock*_buffer [[$driver getInst] getName]] ||
-         [string match clk_core_root* [[$driver getInst] getName]] } {
+         [string match clk_core_root* [[$driver getInst] getName]] ||
+         [[[$driver getInst] getMaster] getType] eq "PAD" ||
+         [string match PAD* [[[$driver getInst] getMaster] getType]] } {
       continue
     }
     set loads [expr { [llength [$net getITerms]] - 1 }]

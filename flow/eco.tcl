@@ -112,12 +112,17 @@ proc ::kh::eco_legalise { block } {
   }
 }
 
-# nets at a new, resized or moved cell, by name
+# Nets at a new, resized or moved cell, by name. The SRAMs keep their place and wiring: they
+# only take their routing views (route_pre.tcl), which counted all their nets, about 3,300, as
+# changed, so that the incremental route laid them again.
 proc ::kh::eco_touched { block } {
   upvar #0 before before
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
     if { [info exists before($name)] && $before($name) eq
       [list [[$inst getMaster] getName] [$inst getLocation]] } {
       continue
@@ -151,6 +156,43 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip
 
 # wiring of every net at a new, resized or moved cell is routed again
 set touched [::kh::eco_touched $block]
+
+# So is every signal or clock net that the main route left with a violation. Run F's main
+# route ended on five shorts of one clk_rx leaf net against the supply straps on Metal5, where
+# the clock nets' Metal4-Metal5 range left it no way through; the ECO's routes give clock nets
+# Metal2 to Metal5. A pin of each such net is taken off and put back, so that the incremental
+# global route lays the net again.
+set_routing_layers -clock Metal2-Metal5
+set violating {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { ![file readable $report] } {
+  utl::error FLW 983 "No detailed-route violation report $report."
+}
+set stream [open $report]
+foreach line [split [read $stream] \n] {
+  if { ![regexp {^\s*srcs:} $line] } {
+    continue
+  }
+  foreach token [regexp -all -inline {\S+} $line] {
+    if { [regexp {^net:(.+)$} $token -> name] } {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in { SIGNAL CLOCK } } {
+        dict set violating [$net getName] $net
+      }
+    }
+  }
+}
+close $stream
+dict for { name net } $violating {
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched $name $net
+}
+puts "ECO: [dict size $violating] nets with violations of the main route to route again."
 foreach net [dict values $touched] {
   if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]

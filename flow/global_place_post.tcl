@@ -9,7 +9,11 @@ if { [::kh::env_or CHANNEL_BUFFERS 1] } {
   ::kh::channel_rows
   ::kh::channel_buffers top first
   ::kh::channel_buffers bottom first
+  set kh_blockages [::kh::channel_blockages]
   do_placement $::global_placement_args
+  foreach kh_blockage $kh_blockages {
+    odb::dbBlockage_destroy $kh_blockage
+  }
 }
 
 # The regions (combiner_region.tcl, place_regions.tcl) serve global placement only: cells

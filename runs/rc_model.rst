@@ -82,6 +82,16 @@ the resizer had put buffers on the crossing nets in the channels, whose rows the
 removed, and the legaliser took them out of the channel past the bank rows. The timing after
 the repair did not see this, since the moved cells' nets kept their pre-legalisation estimate.
 
+Two more tests of the repair on the same database, each with the changes below in turn:
+
+- with the channels' rows restored, 99 cells moved more than 20 um, up to 180 um (buffers put
+  over the banks, legalised to the nearest row beside them);
+- with the extraction read back over a fresh estimate after legalisation, the timing of the
+  legal placement read -1.96 ns after the first pass, since the changed nets kept their old
+  extracted wiring under new connections; with those nets left out of the extraction that is
+  read back (``flow/spef_drop.py``), so that they are estimated, it read +0.34 ns after the
+  first pass and after the second.
+
 The ECO (``flow/eco.tcl``) now:
 
 - restores the channels' rows (``::kh::channel_rows_restore``; the rows' Metal1 rails cross the
@@ -92,4 +102,66 @@ The ECO (``flow/eco.tcl``) now:
 - repairs transitions over 1.5 ns (``ECO_MAX_TRANSITION``) and setup in two passes, each
   followed by legalisation and new parasitics, so that the second pass sees the new cells where
   they stand,
-- then repairs hold and legalises once more.
+- then repairs hold and legalises once more,
+- and routes again only the nets at new, resized or moved standard cells. Until run F's first
+  ECO attempt it also counted every SRAM net as changed, since the SRAMs take their routing
+  views for the ECO's routers (``route_pre.tcl``): run F's first attempt listed 3,652 nets to
+  route again for 8 new or resized cells and 12 hold buffers, about 3,300 of them at the SRAMs;
+  that attempt was stopped, and run C's ECO (3,959 nets) had done the same, which is where its
+  worst slews came from (2.25 ns on bank 2's ``A_DIN`` pins).
+
+Runs E and F
+------------
+
+Run E is the flow with the wire model, the transition limit and the new ECO (commit 0de02e8), from
+synthesis at 10 threads (placement and clock tree) and 12 (routing). Run F is run E's synthesis
+and floorplan with two more changes:
+
+- placement blockages over both channels during the second global placement
+  (``::kh::channel_blockages``): in run E the top row's channel held 40 registers and 132 other
+  cells beside its 122 buffers, and their clock leaf in the channel came last (the delay cells
+  that the balancing gave it were legalised up to 310 um away, outside the full channel); in
+  run F it holds 315 buffers, 109 other cells (resizer buffers on the crossing nets) and one
+  register;
+- no clock gate takes its clock from a net that a pad drives (``::kh::tree_nets``): in run E
+  seven gate buffers up to 600 um away hung on the core_clk pad's own net, which drove 0.28 pF
+  at 0.78 ns slew, and the root buffer after it took 0.38 ns.
+
+.. list-table:: slow corner, flow constraints, ``make timing-report``
+   :header-rows: 1
+
+   * - stage
+     - run C
+     - run E
+     - run F
+   * - placement, ideal clocks (setup WNS / TNS)
+     - -0.98 / -3.26
+     - -0.94 / -4.79
+     - -0.96 / -3.42
+   * - after the tree: setup, hold
+     - +0.09, +0.02 (fast)
+     - +0.13, +0.12
+     - -1.29 (one path), +0.15
+   * - after the tree: clk_core insertion, skew
+     - 2.31 to 2.91, 0.60 (platform wire model; routed: 2.45 to 3.44 from the pad, 1.00)
+     - 3.00 to 3.77, 0.77
+     - 2.72 to 3.25, 0.53
+   * - global route: overflow, rounds, total usage
+     - 0 after 5 extra rounds, 7.99%
+     - 0 after 24 extra rounds (10 minutes), 8.56%
+     - 0 after 4 extra rounds, 7.83%
+   * - global route: setup, hold (slow)
+     - -0.41, met
+     - -0.22, -0.26
+     - -0.84 (one path, TNS -1.0), -0.41 (clk_rx)
+   * - global route: clk_core insertion, skew (slow / fast)
+     - 0.65 skew (platform wire model)
+     - 3.00 to 4.19, 1.18 / 0.47
+     - 2.72 to 3.29, 0.57 / 0.28
+
+The timing report gives insertion from the clock pad. Run E's late sinks at global route were
+the registers in the top row's channel (4.36 to 4.69 ns) and 37 datapath registers (4.0 to
+4.1 ns); the other 3,780 lay within 3.5 to 3.95 ns. Its detailed route stalled at 150 to 167
+violations from the sixth to the ninth iteration, shorts on Metal4 and Metal5 against the
+supply straps over the top row's eastern banks (x 2,500 to 3,400 um, y 2,300 to 2,600 um), and
+was stopped there; run F, with less wiring, was routed instead.
