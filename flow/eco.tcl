@@ -158,11 +158,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip
 set touched [::kh::eco_touched $block]
 
 # So is every signal or clock net that the main route left with a violation. Run F's main
-# route ended on five shorts of one clk_rx leaf net against the supply straps on Metal5, where
-# the clock nets' Metal4-Metal5 range left it no way through; the ECO's routes give clock nets
-# Metal2 to Metal5. A pin of each such net is taken off and put back, so that the incremental
-# global route lays the net again.
-set_routing_layers -clock Metal2-Metal5
+# route ended on five shorts of one clk_rx leaf net against the supply straps on Metal5: the
+# detailed router crossed the straps with wrong-way Metal5 jogs, on Metal4-Metal5 and again on
+# Metal2-Metal5 (first ECO attempt), so the ECO's routes keep clock nets on Metal2 to Metal4.
+# A pin of each such net is taken off and put back, so that the incremental global route lays
+# the net again.
+set_routing_layers -clock Metal2-Metal4
 set violating {}
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 if { ![file readable $report] } {
