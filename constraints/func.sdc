@@ -96,20 +96,22 @@ set_max_delay -ignore_clock_latency 11.428 -from $read_snapshot -to [get_clocks 
 set_false_path -hold -from $read_snapshot -to [get_clocks clk_spi]
 
 # scan links between clocks
-# A scan link into a register of another clock, from a lockup latch where a chain leaves a clock's
-# registers or from a chain's head input, carries data only in the shift mode, where every register
-# runs on core_clk and shift.sdc times it. Here scan_en is 0, so the register takes its D input; each
-# such link is bounded as a crossing, to the shorter period of its two clocks.
-set scan_links [get_pins -hierarchical */SCD]
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rx] -through $scan_links -to [get_clocks clk_core]
+# A chain passes from one clock's registers to another's through a lockup latch, and a chain may
+# start from an rxe_label pad at a register of another clock than clk_rx. Such a link carries
+# data only in the shift mode, where every register runs on core_clk and shift.sdc times it.
+# Here scan_en is 0, so the register takes its D input; each link is bounded as a crossing, to
+# the shorter period of its two clocks.
+set lockup_links [get_pins -of_objects [get_nets -of_objects [get_pins scan_lockup_*/Q]] -filter "direction == input"]
+set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rx] -to $lockup_links
 # no hold check on a link that carries no data in this mode
-set_false_path -hold -from [get_clocks clk_rx] -through $scan_links -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rx] -through $scan_links -to [get_clocks clk_spi]
+set_false_path -hold -from [get_clocks clk_rx] -to $lockup_links
+set_max_delay -ignore_clock_latency 11.428 -from [get_clocks clk_spi] -to $lockup_links
 # no hold check on a link that carries no data in this mode
-set_false_path -hold -from [get_clocks clk_rx] -through $scan_links -to [get_clocks clk_spi]
-set_max_delay -ignore_clock_latency 11.428 -from [get_clocks clk_spi] -through $scan_links -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_spi] -to $lockup_links
+# an rxe_label pad's only paths into other clocks' registers are chain heads
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports rxe_label*] -to [get_clocks {clk_core clk_spi}]
 # no hold check on a link that carries no data in this mode
-set_false_path -hold -from [get_clocks clk_spi] -through $scan_links -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports rxe_label*] -to [get_clocks {clk_core clk_spi}]
 
 # chip reset
 # rst_n is asynchronous. It releases the core and input domains through their reset synchronizers and the

@@ -15,6 +15,28 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run F: run E with the channels blocked in the second global placement, no clock-gate
+       taps on the pad's net, ECO routing only its own nets and the main route's violating
+       ones (``rc_model``), N_CH = 4
+     - see ``signoff.rst``
+     - -0.96 / -3.42 placement; -1.29 after the tree (one path); -0.84 / -1.01 at global route;
+       -0.55 / -0.58 extracted before the ECO, +0.09 by the ECO's estimate after its repair
+     - -0.41 (clk_rx, slow) at global route; -0.24 extracted before the ECO
+     - 0 after 4 extra rounds, 7.83% usage
+     - main route: 5 shorts of one clk_rx leaf net on Metal5 after 54 iterations, left to the ECO
+     - clk_core after the tree 2.72 to 3.25 ns, skew 0.53 ns; at global route 2.72 to 3.29,
+       0.57 ns (slow)
+   * - run E: wire model fitted to run C's extraction, 1 ns transition limit in placement
+       repair, ECO with the channels' rows restored and its changed nets estimated
+       (``rc_model``), N_CH = 4
+     - detailed route, stopped
+     - -0.94 / -4.79 placement; +0.13 after the tree; -0.22 / -0.75 at global route
+     - +0.12 after the tree; -0.26 at global route
+     - 0 after 24 extra rounds (10 minutes), 8.56% usage
+     - stalled at 150 to 167 violations (Metal4 and Metal5 shorts against the supply straps over
+       the top row's eastern banks) from the sixth to the ninth iteration; stopped
+     - clk_core after the tree 3.00 to 3.77 ns, skew 0.77 ns; at global route 3.00 to 4.19,
+       1.18 ns
    * - run C: channel buffers, channels free of logic, router derating 0.5 / 0.05, clock nets on
        Metal4 and Metal5, clk_core branches with a rebuilt root, ECO with repair and antenna
        rounds in the SRAMs' routing views, GDS, full sign-off (``channel_buffers``, ``signoff``),
