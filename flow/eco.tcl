@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 source [file join [file dirname [info script]] port_pins.tcl]
 source [file join [file dirname [info script]] supplies.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -161,8 +162,9 @@ set touched [::kh::eco_touched $block]
 # route ended on five shorts of one clk_rx leaf net against the supply straps on Metal5: the
 # detailed router crossed the straps with wrong-way Metal5 jogs, on Metal4-Metal5 and again on
 # Metal2-Metal5 (first ECO attempt), so the ECO's routes keep clock nets on Metal2 to Metal4.
-# A pin of each such net is taken off and put back, so that the incremental global route lays
-# the net again.
+# Each such net's pins move to a new net of the same kind, which the incremental global route
+# lays anew: taking a pin off and putting it back left the net's old guides in place (the
+# second attempt's detailed route repeated the first's violation counts).
 set_routing_layers -clock Metal2-Metal4
 set violating {}
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -187,11 +189,99 @@ foreach line [split [read $stream] \n] {
   }
 }
 close $stream
+# A clock leaf net with violations gives each of its registers that another leaf of the same
+# clock reaches from nearer, within the fanout limit of 8, to that leaf: run F's clk_rx leaf
+# reached over the table SRAM in the north band to two registers below it, and each route
+# crossed the SRAM's Metal5 supply straps.
+proc ::kh::eco_regroup { block net } {
+  set driver [::kh::driver $net]
+  if { $driver eq "NULL" || [$net getSigType] ne "CLOCK" } {
+    return 0
+  }
+  set clocks [lmap item [get_property [get_pins [::kh::eco_pin $driver]] clocks] { get_name $item }]
+  set leaves {}
+  foreach other [$block getNets] {
+    if { $other eq $net || [$other getSigType] ne "CLOCK" } {
+      continue
+    }
+    set other_driver [::kh::driver $other]
+    if { $other_driver eq "NULL" || ![::kh::is_buffer [$other_driver getInst]] } {
+      continue
+    }
+    # a leaf: it drives registers only
+    set leaf 1
+    foreach load [$other getITerms] {
+      if { $load ne $other_driver && ([::kh::is_buffer [$load getInst]] ||
+           [string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]] ||
+           [string match sg13g2_mux* [[[$load getInst] getMaster] getName]]) } {
+        set leaf 0
+        break
+      }
+    }
+    if { !$leaf } {
+      continue
+    }
+    set other_clocks [lmap item [get_property [get_pins [::kh::eco_pin $other_driver]] clocks] { get_name $item }]
+    if { $other_clocks ne $clocks } {
+      continue
+    }
+    lappend leaves [list $other $other_driver]
+  }
+  set targets {}
+  foreach iterm [$net getITerms] {
+    if { $iterm eq $driver } {
+      continue
+    }
+    lassign [::kh::eco_centre $iterm] x y
+    lassign [::kh::eco_centre $driver] dx dy
+    set best [expr { abs($x - $dx) + abs($y - $dy) }]
+    set target ""
+    foreach leaf $leaves {
+      lassign $leaf other other_driver
+      if { [llength [$other getITerms]] > 8 } {
+        continue
+      }
+      lassign [::kh::eco_centre $other_driver] ox oy
+      set distance [expr { abs($x - $ox) + abs($y - $oy) }]
+      if { $distance < $best } {
+        set best $distance
+        set target $other
+      }
+    }
+    if { $target ne "" } {
+      $iterm disconnect
+      $iterm connect $target
+      puts "ECO: [::kh::eco_pin $iterm] from [$net getName] to [$target getName]."
+      dict set targets [$target getName] $target
+    }
+  }
+  return $targets
+}
+
+proc ::kh::eco_pin { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ::kh::eco_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
 dict for { name net } $violating {
-  set iterm [lindex [$net getITerms] end]
-  $iterm disconnect
-  $iterm connect $net
-  dict set touched $name $net
+  dict for { target_name target } [::kh::eco_regroup $block $net] {
+    dict set touched $target_name $target
+  }
+  set renamed [odb::dbNet_create $block ${name}_eco]
+  $renamed setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $renamed
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+  dict set touched [$renamed getName] $renamed
 }
 puts "ECO: [dict size $violating] nets with violations of the main route to route again."
 foreach net [dict values $touched] {
