@@ -4,7 +4,7 @@ set metal4 [[ord::get_db_tech] findLayer Metal4]
 
 # the SRAMs' own views back, and the block's copies of their Metal4 straps removed
 set removed 0
-foreach master_name [list $::kh::bank_master $::kh::fifo_master $::kh::table_master] {
+foreach master_name [list $::kh::bank_master] {
   set master [[ord::get_db] findMaster $master_name]
   foreach corner $::env(CORNERS) {
     read_liberty -corner $corner [file join $::env(RESULTS_DIR) route_views ${master_name}_route_$corner.lib]

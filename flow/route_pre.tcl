@@ -54,7 +54,11 @@ proc ::kh::read_route_timing { master_name } {
     read_liberty -corner $corner $copy
   }
 }
-foreach master_name [list $::kh::bank_master $::kh::fifo_master $::kh::table_master] {
+# Only the bank rows' SRAMs take the view: the nets across the bank rows need Metal4 over them.
+# The SRAMs in the north band keep their own views, which block Metal4, so that nets go round
+# them: over the table SRAM the routers laid vertical wiring that crossed its Metal5 supply
+# straps the wrong way (run F: 35 shorts after the ECO, runs/rc_model.rst).
+foreach master_name [list $::kh::bank_master] {
   set master [[ord::get_db] findMaster $master_name]
   set copy_name ${master_name}_route
   if { [[ord::get_db] findMaster $copy_name] eq "NULL" } {

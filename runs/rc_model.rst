@@ -165,3 +165,34 @@ the registers in the top row's channel (4.36 to 4.69 ns) and 37 datapath registe
 violations from the sixth to the ninth iteration, shorts on Metal4 and Metal5 against the
 supply straps over the top row's eastern banks (x 2,500 to 3,400 um, y 2,300 to 2,600 um), and
 was stopped there; run F, with less wiring, was routed instead.
+
+Run F, routed
+-------------
+
+The main route of run F ended after 54 iterations with 5 violations, all shorts of one clk_rx
+leaf net against Metal5 supply straps over the table SRAM in the north band (``u_nuc_table``,
+x 1,658 to 2,361 um, y 2,895 to 3,032 um): the leaf's driver and two registers lay above the
+SRAM, two registers below it, and the router crossed the straps with wrong-way Metal5 jogs.
+Extracted before the ECO: setup -0.55 ns (TNS -0.58), hold -0.24 ns at the slow corner,
+against -0.84 and -0.41 ns by the global-route estimate.
+
+The ECO (flow of commit aa26d49; it was started again three times, each time after one of the
+changes of ``flow/eco.tcl`` recorded above) repaired 24 nets and added 10 hold buffers, routed
+129 nets again, and ended at setup -0.00 ns (TNS -0.00), hold +0.04 ns by its own extraction.
+Its antenna rounds found 362, 21 and 3 nets over and inserted 603, 24 and 3 diodes. Routing
+the leaf again, on Metal2-Metal5, then on Metal2-Metal4 and then on a new net, repeated the
+same shorts, and the antenna rounds' routes of the clk_rx pad net (``rx_clk_core``), also
+across that SRAM, added more: the routed database has 35 shorts, of those two nets against
+VDD and VSS over the table SRAM. This is run F's routed chip.
+
+On a copy (run F's ECO with the leaf regrouping of commit 583ef0e) the three registers moved
+to nearer leaves of clk_rx and the ECO's route reached 0 violations in four iterations; the
+first antenna round's route of ``rx_clk_core`` across the SRAM then brought 5 shorts back, and
+the copy was stopped.
+
+The cause is the routing view: the SRAMs take a copy of their view without Metal4 obstructions
+for routing (``route_pre.tcl``), with their Metal4 straps as obstructions of the block, so that
+nets can cross the bank rows on Metal4. Over the north band's SRAMs this let the global router
+plan vertical wiring that the detailed router could only lay across the Metal5 straps. From
+this commit only the bank rows' SRAMs take that view; run G is run F's clock-tree database
+routed so.
