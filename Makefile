@@ -78,7 +78,7 @@ gds: route
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) || status=1; \
-	$(MAKE) -f scripts/checks.mk checks || status=1; \
+	$(MAKE) -k -f scripts/checks.mk checks || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_ODB=$(BUILD_DIR)/final.odb \
 	  RUN_LOG_NAME_STEM=check_floorplan_final || status=1; \
 	exit $$status

@@ -453,10 +453,13 @@ channels was tried and removed: it underflowed the router's capacity (GRT-0113).
 
 The SRAMs block Metal1 to Metal3 entirely, while on Metal4 they have supply straps 2.3 um wide
 at a 5.6 um pitch, between which signals may cross. The global router, however, blocks a
-macro's layer across the bounding box of its obstructions. For routing, each SRAM therefore
-takes a copy of its view without the Metal4 obstructions, and every strap is placed as an
-obstruction of the block (``flow/route_pre.tcl``); after detailed routing the SRAMs take their
-own views back and the copies are removed (``flow/route_post.tcl``). With the north SRAMs
+macro's layer across the bounding box of its obstructions. For routing, each bank-row SRAM
+therefore takes a copy of its view without the Metal4 obstructions, and every strap is placed
+as an obstruction of the block (``flow/route_pre.tcl``); after detailed routing the SRAMs take
+their own views back and the copies are removed (``flow/route_post.tcl``). The north band's
+SRAMs keep their own views, so that nets go round them: with the copy, the routers laid
+vertical wiring over the table SRAM that crossed its Metal5 supply straps (run F,
+``runs/rc_model.rst``). With the north SRAMs
 facing south, global routing ends with no overflow and detailed routing with 4 violations
 (``runs/north_srams_south.rst``). The top row leaves one way between the north band and the
 spine, its east channel, which the channel buffers make the placer, the resizer and the tree

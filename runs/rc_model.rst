@@ -196,3 +196,17 @@ nets can cross the bank rows on Metal4. Over the north band's SRAMs this let the
 plan vertical wiring that the detailed router could only lay across the Metal5 straps. From
 this commit only the bank rows' SRAMs take that view; run G is run F's clock-tree database
 routed so.
+
+Run G
+-----
+
+Run G is run F's clock-tree database routed with the flow of commit df9fc4a, where only the bank
+rows' SRAMs take the routing view. Its global route ended with no overflow (total wirelength
+3.60 m against run F's main route), and its detailed route reached 0 violations after 27
+iterations. Its ECO (commit df9fc4a) read setup -0.74 ns (TNS -0.90) and hold -0.35 ns by
+extraction, repaired to +0.19 ns by its estimate, and its route reached 0 violations in four
+iterations. The first antenna round then stopped the ECO: the incremental global route of the
+diodes' nets ended on GRT-0232 (routing congestion too high), since the antenna repair calls the
+router without the congestion allowance that the ECO gives its own routes, and the north
+band's SRAMs now block Metal4. Run G was not finished; the antenna rounds need that allowance
+(or the diodes need room) before it can be.
