@@ -202,7 +202,7 @@ Run G
 
 Run G is run F's clock-tree database routed with the flow of commit df9fc4a, where only the bank
 rows' SRAMs take the routing view. Its global route ended with no overflow (total wirelength
-3.60 m against run F's main route), and its detailed route reached 0 violations after 27
+3.599 m against run F's 3.597 m), and its detailed route reached 0 violations after 27
 iterations. Its ECO (commit df9fc4a) read setup -0.74 ns (TNS -0.90) and hold -0.35 ns by
 extraction, repaired to +0.19 ns by its estimate, and its route reached 0 violations in four
 iterations. The first antenna round then stopped the ECO: the incremental global route of the

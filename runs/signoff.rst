@@ -1,5 +1,67 @@
+Sign-off of the fourth routed chip
+==================================
+
+The full sign-off run (``signoff run signoff/kholm_ti.toml -j 12 --record``) ran at commit
+df9fc4a on the routed database of run F (``rc_model.rst``): the flow's wire model fitted to run
+C's extraction, a 1 ns transition limit in placement repair, the channels blocked in the
+second global placement, no clock-gate taps on the pad's net, and the ECO of commit aa26d49
+(channels' rows restored, changed nets estimated over the extraction, two repair passes, only
+the ECO's own nets routed again); GDS with seal ring and the reworked fill of
+``flow/chip_gds.py``. The kit's extra DRC rules are left out, as at a release over 10,000
+cells. Its figures are in ``runs/signoff.csv``. VERDICT_LINE
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, design, size, structure, equiv, crossings, placement, macros, grid, ir, parasitics,
+       corners, sdc, constrained, exceptions, bench, coverage, mutants, gatesim, power RTL_PASS
+     - pass
+     - IR_FIGURE
+   * - antenna
+     - pass in substance (reads FAIL on its pending row from the third chip, now removed)
+     - no net over the ratio, after the ECO's three rounds (362, 21 and 3 nets, 630 diodes)
+   * - slack
+     - fail (pending)
+     - setup -0.003 ns at the slow corner in the functional mode (one endpoint, from the register
+       file's ``nr[1]`` to channel 0's ``read_word[10]``), met at typical and fast; functional
+       hold met at every corner; output hold -0.091 ns at the fast corner on 9 of 33 outputs;
+       hold in shift and capture -0.047 ns (slow, 3 endpoints, FIFO pointer synchronizers),
+       -0.024 ns (typical, 7) and -0.056 ns (fast, 26, the SPI's ``data_q`` into the register
+       file)
+   * - electrical
+     - fail (pending)
+     - slew: the ``test_mode`` pad's core pin at 1.99 ns against its 1.2 ns (one pin, slow);
+       capacitance: 24 SRAM data outputs over their 64 fF at slow (worst 89 fF, bank 5's
+       ``A_DOUT[35]``), 12 at typical, 2 at fast; fanout: 6 clock buffers of 16 against 8 (the
+       combiner's gated clocks ``gclk_3`` and ``gclk_4``)
+   * - clocks
+     - fail (pending)
+     - port-register skew of clk_core at slow 0.74 ns against 0.5 (the south output registers
+       at 2.43 ns against a mean of 3.17 ns, 26 of 32 over); clock-pin slew 153.8 ps against 150
+       at typical on one pin (``txd_q[12]``)
+   * - routing
+     - fail (pending)
+     - 10 Metal5 short markers, 4 shorts: the clk_rx leaf ``clknet_4_11__leaf_u_core.clk_rx_regs``
+       and the clk_rx pad net ``rx_clk_core`` against VDD and VSS over the table SRAM
+       (``rc_model.rst``)
+   * - drc
+     - DRC_STATUS
+     - DRC_FIGURE
+   * - lvs
+     - LVS_STATUS
+     - LVS_FIGURE
+
+Against the third routed chip: setup -1.76 to -0.003 ns, shift and capture hold -0.37 to
+-0.056 ns, output hold -0.15 to -0.091 ns, the two scan-link items of the functional mode gone
+(their links are now bounded as crossings in ``constraints/func.sdc``), slew misses 327 to 1,
+capacitance misses 45 to 24, antenna nets 12 to 0; routing went from clean to 4 shorts over the
+table SRAM, and the port-register skew of clk_core from within its bar to 0.74 ns.
+
 Sign-off of the third routed chip
-=================================
+---------------------------------
 
 The full sign-off run (``signoff run signoff/kholm_ti.toml -j 14 --record``) ran at commit df316cc
 on the routed database of run C (``channel_buffers.rst``): channel buffers, channels free of logic,
