@@ -296,8 +296,11 @@ global_route -end_incremental -allow_congestion -congestion_iterations 3 \
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
+# The antenna repair routes its diodes' nets with the same congestion allowance as the ECO's
+# own routes: without it, run G's first round stopped on GRT-0232 once the north band's SRAMs
+# blocked Metal4.
 for { set round 0 } { $round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] } { incr round } {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
