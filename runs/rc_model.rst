@@ -208,5 +208,11 @@ extraction, repaired to +0.19 ns by its estimate, and its route reached 0 violat
 iterations. The first antenna round then stopped the ECO: the incremental global route of the
 diodes' nets ended on GRT-0232 (routing congestion too high), since the antenna repair calls the
 router without the congestion allowance that the ECO gives its own routes, and the north
-band's SRAMs now block Metal4. Run G was not finished; the antenna rounds need that allowance
-(or the diodes need room) before it can be.
+band's SRAMs now block Metal4. With the allowance (commit c8466cc) the ECO ran again: its route reached 0 violations
+in four iterations, its first antenna round found 366 nets over, and the route after its
+diodes ended with 5 shorts of the clk_rx pad net ``rx_clk_core`` against the Metal5 straps over
+the table SRAM, as in run F. That net runs from the ``rx_clk`` pad, north of the SRAM, to the
+test clock mux ``u_core.u_clkmux_rx``, which stands just south of the SRAM's middle (2,114 um,
+2,882 um); with the SRAM's own view the router had no vertical layer over it, and the
+incremental route with its congestion allowance still went straight across. Run G was stopped
+there. The mux's place, or a route round the SRAM for that net, is the next step.

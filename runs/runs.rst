@@ -15,17 +15,28 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run G: run F's clock-tree database, routing views for the bank rows' SRAMs only, ECO with
+       clock-leaf regrouping and antenna repair with the congestion allowance (``rc_model``)
+     - ECO, stopped
+     - -0.74 / -0.90 extracted before the ECO, +0.19 by the ECO's estimate
+     - -0.35 extracted before the ECO
+     - 0, wirelength 3.599 m
+     - main route and the ECO's route 0 violations; 5 shorts of ``rx_clk_core`` over the table
+       SRAM after the first antenna round
+     - as run F
    * - run F: run E with the channels blocked in the second global placement, no clock-gate
        taps on the pad's net, ECO routing only its own nets and the main route's violating
        ones (``rc_model``), N_CH = 4
-     - see ``signoff.rst``
-     - -0.96 / -3.42 placement; -1.29 after the tree (one path); -0.84 / -1.01 at global route;
+     - sign-off, not passed (``signoff.rst``)
+     - -0.003 / -0.003 (extracted, sign-off); -0.96 / -3.42 placement; -1.29 after the tree (one path); -0.84 / -1.01 at global route;
        -0.55 / -0.58 extracted before the ECO, +0.09 by the ECO's estimate after its repair
      - -0.41 (clk_rx, slow) at global route; -0.24 extracted before the ECO
      - 0 after 4 extra rounds, 7.83% usage
-     - main route: 5 shorts of one clk_rx leaf net on Metal5 after 54 iterations, left to the ECO
-     - clk_core after the tree 2.72 to 3.25 ns, skew 0.53 ns; at global route 2.72 to 3.29,
-       0.57 ns (slow)
+     - main route: 5 shorts of one clk_rx leaf net on Metal5 after 54 iterations; after the ECO 35
+       router markers, sign-off: 4 shorts over the table SRAM, decks clean but density in 3
+       windows at the keep-out
+     - 674,529 um2 in 39,501 cells, 53.4%; clk_core after the tree 2.72 to 3.25 ns, skew 0.53 ns;
+       routed 2.19 to 3.19 ns, skew 1.00 ns (slow)
    * - run E: wire model fitted to run C's extraction, 1 ns transition limit in placement
        repair, ECO with the channels' rows restored and its changed nets estimated
        (``rc_model``), N_CH = 4

@@ -8,7 +8,10 @@ second global placement, no clock-gate taps on the pad's net, and the ECO of com
 (channels' rows restored, changed nets estimated over the extraction, two repair passes, only
 the ECO's own nets routed again); GDS with seal ring and the reworked fill of
 ``flow/chip_gds.py``. The kit's extra DRC rules are left out, as at a release over 10,000
-cells. Its figures are in ``runs/signoff.csv``. VERDICT_LINE
+cells. Its figures are in ``runs/signoff.csv``. The verdict is SIGNOFF FAIL
+(about 80 minutes, 14:03 to 15:24): 22 checks pass, antenna reads FAIL only on the third chip's
+pending row (now removed), routing and LVS fail on the shorts over the table SRAM, and drc,
+slack, clocks and electrical are open with their figures in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +20,9 @@ cells. Its figures are in ``runs/signoff.csv``. VERDICT_LINE
      - result
      - figure or cause
    * - lock, design, size, structure, equiv, crossings, placement, macros, grid, ir, parasitics,
-       corners, sdc, constrained, exceptions, bench, coverage, mutants, gatesim, power RTL_PASS
+       corners, sdc, constrained, exceptions, bench, coverage, mutants, gatesim, power, rtl
      - pass
-     - IR_FIGURE
+     - static drop VDD 0.23% (2.78 mV), VSS 0.22% (2.64 mV)
    * - antenna
      - pass in substance (reads FAIL on its pending row from the third chip, now removed)
      - no net over the ratio, after the ECO's three rounds (362, 21 and 3 nets, 630 diodes)
@@ -48,17 +51,22 @@ cells. Its figures are in ``runs/signoff.csv``. VERDICT_LINE
        and the clk_rx pad net ``rx_clk_core`` against VDD and VSS over the table SRAM
        (``rc_model.rst``)
    * - drc
-     - DRC_STATUS
-     - DRC_FIGURE
+     - fail (pending), density only
+     - front-end, back-end and well decks: no marker but the kit's bond pad against its I/O cell
+       (Pad.fR, 1,124 markers, noted and not counted). Density: global Activ 35.2%, Metal1 46.6%,
+       Metal2 38.1% (M1.j and M2.j now pass, with the reworked fill); AFil.g2 in one and M2Fil.h
+       in two windows of 800 um, all at the keep-out, which stays empty on every layer
    * - lvs
-     - LVS_STATUS
-     - LVS_FIGURE
+     - fail (pending)
+     - 25 of 26 items pass; the shorts item finds one net joining VDD, VSS and ``rx_clk_core``, the
+       routing item's shorts over the table SRAM
 
 Against the third routed chip: setup -1.76 to -0.003 ns, shift and capture hold -0.37 to
 -0.056 ns, output hold -0.15 to -0.091 ns, the two scan-link items of the functional mode gone
 (their links are now bounded as crossings in ``constraints/func.sdc``), slew misses 327 to 1,
-capacitance misses 45 to 24, antenna nets 12 to 0; routing went from clean to 4 shorts over the
-table SRAM, and the port-register skew of clk_core from within its bar to 0.74 ns.
+capacitance misses 45 to 24, antenna nets 12 to 0, density windows 25 to 3; routing and LVS went
+from clean to 4 shorts over the table SRAM, and the port-register skew of clk_core from within
+its bar to 0.74 ns.
 
 Sign-off of the third routed chip
 ---------------------------------
