@@ -86,8 +86,9 @@ Open (each with its figure in signoff/pending):
   main route and its ECO's route, but the route after its first antenna round put the clk_rx pad
   net across the SRAM again (5 shorts): that net runs from the `rx_clk` pad north of the SRAM to
   the test clock mux just south of it. The mux's place is the next step (runs/rc_model.rst).
-- Clock tree: the 32 output registers on the south branch come 0.5 ns earlier routed than
-  estimated (skew 1.00 ns at slow, 0.655 ns at typical; port-register skew 0.74 ns against 0.5),
+- Clock tree: the 32 output registers on the south branch come from 2.19 ns routed, where the
+  global-route estimate's earliest sink came at 2.72 ns, and 5 SRAM clock pins are early too
+  (skew 1.00 ns at slow, 0.655 ns at typical; port-register skew 0.74 ns against 0.5),
   and output hold misses by 0.091 ns at fast; a clock ECO on extracted parasitics for those
   leaves is the next step. Clock-pin slew 153.8 ps on one pin at typical.
 - Slack: setup -0.003 ns on one endpoint; hold in shift and capture -0.056 ns (26 endpoints).
@@ -117,7 +118,7 @@ and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 k
 | `make pad-list` | the pad list with bond order |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 13 min 27 s on 8 threads from a clean clone at commit 583ef0e, run at low priority beside an ECO and a GDS run; it passed.
+`make ci` (`bash .ci/run`) took 11 min 21 s on 8 threads from a clean clone at commit 0d8b4af; it passed.
 
 ## Layout of the repository
 
