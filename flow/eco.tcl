@@ -6,8 +6,11 @@ source [file join [file dirname [info script]] supplies.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 set block [ord::get_db_block]
 
+# The functional pass repairs with the flow's constraints. The test pass repairs hold alone,
+# with every register on core_clk and scan_en free, where the clock domain crossings of the
+# functional mode become timed paths.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 # the forwarded clock's latency mixes the corners in this session (see cts_post.tcl)
 set_false_path -to [get_ports txd_*]
@@ -22,23 +25,31 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 source [file join [file dirname [info script]] eco_extract.tcl]
 source [file join [file dirname [info script]] wire_rc.tcl]
 set ::kh::flow_dir [file dirname [info script]]
+
+# nets that a session before this one changed; their extraction no longer holds
+set ::kh::eco_rewired {}
+if { $::env(ECO_EXTRA_NETS) ne "" } {
+  set stream [open $::env(ECO_EXTRA_NETS)]
+  set ::kh::eco_rewired [lsearch -all -inline -not [split [read $stream] \n] {}]
+  close $stream
+}
 proc ::kh::eco_parasitics { { estimated {} } } {
   estimate_parasitics -placement
   foreach corner { slow fast } {
     set spef $::env(ECO_SPEF_STEM)_$corner.spef
     if { [llength $estimated] > 0 } {
-      set listing $::env(RESULTS_DIR)/5_4_eco_estimated.txt
+      set listing $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_estimated.txt
       set stream [open $listing w]
       puts $stream [join $estimated \n]
       close $stream
-      set filtered $::env(RESULTS_DIR)/5_4_eco_kept_$corner.spef
+      set filtered $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_kept_$corner.spef
       puts [exec python3 [file join $::kh::flow_dir spef_drop.py] $spef $listing $filtered]
       set spef $filtered
     }
     read_spef -corner $corner $spef
   }
 }
-::kh::eco_parasitics
+::kh::eco_parasitics $::kh::eco_rewired
 
 puts "ECO before repair:"
 report_worst_slack -max
@@ -47,8 +58,8 @@ report_tns
 
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-# the repair aims at the margins, but only a violation starts it
-if { ($setup >= 0.0 && $hold >= 0.0) || !$::env(ECO_REPAIR) } {
+if { !$::env(ECO_REPAIR) || ($::env(ECO_MODE) eq "test" && $hold >= 0.0 &&
+     [llength $::kh::eco_rewired] == 0) } {
   puts "ECO: setup [format %.3f [expr { $setup * 1e9 }]] ns and hold [format %.3f [expr { $hold * 1e9 }]] ns; no change (ECO_REPAIR $::env(ECO_REPAIR))."
   ::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
   ::kh::connect_supplies $block
@@ -119,6 +130,9 @@ proc ::kh::eco_legalise { block } {
 proc ::kh::eco_touched { block } {
   upvar #0 before before
   set touched {}
+  foreach name $::kh::eco_rewired {
+    dict set touched $name [$block findNet $name]
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [[$inst getMaster] isBlock] } {
@@ -138,12 +152,21 @@ proc ::kh::eco_touched { block } {
   return $touched
 }
 
+if { $::env(ECO_CLOCK) } {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+}
+
 # Two passes: the second sees the new cells where the legaliser put them, with their nets
 # estimated again and every other net from the extraction. The parasitics are read again
 # first, since the steps above leave nets with changed connections (EST-0104).
-::kh::eco_parasitics
-for { set pass 1 } { $pass <= 2 } { incr pass } {
+::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
+set passes [expr { $::env(ECO_MODE) eq "func" ? 2 : 0 }]
+for { set pass 1 } { $pass <= $passes } { incr pass } {
+  # test_mode is held at 0 in the functional constraints, so its net from the pad, 0.7 pF
+  # across the core, was never repaired (1.99 ns at the pad's core pin)
+  unset_case_analysis [get_ports test_mode]
   repair_design
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   ::kh::eco_legalise $block
   set touched [::kh::eco_touched $block]
@@ -166,29 +189,32 @@ set touched [::kh::eco_touched $block]
 # lays anew: taking a pin off and putting it back left the net's old guides in place (the
 # second attempt's detailed route repeated the first's violation counts).
 set_routing_layers -clock Metal2-Metal4
-set violating {}
-set report $::env(REPORTS_DIR)/5_route_drc.rpt
-if { ![file readable $report] } {
-  utl::error FLW 983 "No detailed-route violation report $report."
-}
-set stream [open $report]
-foreach line [split [read $stream] \n] {
-  if { ![regexp {^\s*srcs:} $line] } {
-    continue
+proc ::kh::violating_nets { block report } {
+  if { ![file readable $report] } {
+    utl::error FLW 983 "No detailed-route violation report $report."
   }
-  foreach token [regexp -all -inline {\S+} $line] {
-    if { [regexp {^net:(.+)$} $token -> name] } {
-      set net [$block findNet $name]
-      if { $net eq "NULL" } {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in { SIGNAL CLOCK } } {
-        dict set violating [$net getName] $net
+  set violating {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if { ![regexp {^\s*srcs:} $line] } {
+      continue
+    }
+    foreach token [regexp -all -inline {\S+} $line] {
+      if { [regexp {^net:(.+)$} $token -> name] } {
+        set net [$block findNet $name]
+        if { $net eq "NULL" } {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getSigType] in { SIGNAL CLOCK } } {
+          dict set violating [$net getName] $net
+        }
       }
     }
   }
+  close $stream
+  return $violating
 }
-close $stream
+set violating [::kh::violating_nets $block $::env(ECO_VIOLATIONS)]
 # A clock leaf net with violations gives each of its registers that another leaf of the same
 # clock reaches from nearer, within the fanout limit of 8, to that leaf: run F's clk_rx leaf
 # reached over the table SRAM in the north band to two registers below it, and each route
@@ -196,7 +222,7 @@ close $stream
 proc ::kh::eco_regroup { block net } {
   set driver [::kh::driver $net]
   if { $driver eq "NULL" || [$net getSigType] ne "CLOCK" } {
-    return 0
+    return {}
   }
   set clocks [lmap item [get_property [get_pins [::kh::eco_pin $driver]] clocks] { get_name $item }]
   set leaves {}
@@ -267,11 +293,8 @@ proc ::kh::eco_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-dict for { name net } $violating {
-  dict for { target_name target } [::kh::eco_regroup $block $net] {
-    dict set touched $target_name $target
-  }
-  set renamed [odb::dbNet_create $block ${name}_eco]
+proc ::kh::eco_renew { block net suffix } {
+  set renamed [odb::dbNet_create $block [$net getName]$suffix]
   $renamed setSigType [$net getSigType]
   foreach iterm [$net getITerms] {
     $iterm disconnect
@@ -281,6 +304,14 @@ dict for { name net } $violating {
     odb::dbWire_destroy [$net getWire]
   }
   odb::dbNet_destroy $net
+  return $renamed
+}
+dict for { name net } $violating {
+  dict for { target_name target } [::kh::eco_regroup $block $net] {
+    dict set touched $target_name $target
+  }
+  set renamed [::kh::eco_renew $block $net _eco]
+  dict unset touched $name
   dict set touched [$renamed getName] $renamed
 }
 puts "ECO: [dict size $violating] nets with violations of the main route to route again."
@@ -291,10 +322,12 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets to route again."
 # the few tracks of overflow that the main route left stay for the detailed router, as there
-global_route -end_incremental -allow_congestion -congestion_iterations 3 \
+# The router's congestion rounds also serve the antenna repair's incremental routes, which
+# with 3 rounds laid a clock net from the north pads across the table SRAM (run G).
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_ROUTE_ROUNDS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
+set route_args [list -output_drc $::env(ECO_DRC) -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
 # The antenna repair routes its diodes' nets with the same congestion allowance as the ECO's
 # own routes: without it, run G's first round stopped on GRT-0232 once the north band's SRAMs
@@ -303,6 +336,7 @@ for { set round 0 } { $round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas] } 
   repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 source [file join [file dirname [info script]] route_post.tcl]
 
@@ -315,9 +349,9 @@ global_connect
 write_db $::env(ECO_OUT)
 # the extraction comes after the database is written, since it drops the router's patches
 define_process_corner -ext_model_index 0 X
-::eco_parasitics $::env(RESULTS_DIR)/5_4_eco_out
+::eco_parasitics $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_out
 foreach corner { slow fast } {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_out_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_out_$corner.spef
 }
 puts "ECO after repair:"
 report_worst_slack -max

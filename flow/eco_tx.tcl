@@ -1,0 +1,97 @@
+# Output hold against the forwarded tx_clk on the routed chip, in a session with the fast
+# corner alone (see tx_balance.tcl). Delay cells go in front of each data pad that misses
+# TX_HOLD_MARGIN, at most ECO_TX_CELLS a pad, since the slow corner's setup at the receiver
+# had 0.6 ns to spare.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_IN)
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] wire_rc.tcl]
+
+set changed {}
+proc read_parasitics { changed } {
+  estimate_parasitics -placement
+  set spef $::env(ECO_SPEF_STEM)_fast.spef
+  if { [llength $changed] > 0 } {
+    set listing $::env(RESULTS_DIR)/5_5_eco_tx_nets.txt
+    set stream [open $listing w]
+    puts $stream [join $changed \n]
+    close $stream
+    set filtered $::env(RESULTS_DIR)/5_5_eco_tx_kept_fast.spef
+    puts [exec python3 [file join [file dirname $::env(FLOW_SDC)] spef_drop.py] $spef $listing $filtered]
+    set spef $filtered
+  }
+  read_spef $spef
+}
+read_parasitics $changed
+
+proc hold_slack { port } {
+  set paths [find_timing_paths -path_delay min -to [get_ports $port] -group_path_count 1]
+  return [get_property [lindex $paths 0] slack]
+}
+
+set margin $::env(TX_HOLD_MARGIN)
+set ports [lsort [lmap port [get_ports txd_*] { get_name $port }]]
+foreach port $ports {
+  set count($port) 0
+}
+remove_fillers
+set added 0
+for { set round 0 } { $round < $::env(ECO_TX_CELLS) } { incr round } {
+  set short 0
+  foreach port $ports {
+    set slack [hold_slack $port]
+    if { $slack >= $margin } {
+      continue
+    }
+    puts [format "ECO tx: %s hold %.3f ns" $port $slack]
+    incr short
+    set c2p [[::kh::pad_of_port $block $port] findITerm c2p]
+    set net [$c2p getNet]
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] eco_tx_delay_$added]
+    set delayed [odb::dbNet_create $block eco_tx_delayed_$added]
+    $c2p disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    $c2p connect $delayed
+    set box [$c2p getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
+    lappend changed [$net getName] [$delayed getName]
+    incr added
+  }
+  if { $short == 0 } {
+    break
+  }
+
+  # only the new cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![string match eco_tx_delay_* [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  read_parasitics [lsort -unique $changed]
+}
+
+foreach port $ports {
+  puts [format "ECO tx: %-18s hold %.3f" $port [hold_slack $port]]
+}
+puts "ECO tx: $added delay cells added."
+::kh::connect_supplies $block
+set stream [open $::env(ECO_TX_NETS) w]
+puts $stream [join [lsort -unique $changed] \n]
+close $stream
+write_db $::env(ECO_OUT)
