@@ -72,6 +72,71 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Chains of rebuffer cells with one load each on a failing path are removed before the repair,
+# and before the incremental global route starts, which stops on the merged nets otherwise
+# (GRT-0703): the first pass strung 32 buf_1 cells (4 ns) on the path from the slot counter
+# into the interleaver, and could then not repair it (run H).
+proc ::kh::eco_unchain { margin } {
+  set names {}
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 \
+                  -endpoint_path_count 1] {
+    set run {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      if { [string match rebuffer* [get_full_name $cell]] && [llength $loads] == 1 &&
+           [get_property [get_lib_cells -of_objects $cell] is_buffer] } {
+        lappend run [get_full_name $cell]
+        continue
+      }
+      if { [llength $run] >= 3 } {
+        lappend names {*}[lrange $run 1 end]
+      }
+      set run {}
+    }
+    if { [llength $run] >= 3 } {
+      lappend names {*}[lrange $run 1 end]
+    }
+  }
+  set names [lsort -unique $names]
+  # remove_buffers with no names strips every buffer, the clock tree's too
+  if { [llength $names] > 0 } {
+    set nets {}
+    foreach name $names {
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if { $net ne "NULL" && ![$net isSpecial] } {
+          lappend nets [$net getName]
+        }
+      }
+    }
+    # the merged nets are routed again; with their old wiring the incremental global route
+    # stops on pins that no segment reaches (GRT-0703)
+    set block [ord::get_db_block]
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    remove_buffers {*}$names
+    foreach name [lsort -unique $nets] {
+      if { [$block findNet $name] ne "NULL" } {
+        lappend ::kh::eco_rewired $name
+      }
+    }
+  }
+  puts "ECO: [llength $names] chained rebuffer cells removed."
+  return [llength $names]
+}
+if { $::env(ECO_MODE) eq "func" } {
+  ::kh::eco_unchain $::env(ECO_SETUP_MARGIN)
+}
+
 # The routers take the SRAMs' routing views, as in the route stage: with their own views the
 # first trial's detailed route stopped on a non-orthogonal Metal2 wire at the top row's pin
 # edge (DRT-1010), and a reroute made new shorts over the SRAMs' straps.
@@ -131,7 +196,10 @@ proc ::kh::eco_touched { block } {
   upvar #0 before before
   set touched {}
   foreach name $::kh::eco_rewired {
-    dict set touched $name [$block findNet $name]
+    set net [$block findNet $name]
+    if { $net ne "NULL" } {
+      dict set touched $name $net
+    }
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -159,6 +227,7 @@ if { $::env(ECO_CLOCK) } {
 # Two passes: the second sees the new cells where the legaliser put them, with their nets
 # estimated again and every other net from the extraction. The parasitics are read again
 # first, since the steps above leave nets with changed connections (EST-0104).
+
 ::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
 set passes [expr { $::env(ECO_MODE) eq "func" ? 2 : 0 }]
 for { set pass 1 } { $pass <= $passes } { incr pass } {
