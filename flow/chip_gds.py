@@ -116,9 +116,17 @@ metal2 = [('', 3.5, 3.5, 0.8, False), ('_bar', 2.4, 5.0, 0.8, False), ('_narrow'
           ('_small', 1.0, 1.0, 0.8, False)]
 # Metal3 to Metal5 take the squares alone, because with the routing they already come near
 # 60% in the windows at the pad ring's corners.
+# Activ fill within 800 um of the keep-out is drawn at 0.5 um spacing (AFil.b is 0.42) on a
+# grid set per free polygon, because with the 3.4 um squares the density windows over the
+# keep-out stay under the 25% of AFil.g2.
+crowded = inside & pya.Region(keepout_box.enlarged(um(800.0), um(800.0)))
+areas = {'activ': inside - crowded, 'activ_dense': crowded}
+dense_activ = [('', 5.0, 5.0, 0.5, False), ('_bar', 5.0, 2.4, 0.5, False), ('_column', 2.4, 5.0, 0.5, False),
+               ('_small', 1.2, 1.2, 0.5, False)]
 # name, layer, patterns, metal clearance, SRAMs blocked, least space between fill shapes
 rules = [
     ('activ', 1, [('', 3.4, 3.4, 1.6, False)], None, True, 0.42),
+    ('activ_dense', 1, dense_activ, None, True, 0.42),
     ('gatpoly', 5, [('', 5.0, 1.4, 3.6, False)], None, True, 0.8),
     ('metal1', 8, metal1, 0.42, True, 0.42),
     ('metal2', 10, metal2, 0.42, True, 0.42),
@@ -139,14 +147,15 @@ for name, number, patterns, clearance, sram_blocked, fill_space in rules:
             origin = pya.Point(0, row.bottom + (row.height() - um(height)) // 2)
             pitch_y = pya.Vector(0, row.height())
         else:
-            origin = pya.Point(0, 0)
+            origin = None if name == 'activ_dense' else pya.Point(0, 0)
             pitch_y = pya.Vector(0, um(height + space))
         cells.append((cell, pya.Box(0, 0, um(width), um(height)), pya.Vector(um(width + space), 0), pitch_y,
                       origin, pya.Vector(um(space), um(space))))
+    region = areas.get(name, inside)
     for x in range(frame.left, frame.right, tile):
         for y in range(frame.bottom, frame.top, tile):
             box = pya.Box(x, y, min(x + tile, frame.right), min(y + tile, frame.top))
-            area = inside & pya.Region(box)
+            area = region & pya.Region(box)
             if area.is_empty():
                 continue
             reach = box.enlarged(um(6.0), um(6.0))
@@ -157,10 +166,15 @@ for name, number, patterns, clearance, sram_blocked, fill_space in rules:
                 device = clearance is None
                 big = instance.cell_index in whole
                 sram = instance.cell.name.startswith('RM_IHPSG13')
+                # metal fill runs over I/O fillers and the corner cell on a layer they leave
+                # empty (Metal2), as the kit's filler does, for M2Fil.h beside the keep-out
+                ring = instance.cell.name.startswith(('sg13g2_Filler', 'sg13g2_Corner'))
+                if ring and not device and all(instance.cell.bbox_per_layer(index).empty() for index in drawn(number)):
+                    continue
                 if device or (big and not sram) or (sram and sram_blocked):
                     margin = um(1.5 if device else (clearance or 0.0))
                     blocked.insert(instance.bbox().enlarged(margin, margin))
-            if name == 'activ':
+            if number == 1:
                 blocked += own_shapes((1,), reach).sized(um(0.42))
                 blocked += own_shapes((5, 6), reach).sized(um(1.1))
                 blocked += own_shapes((26,), reach).sized(um(1.0))
