@@ -472,6 +472,43 @@ node of the bond pad's stack (``flow/port_pins.tcl``), so that no signal stands 
 The rows are filled with ``sg13g2_fill_*`` cells only, because the kit's decap cells break
 Metal1 spacing.
 
+ECO
+---
+
+The routed database is repaired in three scripted passes on its extracted parasitics
+(``flow/eco.tcl``), each on the extraction of the one before. Nets that a pass changes are estimated with the flow's wire model, and every
+other net keeps the extraction. Only new and resized cells move in legalisation, and only their
+nets are routed again, followed by up to three rounds of antenna repair.
+
+The functional pass works with the flow's constraints and starts with the clock tree
+(``flow/eco_clock.tcl``):
+
+- A clock buffer with more than 8 loads gets clones on its own input net, each taking up to 8
+  of its loads, so that no stage is added.
+- Each leaf net whose first register comes more than 0.45 ns (``ECO_CLOCK_WINDOW``) before its
+  clock's latest register takes delay cells, never past that register. Routed, the south
+  branch's output registers came 0.5 ns earlier than the global-route estimate had them.
+- ``tx_clk`` takes the output registers' mean shift, so that the output bus keeps its timing
+  at the receiver.
+- An SRAM clock pin more than 0.5 ns (``ECO_SRAM_SPAN``) before its clock's latest register
+  takes delay cells.
+- An SRAM output that drives more than 56 fF (``ECO_MACRO_OUTPUT_CAP``, against the kit's
+  64 fF) gets a buffer at its pin.
+
+Then design rules and setup are repaired twice, and hold once. ``test_mode`` is released from
+its case analysis during the design-rule repair, because the net from its pad crosses the core
+and would otherwise never be buffered.
+
+The test pass first sets the output bus's hold at the fast corner alone, in a session of its own
+(``flow/eco_tx.tcl``), with at most two delay cells a pad. It then repairs hold with the capture
+mode's clocking and ``scan_en`` free (``flow/flow_test.sdc``), where the functional mode's clock
+domain crossings become timed paths. Every net that the pass before left with a violation is
+routed again from new guides.
+
+The last pass repeats the functional repair without the clock steps. The delayed output
+registers also launch the slot counter's paths into the interleaver, which the first pass met
+on its estimate and missed by 0.13 ns once routed.
+
 Chip finishing
 --------------
 

@@ -1,0 +1,75 @@
+Run H: three ECO passes on the extraction
+=========================================
+
+Run H starts from run G's main route (run F's clock-tree database, routing views for the bank
+rows' SRAMs only, 0 violations) and replaces the single ECO with three passes on the extracted
+parasitics (``doc/floorplan.rst``, section ECO). The build is ``build/kholm_w`` with the flow of
+commit fb76cf2, 12 threads for the ECO passes. Each figure below is from that pass's log, read
+at the slow corner with both corners loaded unless stated.
+
+First functional pass
+---------------------
+
+Before the pass the extraction read setup -0.74 ns and hold -0.35 ns. The clock steps then did:
+
+- six gated-clock buffers with 16 loads (the combiner's ``gclk_3`` and ``gclk_4``, the four
+  address generators' sequence clocks) were cloned on their clock gates' outputs;
+- 84 leaf nets of ``clk_core`` took delay cells, after which the estimate put every
+  ``clk_core`` register between 3.199 and 3.648 ns;
+- ``tx_clk`` went from 2.760 to 3.486 ns, after the output registers' mean shift of 0.628 ns;
+- 48 SRAM data outputs between 57 and 89 fF were buffered at their pins.
+
+After the two repair passes the estimate read setup +0.06 ns. The route and three antenna
+rounds (365 nets and 573 diodes, then 22 nets and 30 diodes, then none) ended with one short,
+``net3656`` against VSS on Metal5 over bank 3. ``rx_clk_core`` no longer crossed the table SRAM:
+with 30 congestion rounds in place of 3, the antenna repair's incremental routes went round it.
+The extraction after the route read setup -0.13 ns and hold -0.37 ns.
+
+Test pass
+---------
+
+At the fast corner alone, 36 delay cells brought every output's hold against ``tx_clk`` to at
+least 0.084 ns (margin 0.1 ns, at most two cells a pad). With the capture mode's clocking, 45 hold
+buffers repaired 152 endpoints, from -0.37 ns to +0.05 ns. The route, with ``net3656`` laid
+again, ended with 0 violations and no antenna violation.
+
+Last functional pass
+--------------------
+
+The pass opened at setup -0.13 ns. The path from the slot counter (``u_out_fmt.slot[0]``,
+one of the delayed output registers) into ``g_chan[0].u_ti_ctrl.left[13]`` ran through 32
+``buf_1`` rebuffer cells in series, which the first pass had strung on it. With them removed
+the estimate read +0.42 ns. After the repair, one hold buffer, the route (0 violations) and one
+antenna round (2 nets, 3 diodes), the extraction read setup +0.12 ns and hold +0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - setup WNS before / after (ns)
+     - hold WNS before / after (ns)
+     - route
+   * - functional, with the clock steps
+     - -0.74 / -0.13
+     - -0.35 / -0.37
+     - 1 short
+   * - test (capture clocking)
+     - not timed
+     - -0.37 / +0.05
+     - 0 violations
+   * - last functional
+     - -0.13 / +0.12
+     - +0.05 / +0.05
+     - 0 violations
+
+Clock tree after the passes
+---------------------------
+
+The skew step did not hold once routed. At the slow corner alone, on the final database with its
+extraction, the ``clk_core`` registers span 3.20 to 3.92 ns. Every register over 3.75 ns hangs
+on a leaf that the first pass delayed, and the latest are the combiner's ``gclk_3`` registers.
+Their clock gate (``sg13g2_slgcp_1``) drives the original buffer and its clone, 90 fF at a
+0.59 ns slew, and takes 0.51 ns; the estimate had put those leaves 0.46 ns earlier, so the pass
+delayed them further. Cloning a gated buffer on the gate's own output is a mistake with this
+gate cell. A stronger buffer right after the gate, driving the two halves, is what the next
+clock tree should use, and the skew step should run on the route of that change.
