@@ -33,7 +33,10 @@ if { $::env(ECO_EXTRA_NETS) ne "" } {
   set ::kh::eco_rewired [lsearch -all -inline -not [split [read $stream] \n] {}]
   close $stream
 }
+# names of nets that no longer exist, whose extraction is left out too
+set ::kh::eco_stale {}
 proc ::kh::eco_parasitics { { estimated {} } } {
+  set estimated [concat $estimated $::kh::eco_stale]
   estimate_parasitics -placement
   foreach corner { slow fast } {
     set spef $::env(ECO_SPEF_STEM)_$corner.spef
@@ -145,6 +148,37 @@ source [file join [file dirname [info script]] route_pre.tcl]
 source [file join [file dirname [info script]] channel_buffers.tcl]
 ::kh::channel_rows_restore
 global_route -start_incremental
+
+proc ::kh::eco_renew { block net suffix } {
+  set renamed [odb::dbNet_create $block [$net getName]$suffix]
+  $renamed setSigType [$net getSigType]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $renamed
+    $inst setDoNotTouch $kept
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  odb::dbNet_destroy $net
+  return $renamed
+}
+
+# The incremental route lays only the nets that change while it is open: the output bus's
+# nets from the pass before were left unrouted (36 opens at sign-off, run H). Each net that a
+# session before this one changed moves to a new net here.
+set rewired {}
+foreach name $::kh::eco_rewired {
+  set net [$block findNet $name]
+  if { $net ne "NULL" } {
+    lappend rewired [[::kh::eco_renew $block $net _eco] getName]
+    lappend ::kh::eco_stale $name
+  }
+}
+set ::kh::eco_rewired $rewired
 
 # The ECO repairs transitions over ECO_MAX_TRANSITION, above the flow's 1 ns, so that it
 # changes only the nets that the route made much slower than their estimate.
@@ -362,19 +396,6 @@ proc ::kh::eco_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-proc ::kh::eco_renew { block net suffix } {
-  set renamed [odb::dbNet_create $block [$net getName]$suffix]
-  $renamed setSigType [$net getSigType]
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $renamed
-  }
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-  odb::dbNet_destroy $net
-  return $renamed
-}
 dict for { name net } $violating {
   dict for { target_name target } [::kh::eco_regroup $block $net] {
     dict set touched $target_name $target

@@ -15,6 +15,15 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run H: run G's main route, ECO in three passes with the clock, fanout, SRAM-output and
+       ``test_mode`` repairs, output and test-mode hold, and rebuffer chains removed
+       (``eco_passes``)
+     - sign-off (``signoff.rst``)
+     - -0.74 extracted before the ECO, +0.12 extracted after the last pass
+     - -0.35 before, +0.05 after (functional and capture clocking)
+     - as run G
+     - 0 violations after the last pass, no antenna violation
+     - see ``signoff.rst``
    * - run G: run F's clock-tree database, routing views for the bank rows' SRAMs only, ECO with
        clock-leaf regrouping and antenna repair with the congestion allowance (``rc_model``)
      - ECO, stopped
