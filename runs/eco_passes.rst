@@ -62,6 +62,17 @@ antenna round (2 nets, 3 diodes), the extraction read setup +0.12 ns and hold +0
      - +0.05 / +0.05
      - 0 violations
 
+Opens of the test pass
+----------------------
+
+Sign-off found the 36 nets from the test pass's delay cells to their pads unrouted. The delay
+cells are added in a session of their own (``flow/eco_tx.tcl``), before the test pass opens its
+incremental global route, and that route lays only the nets that change while it is open. From
+commit 31ba13d on, each net that a session before changed moves to a new net once the route is
+open. The same test pass with that change, run on run H's final database
+(``build/kholm_x``), routed all 36 nets (24 violations in the first iteration, 0 after the
+fourth; one antenna round of 2 nets) and left setup and hold as they were.
+
 Clock tree after the passes
 ---------------------------
 

@@ -22,8 +22,8 @@ Overflow is from a global route of the placed database.
      - -0.74 extracted before the ECO, +0.12 extracted after the last pass
      - -0.35 before, +0.05 after (functional and capture clocking)
      - as run G
-     - 0 violations after the last pass, no antenna violation
-     - see ``signoff.rst``
+     - 0 violations after the last pass, no antenna violation; 36 nets of the test pass unrouted
+     - 683,468, 53.5%
    * - run G: run F's clock-tree database, routing views for the bank rows' SRAMs only, ECO with
        clock-leaf regrouping and antenna repair with the congestion allowance (``rc_model``)
      - ECO, stopped

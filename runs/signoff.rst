@@ -1,5 +1,92 @@
+Sign-off of the fifth routed chip
+=================================
+
+The full sign-off run (``signoff run signoff/kholm_ti.toml -j 12 --record``) ran at commit
+3176fdc on the routed database of run H (``eco_passes.rst``): run G's main route and the ECO of
+commit fb76cf2 in three passes on the extraction, GDS with seal ring and the fill of commit
+dffbd5a, denser beside the keep-out. The kit's extra DRC rules are left out, as at a release
+over 10,000 cells. Its figures are in ``runs/signoff.csv``. The verdict is SIGNOFF FAIL (76
+minutes): 22 checks pass, slack and drc read FAIL only on the fourth chip's pending rows (now
+removed), parasitics fails and routing and LVS are open on 36 unrouted nets, and clocks and
+electrical are open on one pin each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - lock, design, size, structure, equiv, crossings, placement, macros, grid, ir, corners,
+       sdc, constrained, exceptions, bench, coverage, mutants, gatesim, power, rtl, antenna
+     - pass
+     - static drop VDD 0.23% (2.81 mV), VSS 0.22% (2.68 mV); 81.0 mW at typical
+   * - slack
+     - pass in substance (reads FAIL on its pending row from the fourth chip, now removed)
+     - setup +0.124 ns (slow), +0.776 (typical), +0.864 (fast); hold +0.049 ns or more in every
+       mode and corner; output setup +0.644 ns (slow), output hold +0.087 ns (fast)
+   * - drc
+     - pass in substance (reads FAIL on its pending row from the fourth chip, now removed)
+     - no marker but the kit's bond pad against its I/O cell (Pad.fR, 1,124 markers, noted and
+       not counted); the three density windows at the keep-out pass
+   * - parasitics
+     - fail (pending)
+     - 36 of 39,520 loaded nets without parasitics at every corner, the nets of the routing item
+   * - routing
+     - fail (pending)
+     - 36 open nets (``eco_tx_delayed_*``), each from a delay cell of the output bus to its pad,
+       which the ECO's test pass added in a session before its incremental route was opened;
+       no short, 0 router violations
+   * - lvs
+     - fail (pending)
+     - 25 of 26 items pass; the opens item finds the same 36 nets in 2 pieces each
+   * - clocks
+     - fail (pending)
+     - clock-pin slew 152.2 ps against 150 at typical on ``u_out_fmt.txd_q[12]``; port-register
+       skew of clk_core 0.171 ns (slow) against 0.5
+   * - electrical
+     - fail (pending)
+     - one SRAM data output at 68.3 fF against 64 at slow (bank 0's ``A_DOUT[20]``); the
+       ``test_mode`` net, the other SRAM outputs and the clock fanouts pass
+
+Against the fourth routed chip: setup -0.003 to +0.124 ns, shift and capture hold -0.056 to
++0.049 ns, output hold -0.091 to +0.087 ns, port-register skew 0.74 to 0.171 ns, SRAM outputs
+over their limit 24 to 1, the ``test_mode`` slew and the fanout misses gone, density windows 3 to
+0, and routing from 4 shorts to 36 opens. The output bus's figures were timed with those 36
+nets unextracted.
+
+The mended database
+-------------------
+
+Run H's final database with the test pass of commit 31ba13d run once more on it
+(``build/kholm_x``, ``eco_passes.rst``), taken to a GDS by the flow's finishing steps, was
+checked in two partial runs (``--only``, so no sign-off): routing, parasitics, slack, clocks,
+electrical and antenna in one (4 minutes), LVS in the other (43 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or cause
+   * - routing, parasitics
+     - pass in substance (read FAIL only on the pending rows of run H, which the next full run
+       must drop)
+     - no open net, no short, 0 router violations; every loaded net extracted
+   * - slack, antenna
+     - pass
+     - setup +0.124 ns (slow); hold +0.050 ns or more; output setup +0.598 ns (slow), output
+       hold +0.101 ns (fast)
+   * - clocks, electrical
+     - fail (pending), as on run H
+     - clock-pin slew 152.2 ps at typical on ``txd_q[12]``; 68.3 fF on bank 0's ``A_DOUT[20]``
+   * - lvs
+     - pass in substance (reads FAIL only on run H's pending row)
+     - every item but that row passes, the opens item included (43 minutes)
+
+The pending rows stay as run H's sign-off found them, since only a full run signs off.
+
 Sign-off of the fourth routed chip
-==================================
+----------------------------------
 
 The full sign-off run (``signoff run signoff/kholm_ti.toml -j 12 --record``) ran at commit
 df9fc4a on the routed database of run F (``rc_model.rst``): the flow's wire model fitted to run
