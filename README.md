@@ -122,7 +122,7 @@ and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 k
 | `make pad-list` | the pad list with bond order |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 17 min 44 s from a clean clone at commit 5c3a818, on 8 threads pinned to 3 cores while an ECO ran; it passed (11 min 21 s unpinned at 0d8b4af).
+`make ci` (`bash .ci/run`) took 12 min 16 s on 8 threads from a clean clone at commit 31ba13d; it passed. Later commits change only the README, runs records and signoff/pending.
 
 ## Layout of the repository
 
