@@ -41,12 +41,15 @@ cts:
 
 # Timing is repaired on the routed database with its extracted parasitics, as scripted ECOs;
 # the stamps record that they were done. The first functional pass repairs the clock tree, the
-# electrical limits, setup and hold with the flow's constraints; the test pass sets the output
-# bus's hold at the fast corner and repairs hold in the test modes' clocking; a last functional
-# pass repairs what the routes of the first two left, with the clock tree as it stands.
+# electrical limits, setup and hold with the flow's constraints; the trim pass takes delay off
+# the clock leaves that its route made late, mends clock pins over the slew bound and repeats
+# the functional repair; the test pass sets the output bus's hold at the fast corner and
+# repairs hold in the test modes' clocking; a last functional pass repairs what the routes of
+# the passes before left, with the clock tree as it stands.
 ECO_STAMP        := $(BUILD_DIR)/5_4_eco.done
-ECO_TEST_STAMP   := $(BUILD_DIR)/5_5_eco.done
-ECO_FINAL_STAMP  := $(BUILD_DIR)/5_6_eco.done
+ECO_TRIM_STAMP   := $(BUILD_DIR)/5_5_eco.done
+ECO_TEST_STAMP   := $(BUILD_DIR)/5_6_eco.done
+ECO_FINAL_STAMP  := $(BUILD_DIR)/5_7_eco.done
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN  ?= 0.05
 ECO_MAX_TRANSITION ?= 1.5
@@ -56,13 +59,16 @@ ECO_REPAIR       ?= 1
 ECO_ANTENNA_ROUNDS ?= 3
 ECO_ROUTE_ROUNDS ?= 30
 ECO_CLOCK_WINDOW ?= 0.45
+ECO_CLOCK_TRIM ?= 0.5
+ECO_CLOCK_SLEW ?= 0.17
 ECO_SRAM_SPAN ?= 0.5
 ECO_MACRO_OUTPUT_CAP ?= 56
 ECO_TX_CELLS ?= 2
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	ECO_REPAIR=$(ECO_REPAIR) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
-	ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) ECO_SRAM_SPAN=$(ECO_SRAM_SPAN) ECO_MACRO_OUTPUT_CAP=$(ECO_MACRO_OUTPUT_CAP)
+	ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) ECO_CLOCK_TRIM=$(ECO_CLOCK_TRIM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	ECO_SRAM_SPAN=$(ECO_SRAM_SPAN) ECO_MACRO_OUTPUT_CAP=$(ECO_MACRO_OUTPUT_CAP)
 route: cts
 	$(ORFS) route
 	if [ ! -e $(ECO_STAMP) ] || [ $(BUILD_DIR)/5_3_fillcell.odb -nt $(ECO_STAMP) ]; then \
@@ -74,23 +80,30 @@ route: cts
 	    ECO_OUT=$(BUILD_DIR)/5_4_eco.odb $(ECO_ARGS) ECO_CLOCK=1 RUN_LOG_NAME_STEM=5_4_eco && \
 	  touch $(ECO_STAMP); \
 	fi
-	if [ ! -e $(ECO_TEST_STAMP) ] || [ $(ECO_STAMP) -nt $(ECO_TEST_STAMP) ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_tx.tcl) CORNERS=fast ECO_IN=$(BUILD_DIR)/5_4_eco.odb \
-	    ECO_SPEF_STEM=$(BUILD_DIR)/5_4_eco_out ECO_TX_CELLS=$(ECO_TX_CELLS) \
-	    ECO_TX_NETS=$(BUILD_DIR)/5_5_eco_tx_changed.txt ECO_OUT=$(BUILD_DIR)/5_5_eco_tx.odb \
-	    RUN_LOG_NAME_STEM=5_5_eco_tx && \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=test ECO_SDC=$(abspath flow/flow_test.sdc) \
-	    ECO_IN=$(BUILD_DIR)/5_5_eco_tx.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_4_eco_out \
-	    ECO_EXTRA_NETS=$(BUILD_DIR)/5_5_eco_tx_changed.txt \
+	if [ ! -e $(ECO_TRIM_STAMP) ] || [ $(ECO_STAMP) -nt $(ECO_TRIM_STAMP) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=func ECO_SDC=$(abspath flow/flow.sdc) \
+	    ECO_IN=$(BUILD_DIR)/5_4_eco.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_4_eco_out ECO_EXTRA_NETS= \
 	    ECO_VIOLATIONS=$(BUILD_DIR)/reports/5_4_eco_drc.rpt ECO_DRC=$(BUILD_DIR)/reports/5_5_eco_drc.rpt \
-	    ECO_OUT=$(BUILD_DIR)/5_5_eco.odb $(ECO_ARGS) ECO_CLOCK=0 RUN_LOG_NAME_STEM=5_5_eco_test && \
+	    ECO_OUT=$(BUILD_DIR)/5_5_eco.odb $(ECO_ARGS) ECO_CLOCK=2 RUN_LOG_NAME_STEM=5_5_eco_trim && \
+	  touch $(ECO_TRIM_STAMP); \
+	fi
+	if [ ! -e $(ECO_TEST_STAMP) ] || [ $(ECO_TRIM_STAMP) -nt $(ECO_TEST_STAMP) ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_tx.tcl) CORNERS=fast ECO_IN=$(BUILD_DIR)/5_5_eco.odb \
+	    ECO_SPEF_STEM=$(BUILD_DIR)/5_5_eco_trim_out ECO_TX_CELLS=$(ECO_TX_CELLS) \
+	    ECO_TX_NETS=$(BUILD_DIR)/5_6_eco_tx_changed.txt ECO_OUT=$(BUILD_DIR)/5_6_eco_tx.odb \
+	    RUN_LOG_NAME_STEM=5_6_eco_tx && \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=test ECO_SDC=$(abspath flow/flow_test.sdc) \
+	    ECO_IN=$(BUILD_DIR)/5_6_eco_tx.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_5_eco_trim_out \
+	    ECO_EXTRA_NETS=$(BUILD_DIR)/5_6_eco_tx_changed.txt \
+	    ECO_VIOLATIONS=$(BUILD_DIR)/reports/5_5_eco_drc.rpt ECO_DRC=$(BUILD_DIR)/reports/5_6_eco_drc.rpt \
+	    ECO_OUT=$(BUILD_DIR)/5_6_eco.odb $(ECO_ARGS) ECO_CLOCK=0 RUN_LOG_NAME_STEM=5_6_eco_test && \
 	  touch $(ECO_TEST_STAMP); \
 	fi
 	if [ ! -e $(ECO_FINAL_STAMP) ] || [ $(ECO_TEST_STAMP) -nt $(ECO_FINAL_STAMP) ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=func ECO_SDC=$(abspath flow/flow.sdc) \
-	    ECO_IN=$(BUILD_DIR)/5_5_eco.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_5_eco_test_out ECO_EXTRA_NETS= \
-	    ECO_VIOLATIONS=$(BUILD_DIR)/reports/5_5_eco_drc.rpt ECO_DRC=$(BUILD_DIR)/reports/5_6_eco_drc.rpt \
-	    ECO_OUT=$(BUILD_DIR)/5_route.odb $(ECO_ARGS) ECO_CLOCK=0 RUN_LOG_NAME_STEM=5_6_eco_final && \
+	    ECO_IN=$(BUILD_DIR)/5_6_eco.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_6_eco_test_out ECO_EXTRA_NETS= \
+	    ECO_VIOLATIONS=$(BUILD_DIR)/reports/5_6_eco_drc.rpt ECO_DRC=$(BUILD_DIR)/reports/5_7_eco_drc.rpt \
+	    ECO_OUT=$(BUILD_DIR)/5_route.odb $(ECO_ARGS) ECO_CLOCK=0 RUN_LOG_NAME_STEM=5_7_eco_final && \
 	  touch $(ECO_FINAL_STAMP); \
 	fi
 

@@ -1,12 +1,26 @@
 source [file join [file dirname [info script]] clock_procs.tcl]
 
+# ECO_CLOCK 1 is the first functional pass, which builds on the tree as the route left it:
+# fanout split, skew step, tx_clk, SRAM clock pins and outputs. ECO_CLOCK 2 is the trim pass
+# on the extraction of the first pass's route: late leaves lose delay, leaves over the slew
+# bound take their delay cells to their registers, then the same steps follow with the
+# trim window.
+set clock_pass $::env(ECO_CLOCK)
+set window $::env(ECO_CLOCK_WINDOW)
+# names of new cells, which must not repeat the first pass's
+set tag [expr { $clock_pass == 1 ? "eco" : "eco_trim" }]
+
 # clock buffers over the fanout limit
 # The tree builder left the gated clocks of the combiner and the address generators at 16
 # registers on one buffer. Such a buffer's loads are split along the net's longer side into
 # groups of at most 8, and each group past the first takes a clone of the buffer on the same
 # input net, so that no stage is added.
 set split 0
-foreach net [$block getNets] {
+set split_nets {}
+if { $clock_pass == 1 } {
+  set split_nets [$block getNets]
+}
+foreach net $split_nets {
   if { [$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]] } {
     continue
   }
@@ -57,12 +71,218 @@ if { $split > 0 } {
   ::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
 }
 
+
+# trim of late leaves on the extraction
+# The first pass's skew step delayed leaves on their estimated wiring; routed, some came out
+# up to 0.46 ns later than its estimate, and gated leaves that the tree stage had padded with
+# delay cells came last: clk_core spread 0.736 ns at the slow corner (run H), against 0.6.
+# Each clock's sinks, registers and SRAM clock pins, are read from the extraction; a leaf
+# whose last sink comes later than ECO_CLOCK_TRIM after the clock's first sink steps down
+# the delay cells that feed it alone (dlygate4sd3 to sd2 to sd1 to buf_2), never below the
+# clock's first sink. Arrivals are the late, derated ones at the slow corner.
+proc ::kh::clock_sinks { clock } {
+  set sinks {}
+  set pins [get_pins [all_registers -clock $clock -clock_pins]]
+  foreach pin [concat $pins [get_pins -quiet {*/A_CLK */B_CLK}]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [lmap item [get_property $pin clocks] { get_name $item }] eq $clock } {
+      dict set sinks [$net getName] [::kh::pin_name $iterm] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $sinks
+}
+
+# buffers and delay cells that feed only this net, from its driver up
+proc ::kh::feed_chain { net } {
+  set chain {}
+  set driver [::kh::driver $net]
+  while { $driver ne "NULL" && [::kh::is_buffer [$driver getInst]] } {
+    set inst [$driver getInst]
+    lappend chain $inst
+    set input [[$inst findITerm A] getNet]
+    if { $input eq "NULL" || [llength [$input getITerms]] != 2 } {
+      break
+    }
+    set driver [::kh::driver $input]
+  }
+  return $chain
+}
+
+set trim_steps {
+  sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd2_1 0.30}
+  sg13g2_dlygate4sd2_1 {sg13g2_dlygate4sd1_1 0.08}
+  sg13g2_dlygate4sd1_1 {sg13g2_buf_2 0.12}
+}
+set trimmed 0
+if { $clock_pass == 2 } {
+  set window $::env(ECO_CLOCK_TRIM)
+  set db [ord::get_db]
+  foreach clock { clk_core clk_rx clk_spi } {
+    for { set round 0 } { $round < 3 } { incr round } {
+      set sinks [::kh::clock_sinks $clock]
+      set arrivals [concat {*}[lmap { name pins } $sinks { dict values $pins }]]
+      set early [tcl::mathfunc::min {*}$arrivals]
+      set late [tcl::mathfunc::max {*}$arrivals]
+      puts [format "ECO trim %s round %d: sinks from %.3f to %.3f ns" $clock $round $early $late]
+      if { $late - $early <= $window } {
+        break
+      }
+      set bound [expr { $early + $window }]
+      set stepped 0
+      dict for { name pins } $sinks {
+        set times [dict values $pins]
+        set first [tcl::mathfunc::min {*}$times]
+        set last [tcl::mathfunc::max {*}$times]
+        if { $last <= $bound } {
+          continue
+        }
+        set need [expr { $last - $bound }]
+        set room [expr { $first - $early }]
+        set chain [::kh::feed_chain [$block findNet $name]]
+        set cut 0.0
+        set swaps {}
+        while { $cut < $need } {
+          # the smallest step that covers what is left, else the largest that fits
+          set best {}
+          foreach inst $chain {
+            set master [[$inst getMaster] getName]
+            if { ![dict exists $trim_steps $master] } {
+              continue
+            }
+            lassign [dict get $trim_steps $master] next saving
+            if { $cut + $saving > $room } {
+              continue
+            }
+            set covers [expr { $cut + $saving >= $need }]
+            if { $best eq {} } {
+              set best [list $inst $next $saving $covers]
+              continue
+            }
+            lassign $best - - best_saving best_covers
+            if { ($covers && (!$best_covers || $saving < $best_saving)) ||
+                 (!$covers && !$best_covers && $saving > $best_saving) } {
+              set best [list $inst $next $saving $covers]
+            }
+          }
+          if { $best eq {} } {
+            break
+          }
+          lassign $best inst next saving
+          lappend swaps "[$inst getName] [[$inst getMaster] getName] to $next"
+          $inst swapMaster [$db findMaster $next]
+          set cut [expr { $cut + $saving }]
+        }
+        if { [llength $swaps] > 0 } {
+          puts [format "ECO trim: %s (%d sinks, %.3f to %.3f ns) about %.2f ns earlier: %s" $name \
+            [llength $times] $first $last $cut [join $swaps ", "]]
+          incr stepped
+          incr trimmed
+        } else {
+          puts [format "ECO trim: %s (%d sinks, %.3f to %.3f ns) has no delay cell to step down" \
+            $name [llength $times] $first $last]
+        }
+      }
+      if { $stepped == 0 } {
+        break
+      }
+      ::kh::eco_legalise $block
+      ::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
+    }
+  }
+}
+
+# clock pins over the slew bound
+# Run H's sign-off read 152.2 ps at the typical corner (limit 150) at an output register: the
+# skew step's delay cells stood at the leaf's old driver, and their last buffer drove the
+# registers 600 um away. Each leaf with a sink over ECO_CLOCK_SLEW at the slow corner has the
+# delay cells that head its net moved to its sinks' centre; a leaf without them takes a
+# larger driver, or, on the largest, a clone of it for half of its sinks.
+set slewed 0
+if { $clock_pass == 2 } {
+  set slew_limit $::env(ECO_CLOCK_SLEW)
+  set nets {}
+  foreach pin [concat [get_pins [all_registers -clock_pins]] [get_pins -quiet {*/A_CLK */B_CLK}]] {
+    set slew [get_property $pin slew_max_rise]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net ne "NULL" && $slew > $slew_limit } {
+      dict set nets [$net getName] $net
+    }
+  }
+  dict for { name net } $nets {
+    set driver [::kh::driver $net]
+    if { $driver eq "NULL" || ![::kh::is_buffer [$driver getInst]] } {
+      puts "ECO slew: $name has no buffer driver, left as it is"
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr { $iterm eq $driver ? [continue] : $iterm } }]
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [::kh::centre $iterm] lx ly
+      incr x $lx
+      incr y $ly
+    }
+    set x [expr { $x / [llength $loads] }]
+    set y [expr { $y / [llength $loads] }]
+    set heads {}
+    foreach inst [::kh::feed_chain $net] {
+      if { ![string match *_delay_* [$inst getName]] } {
+        break
+      }
+      lappend heads $inst
+    }
+    if { [llength $heads] > 0 } {
+      # a moved cell is legalised and routed again like a new one
+      foreach inst $heads {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set ::before([$inst getName]) [list moved {}]
+      }
+      puts "ECO slew: $name, [llength $heads] delay cells moved to its [llength $loads] sinks' centre"
+    } elseif { [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_16" } {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+      puts "ECO slew: $name, driver [[$driver getInst] getName] to sg13g2_buf_16"
+    } else {
+      set inst [$driver getInst]
+      set ordered [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [::kh::centre $iterm] 0] }]]
+      set half [lrange $ordered [expr { [llength $ordered] / 2 }] end]
+      set clone [odb::dbInst_create $block [$inst getMaster] ${tag}_slew_clone_$slewed]
+      set out [odb::dbNet_create $block ${tag}_slew_clone_${slewed}_net]
+      $out setSigType CLOCK
+      [$clone findITerm A] connect [[$inst findITerm A] getNet]
+      [$clone findITerm X] connect $out
+      set cx 0
+      set cy 0
+      foreach member $half {
+        lassign [::kh::centre [lindex $member 0]] mx my
+        incr cx $mx
+        incr cy $my
+        [lindex $member 0] disconnect
+        [lindex $member 0] connect $out
+      }
+      $clone setLocation [expr { $cx / [llength $half] }] [expr { $cy / [llength $half] }]
+      $clone setPlacementStatus PLACED
+      lappend ::kh::eco_rewired $name
+      puts "ECO slew: $name, [llength $half] of its [llength $loads] sinks to a clone of its driver"
+    }
+    incr slewed
+  }
+  if { $slewed > 0 } {
+    ::kh::eco_legalise $block
+    ::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
+  }
+  puts "ECO clock: $trimmed leaf nets trimmed, $slewed leaf nets over the slew bound mended."
+  # the steps below act only where the trim fell short
+  set window [expr { $window + 0.05 }]
+}
+
 # skew on the extraction
 # Routed, the south branch's output registers came 0.5 ns earlier than the global-route
 # estimate had them, which broke the skew limit (0.6 ns) and the port-register skew limit
-# (0.5 ns from the mean). Each leaf net whose first register comes more than ECO_CLOCK_WINDOW
-# before the clock's latest register takes delay cells, never past that register.
-set window $::env(ECO_CLOCK_WINDOW)
+# (0.5 ns from the mean). Each leaf net whose first register comes more than the window
+# (ECO_CLOCK_WINDOW, in the trim pass ECO_CLOCK_TRIM) before the clock's latest register
+# takes delay cells, never past that register.
 set delayed 0
 set output_registers [lmap pin [get_pins -quiet */CLK] {
   expr { [string match *u_out_fmt.txd* [get_full_name $pin]] ? [sta::sta_to_db_pin $pin] : [continue] }
@@ -97,7 +317,7 @@ foreach clock { clk_core clk_rx clk_spi } {
       puts [format "ECO clock: %s (%d registers, %.3f to %.3f ns) delayed by %.3f ns" $name \
         [llength $items] $first $last $delay]
       ::kh::delay_leaf [$block findNet $name] [lmap item $items { lindex $item 0 }] \
-        [::kh::delay_cells $delay] eco_clock_delay_$delayed
+        [::kh::delay_cells $delay] ${tag}_clock_delay_$delayed
       incr delayed
       incr moved
     }
@@ -121,7 +341,7 @@ set shift [expr { [::kh::mean [lmap iterm $output_registers { ::kh::late $iterm 
 set tx_before [::kh::late $tx_pin]
 if { $shift > 0.1 } {
   set cells [::kh::delay_cells [expr { $shift }]]
-  ::kh::delay_leaf [$tx_pin getNet] [list $tx_pin] $cells eco_tx_clock_delay
+  ::kh::delay_leaf [$tx_pin getNet] [list $tx_pin] $cells ${tag}_tx_clock_delay
   ::kh::eco_legalise $block
   ::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
 }
@@ -159,7 +379,7 @@ foreach pin $sram_pins {
   }
   puts [format "ECO clock: %s at %.3f ns, %s ahead of %.3f" [::kh::pin_name $pin] $arrival $clock \
     $latest($clock)]
-  ::kh::delay_leaf [$pin getNet] [list $pin] $cells eco_sram_delay_$padded
+  ::kh::delay_leaf [$pin getNet] [list $pin] $cells ${tag}_sram_delay_$padded
   incr padded
 }
 if { $padded > 0 } {
@@ -199,7 +419,7 @@ foreach inst [$block getInsts] {
     }
     lassign [::kh::centre $iterm] x y
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -location [list [::kh::um $x] [::kh::um $y]] -buffer_name eco_output_buffer_$buffered
+      -location [list [::kh::um $x] [::kh::um $y]] -buffer_name ${tag}_output_buffer_$buffered
     puts [format "ECO output: %s/%s at %.1f fF buffered" [$inst getName] [[$iterm getMTerm] getName] $cap]
     incr buffered
   }

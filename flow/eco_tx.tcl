@@ -19,11 +19,11 @@ proc read_parasitics { changed } {
   estimate_parasitics -placement
   set spef $::env(ECO_SPEF_STEM)_fast.spef
   if { [llength $changed] > 0 } {
-    set listing $::env(RESULTS_DIR)/5_5_eco_tx_nets.txt
+    set listing $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_nets.txt
     set stream [open $listing w]
     puts $stream [join $changed \n]
     close $stream
-    set filtered $::env(RESULTS_DIR)/5_5_eco_tx_kept_fast.spef
+    set filtered $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_kept_fast.spef
     puts [exec python3 [file join [file dirname $::env(FLOW_SDC)] spef_drop.py] $spef $listing $filtered]
     set spef $filtered
   }
@@ -43,6 +43,9 @@ foreach port $ports {
 }
 remove_fillers
 set added 0
+# names stay unique on a database that an earlier pass gave such cells
+set index 0
+set new_cells {}
 for { set round 0 } { $round < $::env(ECO_TX_CELLS) } { incr round } {
   set short 0
   foreach port $ports {
@@ -54,8 +57,12 @@ for { set round 0 } { $round < $::env(ECO_TX_CELLS) } { incr round } {
     incr short
     set c2p [[::kh::pad_of_port $block $port] findITerm c2p]
     set net [$c2p getNet]
-    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] eco_tx_delay_$added]
-    set delayed [odb::dbNet_create $block eco_tx_delayed_$added]
+    while { [$block findInst eco_tx_delay_$index] ne "NULL" || [$block findNet eco_tx_delayed_$index] ne "NULL" } {
+      incr index
+    }
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] eco_tx_delay_$index]
+    set delayed [odb::dbNet_create $block eco_tx_delayed_$index]
+    dict set new_cells [$delay getName] 1
     $c2p disconnect
     [$delay findITerm A] connect $net
     [$delay findITerm X] connect $delayed
@@ -74,7 +81,7 @@ for { set round 0 } { $round < $::env(ECO_TX_CELLS) } { incr round } {
   # only the new cells move
   set locked {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && ![string match eco_tx_delay_* [$inst getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]] } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
