@@ -134,6 +134,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 # the kit's decap cells break Metal1 spacing (M1.b), so the rows take plain fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/fill_pre.tcl
+# fillers within reach of the keep-out are taken out in the finish stage (their wells reach in)
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/keepout_fill.tcl
 
 # drop analysis
 export PWR_NETS_VOLTAGES = VDD 1.2

@@ -2,6 +2,7 @@ CHECKS_ODB     ?= build/kholm_ti/final.odb
 CHECKS_GDS     ?= build/kholm_ti/final.gds
 CHECKS_NETLIST ?= build/kholm_ti/6_final.v
 CHECKS_CHAINS  ?= build/kholm_ti/scan_chains.txt
+CHECKS_KEEPOUT ?= build/kholm_ti/keepout.txt
 CHECKS_SPEF    ?= build/signoff/kholm_ti/parasitics
 CHECKS_SDC     ?= constraints
 CHECKS_MODES   ?= func shift capture
@@ -13,9 +14,11 @@ CHECKS_CLOCK_TREE = CLOCK_ODB=$(CHECKS_ODB) CLOCK_SPEF_DIR=$(CHECKS_SPEF) CLOCK_
 	openroad -no_init -exit scripts/clock_tree_report.tcl
 
 .PHONY: checks check-clock-tree check-hold-buffers check-tm2 check-xprop check-xprop-netlist \
-	check-scan-shift check-faults fault-clock-tree fault-hold-buffers fault-tm2 fault-xprop fault-scan-shift
+	check-scan-shift check-keepout check-faults fault-clock-tree fault-hold-buffers fault-tm2 fault-xprop \
+	fault-scan-shift fault-keepout
 
-checks: check-clock-tree check-hold-buffers check-tm2 check-xprop check-xprop-netlist check-scan-shift
+checks: check-clock-tree check-hold-buffers check-tm2 check-xprop check-xprop-netlist check-scan-shift \
+	check-keepout
 
 check-clock-tree:
 	CLOCK_SDC_DIR=$(CHECKS_SDC) CLOCK_BUILD=$(CHECKS_BUILD)/clock_tree $(CHECKS_CLOCK_TREE)
@@ -35,11 +38,14 @@ check-xprop-netlist:
 check-scan-shift:
 	SCAN_BUILD=$(CHECKS_BUILD)/scan_shift scripts/scan_shift_sim.sh $(CHECKS_NETLIST) $(CHECKS_CHAINS)
 
+check-keepout:
+	$(PYTHON_EXE) scripts/keepout_gds.py $(CHECKS_GDS) $(CHECKS_KEEPOUT)
+
 # Each fault builds a bad input in $(CHECKS_BUILD)/faults and passes only if its check fails
 # on it with the check's own FAIL line.
 CHECKS_FAULTS = $(CHECKS_BUILD)/faults
 
-check-faults: fault-clock-tree fault-hold-buffers fault-tm2 fault-xprop fault-scan-shift
+check-faults: fault-clock-tree fault-hold-buffers fault-tm2 fault-xprop fault-scan-shift fault-keepout
 
 # one leaf of every clock tree loaded with 10 pF, in every mode
 fault-clock-tree:
@@ -90,3 +96,11 @@ fault-scan-shift:
 	  > $(CHECKS_FAULTS)/scan_shift.log 2>&1
 	cat $(CHECKS_FAULTS)/scan_shift.log
 	grep -q '^scan shift: FAIL (.* chains shift wrongly)' $(CHECKS_FAULTS)/scan_shift.log
+
+# a Metal1 square at the keep-out's centre
+fault-keepout:
+	mkdir -p $(CHECKS_FAULTS)
+	$(PYTHON_EXE) scripts/plant_keepout_shape.py $(CHECKS_GDS) $(CHECKS_KEEPOUT) $(CHECKS_FAULTS)/keepout.gds
+	! $(PYTHON_EXE) scripts/keepout_gds.py $(CHECKS_FAULTS)/keepout.gds $(CHECKS_KEEPOUT) > $(CHECKS_FAULTS)/keepout.log 2>&1
+	cat $(CHECKS_FAULTS)/keepout.log
+	grep -q '^keep-out: FAIL (1 shapes inside the keep-out)' $(CHECKS_FAULTS)/keepout.log
