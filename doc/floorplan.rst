@@ -475,13 +475,14 @@ Metal1 spacing.
 ECO
 ---
 
-The routed database is repaired in three scripted passes on its extracted parasitics
-(``flow/eco.tcl``), each on the extraction of the one before. Nets that a pass changes are estimated with the flow's wire model, and every
-other net keeps the extraction. Only new and resized cells move in legalisation, and only their
-nets are routed again, followed by up to three rounds of antenna repair.
+The routed database is repaired in four scripted passes on its extracted parasitics
+(``flow/eco.tcl``), each on the extraction of the one before. Nets that a pass changes are
+estimated with the flow's wire model, and every other net keeps the extraction. Only new and
+resized cells move in legalisation, and only their nets are routed again, followed by up to
+three rounds of antenna repair.
 
-The functional pass works with the flow's constraints and starts with the clock tree
-(``flow/eco_clock.tcl``):
+The first functional pass works with the flow's constraints and starts with the clock tree
+(``flow/eco_clock.tcl``, ``ECO_CLOCK=1``):
 
 - A clock buffer with more than 8 loads gets clones on its own input net, each taking up to 8
   of its loads, so that no stage is added.
@@ -499,11 +500,29 @@ Then design rules and setup are repaired twice, and hold once. ``test_mode`` is 
 its case analysis during the design-rule repair, because the net from its pad crosses the core
 and would otherwise never be buffered.
 
+The trim pass (``ECO_CLOCK=2``) reads the clock tree from the first pass's extraction. The
+first pass's delay cells were chosen on estimated wiring; routed, leaves came up to 0.46 ns
+later than that estimate, and the gated leaves that the tree stage had padded with
+``dlygate4sd3`` cells came last (clk_core spread 0.736 ns at the slow corner on run H):
+
+- Each leaf whose last sink (register or SRAM clock pin) comes more than 0.5 ns
+  (``ECO_CLOCK_TRIM``, late and derated) after its clock's first sink steps down the delay
+  cells that feed it alone, ``dlygate4sd3`` to ``sd2`` to ``sd1`` to ``buf_2``, never below
+  the clock's first sink.
+- A clock pin over 0.17 ns of slew at the slow corner (``ECO_CLOCK_SLEW``; sign-off's bound is
+  0.15 ns at typical, about 0.19 at slow) has the delay cells at the head of its net moved to
+  its sinks' centre; a leaf without such cells takes a larger driver or a clone of it.
+- The first pass's steps follow with a window 0.05 ns wider than the trim's, so that they act
+  only where the trim fell short; the SRAM-output step runs again on the new extraction.
+
+It then repeats the functional repair.
+
 The test pass first sets the output bus's hold at the fast corner alone, in a session of its own
 (``flow/eco_tx.tcl``), with at most two delay cells a pad. It then repairs hold with the capture
 mode's clocking and ``scan_en`` free (``flow/flow_test.sdc``), where the functional mode's clock
 domain crossings become timed paths. Every net that the pass before left with a violation is
-routed again from new guides.
+routed again from new guides. Nets that a session before changed move to new nets once the
+incremental route is open, since that route lays only the nets that change while it is open.
 
 The last pass repeats the functional repair without the clock steps. The delayed output
 registers also launch the slot counter's paths into the interleaver, which the first pass met
@@ -519,3 +538,7 @@ TopMetal2, each with the kit's fill sizes and clearances, drawn in tiles of 200 
 the rows, then 1 um squares; Metal2 takes squares and upright bars 0.8 um apart; Metal3 to
 Metal5 take the squares alone, since their windows at the pad ring's corners come near 60%. The
 keep-out stays empty on every layer, and the five reserved pad sites hold I/O filler only.
+Filler cells flush with the keep-out's east edge reach 0.07 to 0.24 um into it with their NWell
+and pSD shapes, so the finish stage removes every filler within 1 um of it
+(``flow/keepout_fill.tcl``); ``scripts/keepout_gds.py`` counts the shapes inside the keep-out in
+the final GDS.
