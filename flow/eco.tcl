@@ -67,7 +67,8 @@ if { !$::env(ECO_REPAIR) || ($::env(ECO_MODE) eq "test" && $hold >= 0.0 &&
   ::kh::ports_to_layer $block $::env(MAX_ROUTING_LAYER)
   ::kh::connect_supplies $block
   write_db $::env(ECO_OUT)
-  # the next pass reads this pass's extraction
+  # the next pass reads this pass's extraction and route violations, which are the input's
+  file copy -force $::env(ECO_VIOLATIONS) $::env(ECO_DRC)
   define_process_corner -ext_model_index 0 X
   ::eco_parasitics $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_out
   exit
