@@ -15,6 +15,15 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run I: run G's main route, ECO in four passes with the trim pass (late clock leaves'
+       delay cells stepped down, clock-pin slew, SRAM outputs again on the route's extraction),
+       fillers at the keep-out removed (``eco_passes``)
+     - sign-off, SIGNOFF PASS (``signoff.rst``)
+     - -0.74 extracted before the ECO, +0.09 extracted after the last pass; +0.091 at sign-off
+     - -0.35 before, +0.05 after (functional and capture clocking); +0.050 at sign-off
+     - as run G
+     - 0 violations after each pass, no antenna violation; sign-off DRC and LVS clean
+     - 682,086, 53.5%
    * - run H: run G's main route, ECO in three passes with the clock, fanout, SRAM-output and
        ``test_mode`` repairs, output and test-mode hold, and rebuffer chains removed
        (``eco_passes``)

@@ -1,5 +1,88 @@
+Sign-off runs
+=============
+
+Sign-off of the sixth routed chip: SIGNOFF PASS
+-----------------------------------------------
+
+The full sign-off run (``signoff run signoff/kholm_ti.toml -j 12 --record``, 81 minutes) ran at
+commit 0a4f7c9 on the routed database of run I (``eco_passes.rst``): run G's main route and the
+ECO of the flow at head in four passes, with the trim pass; GDS with seal ring and fill, and the
+fillers at the keep-out taken out. The kit's extra DRC rules are left out, as at a release over
+10,000 cells. The verdict is **SIGNOFF PASS**: 29 checks pass, and frozen, rebuilt, levels,
+faults and record have nothing to judge. Its figures are in ``runs/signoff.csv``. The pending
+list held no row for a sign-off check during the run; its one row, the project's own clock-tree
+check, was removed after that check passed on the same database (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - lock, design, size, structure, equiv, crossings, placement, macros, corners, sdc,
+       constrained, exceptions, bench, coverage, mutants, gatesim, power, rtl, goals
+     - pass
+     - 25,842 logic cells after synthesis; lines and branches 100%; mutants 29 of 30 and 18 of 20
+       caught; 81.0 mW at typical on the workload (53.8 mW in the pads)
+   * - slack
+     - pass (63 items)
+     - setup +0.091 ns (slow), +0.774 (typical), +0.862 (fast); hold +0.050 ns or more in every
+       mode and corner; output setup +0.598 ns (slow), output hold +0.101 ns (fast)
+   * - clocks
+     - pass (21 items)
+     - clock-pin slew at most 134.1 ps against 150 at typical; port-register skew of clk_core
+       0.217 ns (slow, func) against 0.5, 0.270 ns in the test modes against 1.2
+   * - electrical
+     - pass (28 items)
+     - no slew, capacitance or fanout over its limit in any mode or corner
+   * - parasitics, routing, antenna
+     - pass
+     - every loaded net extracted; 0 of 39,593 signal nets open, no short, 0 router violations;
+       2,920,659 um of wire; no antenna violation
+   * - grid, ir
+     - pass
+     - static drop VDD 0.234% (2.81 mV), VSS 0.223% (2.68 mV), fed at the supply pads
+   * - drc
+     - pass
+     - 0 violations of 591 KLayout rules and density; 1,124 markers where a bond pad meets its
+       I/O cell (Pad.fR) are inside the kit's cells and not counted
+   * - lvs
+     - pass (26 items)
+     - 335,868 instances, 39,947 nets and 67 ports compared; no open, no short
+
+The clocks check also reports an unjudged figure, ``clock_skew_ns`` = 0.895 ns, whose definition
+is the tool's and which no item bounds. The own clock-tree check (``scripts/checks.mk``, on this
+run's parasitics) measures skew per domain across flops and SRAM clock pins, as the statement of
+work asks, and reads 0.484 ns for clk_core at slow.
+
+Own checks on the same database (``make -f scripts/checks.mk checks check-keepout`` and the
+floorplan check on ``final.odb``): all pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - clock tree
+     - clk_core insertion 2.767 to 3.252 ns and skew 0.484 ns at slow (0.307 typical, 0.244 fast),
+       in every mode; clk_rx 0.161 ns, clk_spi 0.166 ns at slow
+   * - hold buffers
+     - 1,628 cells, 26,370.5 um2, 3.88% of cell area (limit 10%)
+   * - TopMetal2 spacing, scan shift, four-state reset (RTL and netlist)
+     - pass
+   * - keep-out
+     - no shape of any layer inside it (the kit's two whole-die boundary markers aside); the
+       planted Metal1 square fails it
+   * - floorplan
+     - utilization 53.5% (682,086 um2 in 39,816 cells, macros 4,144,377 um2, core 9,230,495 um2,
+       keep-out 204,229 um2); 8 scan chains of 498 to 499 flops
+
+Against run H: setup +0.124 to +0.091 ns, output hold +0.087 to +0.101 ns, the 36 open nets, the
+SRAM output at 68.3 fF and the clock pin at 152.2 ps gone, clk_core skew at slow 0.736 to
+0.484 ns, and the keep-out's 235 well and implant shapes gone.
+
 Sign-off of the fifth routed chip
-=================================
+---------------------------------
 
 The full sign-off run (``signoff run signoff/kholm_ti.toml -j 12 --record``) ran at commit
 3176fdc on the routed database of run H (``eco_passes.rst``): run G's main route and the ECO of
@@ -55,7 +138,7 @@ over their limit 24 to 1, the ``test_mode`` slew and the fanout misses gone, den
 nets unextracted.
 
 The mended database
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Run H's final database with the test pass of commit 31ba13d run once more on it
 (``build/kholm_x``, ``eco_passes.rst``), taken to a GDS by the flow's finishing steps, was
