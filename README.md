@@ -114,7 +114,7 @@ and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 k
 | `make pad-list` | the pad list with bond order |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 12 min 16 s on 8 threads from a clean clone at commit 31ba13d; it passed. Later commits change only the README, runs records and signoff/pending.
+`make ci` (`bash .ci/run`) took 12 min 11 s on 8 threads from a clean clone at commit ca42da9; it passed.
 
 ## Layout of the repository
 
