@@ -77,6 +77,14 @@ floorplan check on ``final.odb``): all pass.
      - utilization 53.5% (682,086 um2 in 39,816 cells, macros 4,144,377 um2, core 9,230,495 um2,
        keep-out 204,229 um2); 8 scan chains of 498 to 499 flops
 
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/kholm_ti.toml --release -j 12 --out build/signoff/release`` at commit
+9441d2a on the same database (66 minutes) applied the release bars, under which nothing may be
+open: **SIGNOFF PASS**, 30 checks pass (the 29 above and record, which compared this run's 16
+figures with ``runs/signoff.csv``); frozen, rebuilt, levels and faults have nothing to judge.
+
 Against run H: setup +0.124 to +0.091 ns, output hold +0.087 to +0.101 ns, the 36 open nets, the
 SRAM output at 68.3 fF and the clock pin at 152.2 ps gone, clk_core skew at slow 0.736 to
 0.484 ns, and the keep-out's 235 well and implant shapes gone.

@@ -15,7 +15,9 @@ commit 0a4f7c9 on the routed chip of run I ended in SIGNOFF PASS, with 29 checks
 modes func, shift and capture at the slow, typical and fast corners (runs/signoff.rst). Run I
 repairs run G's main route in four ECO passes on the extraction, the second of which trims the
 clock leaves that the first made late (runs/eco_passes.rst). The project's own checks pass on the
-same database, the clock tree's skew included (0.484 ns at slow against 0.6).
+same database, the clock tree's skew included (0.484 ns at slow against 0.6). A run with the
+release bars (`--release`, nothing may be open) at commit 9441d2a on the same database also ended
+in SIGNOFF PASS, with its figures equal to the recorded ones.
 
 ## Targets and results
 
@@ -61,7 +63,8 @@ Closed:
 - N_CH: 25,921 logic cells at N_CH = 4 and 19,579 at N_CH = 2, so N_CH = 4 is nearest the
   30,000-cell estimate and is built.
 - Sign-off: SIGNOFF PASS on the sixth routed chip (run I), all 29 checks in every mode and
-  corner, at commit 0a4f7c9 (runs/signoff.rst); signoff/pending is empty.
+  corner, at commit 0a4f7c9, and again with the release bars at 9441d2a (runs/signoff.rst);
+  signoff/pending is empty.
 - Floorplan on the frozen outline with the north SRAMs facing south (doc/floorplan.rst), pad ring
   with the SPI pads beside the register file and `core_clk` beside the top row's channel, power
   grid, scan (8 chains, lockup latches, no chain ending on a synchronizer's first stage), channel
@@ -79,6 +82,9 @@ Closed:
   shapes); the floorplan check with utilization. The SDC sets no clock-path transition limit,
   so no clock-pin slew script of its own is needed; sign-off's clocks check bounds it at 150 ps.
   All pass on run I's final database.
+- Hand-off views: `make handoff BUILD=build/kholm_y` wrote the GDS, LEF, netlists, SPEF and
+  Liberty at slow and fast (one session a corner) and the three mode SDCs from run I's final
+  database (1 min 50 s); the views were not read back by any tool.
 - The estimate now follows the route: run F's global route read setup -0.84 ns and its
   extraction -0.55 ns, where the third chip's read -0.41 and -1.73 ns (runs/rc_model.rst).
 
@@ -96,7 +102,6 @@ Open (none is a sign-off item):
   lists them.
 - The kit's extra DRC rules are left out, as sign-off does at over 10,000 cells.
 - The combiner region (flow/combiner_region.tcl) made global placement diverge and is off.
-- Hand-off views (`make handoff`) were tried on the clock-tree database only.
 - spi_mosi meets its input budget only through the SCLK tree's insertion.
 
 ## Building
