@@ -17,7 +17,7 @@ repairs run G's main route in four ECO passes on the extraction, the second of w
 clock leaves that the first made late (runs/eco_passes.rst). The project's own checks pass on the
 same database, the clock tree's skew included (0.484 ns at slow against 0.6). A run with the
 release bars (`--release`, nothing may be open) at commit 9441d2a on the same database also ended
-in SIGNOFF PASS, with its figures equal to the recorded ones.
+in SIGNOFF PASS; its record check found its 16 figures in agreement with the recorded ones.
 
 ## Targets and results
 
@@ -119,7 +119,7 @@ and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP SG13G2 k
 | `make pad-list` | the pad list with bond order |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 12 min 11 s on 8 threads from a clean clone at commit ca42da9; it passed.
+`make ci` (`bash .ci/run`) took 12 min 18 s on 8 threads from a clean clone at commit 65a52e8; it passed.
 
 ## Layout of the repository
 
