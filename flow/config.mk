@@ -116,6 +116,9 @@ export CLOCK_SRAM_SPAN       ?= 0.3
 # against 0.10 to 0.19 for the clock nets through the logic, and came 0.50 ns early on average
 # once routed, which no single clock wire of the estimate can follow (runs/rebuild.rst).
 export CLOCK_SOUTH_OFFSET    ?= 0.5
+# A test clock mux whose output net carries more than this (fF) gets a buffer beside it
+# (cts_post.tcl); the clk_spi mux's net stays under it
+export CLOCK_MUX_LOAD        ?= 100
 
 # routing. About 110 tracks of overflow stay where nets enter the band over the north SRAMs'
 # lower edge, from round 30 on; the global router leaves them to the detailed router, which

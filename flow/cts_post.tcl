@@ -89,6 +89,40 @@ if { [::kh::env_or CLOCK_BRANCHES 1] } {
     to the south branch."
 }
 
+# test clock mux outputs
+# The tree builder leaves each mux (mux2_2) driving its tree's first buffers where it placed
+# them: run K's clk_rx mux drove 267 fF over 1.1 mm, 0.95 ns at the slow corner, which the
+# input capture registers' hold then carried. A heavy mux output gets a buffer beside it.
+set mux_limit $::env(CLOCK_MUX_LOAD)
+set mux_buffered 0
+set_cmd_units -capacitance fF
+foreach name $::kh::test_muxes {
+  set mux [$block findInst $name]
+  set output [$mux findITerm X]
+  set net [$output getNet]
+  sta::redirect_string_begin
+  report_net [$net getName]
+  set text [sta::redirect_string_end]
+  if { ![regexp {Total capacitance:\s*[0-9.]+-([0-9.]+)} $text -> cap] &&
+       ![regexp {Total capacitance:\s*([0-9.]+)} $text -> cap] } {
+    utl::error FLW 958 "No capacitance for [$net getName] in report_net."
+  }
+  if { $cap <= $mux_limit } {
+    puts [format "Clock mux: %s drives %.1f fF, kept" $name $cap]
+    continue
+  }
+  lassign [::kh::centre $output] x y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 \
+    -location [list [::kh::um $x] [::kh::um $y]] -buffer_name clock_mux_buffer_$mux_buffered
+  puts [format "Clock mux: %s drove %.1f fF, buffered" $name $cap]
+  incr mux_buffered
+}
+set_cmd_units -capacitance pF
+if { $mux_buffered > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # clock pins of the registers within two gates of a set of pins, downstream or upstream
 proc ::kh::partner_clocks { iterms downstream } {
   set found {}

@@ -79,6 +79,69 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# hold endpoints that the repair leaves
+# repair_timing -hold passes over a few misses and reports them met (run K, tag_q[0]/SCD at
+# -0.002 ns). Each endpoint under half the margin gets a cell at its pin alone, a delay cell
+# where its setup slack allows, since a buffer's sharper slew raises the pin's hold time by
+# about as much as it adds (a buf_1 there gained 0.005 ns once routed). The pin's old net then
+# speeds up, so the search is repeated.
+proc ::kh::eco_hold_residual { block margin setup_margin } {
+  set cell_delay { sg13g2_dlygate4sd1_1 0.6 sg13g2_buf_1 0.15 }
+  set stem hold_fix_$::env(RUN_LOG_NAME_STEM)
+  set inserted 0
+  for { set round 1 } { $round <= 3 } { incr round } {
+    # the paths are read out before the first insertion, which invalidates them
+    set found {}
+    foreach path [find_timing_paths -path_delay min -slack_max [expr { 0.5 * $margin }] \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if { ![dict exists $found $name] } {
+        dict set found $name [list $pin [get_property $path slack]]
+      }
+    }
+    set added 0
+    dict for { name entry } $found {
+      lassign $entry pin hold
+      if { [get_property $pin is_port] } {
+        puts [format "ECO hold: %s at %.3f ns, a port, left" $name $hold]
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      set master {}
+      foreach { cell delay } $cell_delay {
+        if { $setup - $delay >= $setup_margin } {
+          set master $cell
+          break
+        }
+      }
+      if { $master eq {} } {
+        puts [format "ECO hold: %s at %.3f ns, setup %.3f ns leaves no room" $name $hold $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || $iterm eq "" } {
+        utl::error FLW 957 "No pin $name in the database for a hold cell."
+      }
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      insert_buffer -buffer_cell $master -load_pins [list $pin] \
+        -location [list [::kh::um $x] [::kh::um $y]] -buffer_name ${stem}_$inserted \
+        -net_name ${stem}_net_$inserted
+      puts [format "ECO hold, round %d: %s at %.3f ns (setup %.3f ns), %s in front" $round $name \
+        $hold $setup $master]
+      incr inserted
+      incr added
+    }
+    if { $added == 0 } {
+      break
+    }
+  }
+  puts "ECO hold: $inserted endpoints left by the repair given a cell."
+  return $inserted
+}
+
 # Chains of rebuffer cells with one load each on a failing path are removed before the repair,
 # and before the incremental global route starts, which stops on the merged nets otherwise
 # (GRT-0703): the first pass strung 32 buf_1 cells (4 ns) on the path from the slot counter
@@ -284,6 +347,12 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0 -skip_buffer_removal -verbose
 ::kh::eco_legalise $block
+
+# residual hold, on the extraction read again
+::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
+if { [::kh::eco_hold_residual $block $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)] > 0 } {
+  ::kh::eco_legalise $block
+}
 
 # wiring of every net at a new, resized or moved cell is routed again
 set touched [::kh::eco_touched $block]
