@@ -6,7 +6,8 @@ foreach library [concat $::env(SLOW_LIB_FILES) $::env(HANDOFF_IO_LIB)] {
 set stem $::env(HANDOFF_DIR)/$::env(DESIGN_NAME)
 
 # netlists without physical-only cells
-set physical_only [find_physical_only_masters]
+# The antenna diodes stay in: they have a Liberty cell, and the SPEF names their pins.
+set physical_only [lsearch -all -inline -not [find_physical_only_masters] sg13g2_antenna*]
 write_verilog -remove_cells $physical_only $stem.v
 write_verilog -include_pwr_gnd -remove_cells $physical_only $stem.pg.v
 
