@@ -204,6 +204,15 @@ pad-list: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/pad_list.tcl) CHECK_ODB=$(PLACED) \
 		PAD_LIST_OUT=$(BUILD_DIR)/kholm_ti_pads.csv RUN_LOG_NAME_STEM=pad_list
 
+# pad table for the documents, from the pad list of the run that PAD_SOURCE names. PAD_CHECK is a
+# second pad list, the final database's, that must have the same rows.
+PAD_CSV    ?= $(BUILD_DIR)/kholm_ti_pads.csv
+PAD_SOURCE ?= the build in $(BUILD)
+.PHONY: pad-table
+pad-table:
+	python3 scripts/pad_table.py $(PAD_CSV) doc/pads.rst --source "$(PAD_SOURCE)" \
+		$(if $(PAD_CHECK),--check $(PAD_CHECK))
+
 # static drop of the core grid fed from the supply pads (SUPPLY_PADS narrows the feed)
 supply-drop: place
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/supply_drop.tcl) CHECK_ODB=$(PLACED) \
