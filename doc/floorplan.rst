@@ -187,12 +187,12 @@ the pad frame (up to 20 um short of the pads' inner edge) by obstructions on Met
      - 4
      - ``core_clk`` at the top row's mid-height (y 2271.39), ``spi_sclk`` at the top row's
        upper edge (y 2584.74)
-     - 337 below ``core_clk``, 104 up to ``spi_sclk``, 120 above
+     - 355 below ``core_clk``, 105 up to ``spi_sclk``, 122 above
    * - west
      - 14 (``txd_q``)
      - 4
      - ``txd_q[13]`` at the foot of the top row (y 1958.04)
-     - 107 below, 458 above
+     - 106 below, 470 above
 
 The SPI pads and ``irq`` stand at the north end of the east side, beside the register file,
 which the placer puts at the north band's east end, next to the mappers, the combiner and the

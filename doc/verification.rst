@@ -93,7 +93,8 @@ Figures from ``signoff run signoff/kholm_ti.toml --only design,bench,coverage,mu
      - 40 s
 
 Gate-level simulation of the synthesized netlist passes every run from three random starts and from
-all ones. The final netlist is not yet simulated because the chip is not routed.
+all ones. Sign-off's gate-level check runs the routed chip's final netlist in the same way, and on run J
+all 12 runs passed from the same four starts.
 
 Known survivors and gaps
 ------------------------
