@@ -2,20 +2,22 @@ Kholm-TI floorplan
 ==================
 
 The chip is a ring of 83 pads and 5 reserved pad sites around a core that holds the eleven SRAMs
-in three rows. The eight interleaver banks form two rows with their pin edges facing a common spine, in which
-the bank logic, the address generators and the bank mux are placed. The input FIFOs and the point
-table sit in a north band under the input pads. The output registers stand at the pad edge on the
-south and west sides. A keep-out for a process and temperature monitor takes the north-west corner
-of the core. Every size below is derived by ``flow/setup.tcl`` from the one core size ``CORE_SIZE``
-in ``flow/config.mk``; the floorplan check (``make flow-check``) holds the placed database to the
-rules given here.
+in three rows. The eight interleaver banks form two rows with their pin edges facing a common
+spine, in which the bank logic, the address generators and the bank mux are placed. The input
+FIFOs and the point table sit in a north band under the input pads. The output registers stand at
+the pad edge on the south and west sides. A keep-out for a process and temperature monitor takes
+the north-west corner of the core.
+
+Every size in this document is derived by ``flow/setup.tcl`` from the one core size
+``CORE_SIZE`` in ``flow/config.mk``. The floorplan check (``make flow-check``) holds the placed
+database to the rules given here.
 
 Outline
 -------
 
 The outline was fixed at RTL freeze from the cell area of the clock-tree database of the frozen
 RTL. The core is sized at 53% utilization, counted as (cell area + macro area) / (core area -
-keep-out area), with an aspect ratio of 1.2, wider than tall:
+keep-out area), with an aspect ratio of 1.2, wider than tall.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +38,10 @@ keep-out area), with an aspect ratio of 1.2, wider than tall:
      - 2772.74 um
 
 ``CORE_SIZE`` in ``flow/config.mk`` requests 3327 x 2773 um, which is rounded to whole sites
-(0.48 um) and rows (3.78 um). The pad ring takes 337.5 um on each side: seal ring 70 um, bond pad
-70 um, pad cell 180 um and a margin of 17.5 um for the core ring. The core origin is rounded up to
-the site and row grid, and the die to whole microns, because the pad rows stand on a 1 um site
-grid. The outline before freeze, 3310.08 x 2759.40 um, was sized from the synthesized cell area.
+(0.48 um) and rows (3.78 um). The pad ring takes 337.5 um on each side, made up of the seal ring
+(70 um), the bond pad (70 um), the pad cell (180 um) and a margin of 17.5 um for the core ring.
+The core origin is rounded up to the site and row grid, and the die to whole microns, because the
+pad rows stand on a 1 um site grid.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +61,8 @@ grid. The outline before freeze, 3310.08 x 2759.40 um, was sized from the synthe
 
 The core area is 9,230,495 um2 and the aspect ratio 1.199. At the measured cell area this gives a
 utilization of 53.0%. Repair after the clock tree and routing adds cells, and ``make flow-check``
-accepts 48% to 54%.
+accepts 48% to 54%. The outline before freeze, 3310.08 x 2759.40 um, was sized from the
+synthesized cell area.
 
 Keep-out
 --------
@@ -74,7 +77,7 @@ Macro placement
 ---------------
 
 ``flow/macros.tcl`` finds each macro by master and instance name and places it on the site grid.
-The rows and bands, from north to south:
+The rows and bands are listed from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +89,8 @@ The rows and bands, from north to south:
    * - north band
      - 2584.74 to 3114.72
      - 529.98
-     - input capture, FIFOs, table, mappers
+     - input capture, FIFOs, table, aligner, mappers, part of the combiner and the address
+       generators (placed database, section Unit placement)
    * - top row
      - 1958.04 to 2584.74
      - 626.70
@@ -94,7 +98,8 @@ The rows and bands, from north to south:
    * - spine
      - 1507.44 to 1958.04
      - 450.60
-     - bank logic, address generators, TI control, aligner, combiner, bank mux
+     - bank logic, TI write, the rest of the combiner, address generators and TI control, bank
+       mux
    * - bottom row
      - 880.74 to 1507.44
      - 626.70
@@ -132,37 +137,48 @@ The rows and bands, from north to south:
      - R0
      - 1658.40, 2895.48
 
-The top row is flush with the west core edge and the bottom row flush with the east edge (within
-one site), so that each row leaves one channel: 157.76 um at the east end of the top row, for the
-write data and the clock between the north band and the spine, and 157.44 um at the west end of the
-bottom row, for the read data to the output registers. Bank n of the top row stands 157.44 um west
-of bank n + 4. Banks of a row are 10.40 um apart (10 um rounded up to the site grid), and the rows
-stop 10 um short of every macro, which is the macros' whole halo. The FIFOs and the table face their
-pins south, to the band's logic between them and the top row, and stand 82.27 um under the core's
-north edge (their top at 3032.45 um), east of the keep-out's halo, which leaves 310.74 um between
-them and the top row for the band's logic. The first routed chip had them the other way round,
-pins north and 80 um above the top row: the placer still put the band's logic in the corridor
-under them, nearer the spine, and about 200 nets wrapped round the macros to their pins through
-the 10 um gaps and past the table's east end. Global routing overflowed there and detailed
-routing did not converge over the table (``runs/detailed_route.rst``). The 80 um above them carry
-the input pads' nets to the band.
+The top row is flush with the west core edge and the bottom row with the east edge (within one
+site), so that each row leaves one channel. The top row's channel, 157.76 um at its east end,
+carries the write data and the clock between the north band and the spine. The bottom row's
+channel, 157.44 um at its west end, carries the read data to the output registers. Bank n of the
+top row stands 157.44 um west of bank n + 4. Banks of a row are 10.40 um apart (10 um rounded up
+to the site grid). The standard-cell rows stop 10 um short of every macro, which is the macros'
+whole halo.
 
-The script fails unless these hold: orientation per row, one y per row, gaps of 10 to 10.49 um,
-flush edges within a site, channels of 130 to 170 um, a spine within a row of 450 um, a north band
-within a row of 530 um, at least 250 um between the north macros and the top row, at least 80 um between them and the core's north edge, pins south (R0), the table east of
-both FIFOs, every macro inside the core, on the site grid, fixed, clear of the keep-out's halo and
-of the other macros.
+The FIFOs and the table face their pins south, to the band's logic between them and the top row.
+They stand 82.27 um under the core's north edge (their top at 3032.45 um), east of the
+keep-out's halo, which leaves 310.74 um between them and the top row for the band's logic. The
+80 um above them carry the input pads' nets to the band.
+
+The first routed chip had the north macros the other way round, with their pins north and 80 um
+above the top row. The placer still put the band's logic in the corridor under them, nearer the
+spine, and about 200 nets wrapped round the macros to their pins through the 10 um gaps and past
+the table's east end. Global routing overflowed there, and detailed routing did not converge over
+the table (``runs/detailed_route.rst``).
+
+The script fails unless all of these hold:
+
+* orientation per row, and one y per row,
+* gaps of 10 to 10.49 um, and flush edges within a site,
+* channels of 130 to 170 um,
+* a spine within a row of 450 um, and a north band within a row of 530 um,
+* at least 250 um between the north macros and the top row, and at least 80 um between them and
+  the core's north edge,
+* north macros with pins south (R0), and the table east of both FIFOs,
+* every macro inside the core, on the site grid, fixed, and clear of the keep-out's halo and of
+  the other macros.
 
 Pads
 ----
 
 ``flow/pads`` lists the pads side by side in the order of the pad rows (north and south from west
-to east, east and west from south to north). ``flow/pads.tcl`` finds a signal pad through the net on
-its ``pad`` pin, and a supply pad by its instance name (or its wrapper's). A pad with a position in
-the list is pinned there; the others share the span between pinned pads and the row ends at equal
-pitch, a row end counting as half a pitch. Every two pads are parted by at least 1 um of I/O filler,
-since some supply pads break the kit's rules where they abut another pad. Signal wiring is kept off
-the pad frame (up to 20 um short of the pads' inner edge) by obstructions on Metal1 to Metal5.
+to east, east and west from south to north). ``flow/pads.tcl`` finds a signal pad through the net
+on its ``pad`` pin, and a supply pad by its instance name (or its wrapper's). A pad with a position
+in the list is pinned there. The others share the span between pinned pads and the row ends at
+equal pitch, a row end counting as half a pitch. Every two pads are parted by at least 1 um of I/O
+filler, because some supply pads break the kit's rules where they abut another pad. Obstructions
+on Metal1 to Metal5 keep signal wiring off the pad frame, up to 20 um short of the pads' inner
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -197,12 +213,13 @@ the pad frame (up to 20 um short of the pads' inner edge) by obstructions on Met
 The SPI pads and ``irq`` stand at the north end of the east side, beside the register file,
 which the placer puts at the north band's east end, next to the mappers, the combiner and the
 table that it sets. ``core_clk`` enters beside the top row's channel, midway between the north
-band and the spine, so that both branches of its tree start about 300 um from the pad.
+band and the spine, so that the north and spine branches of its tree both start about 300 um
+from the pad.
 
 The hand-off pad list with bond order is written from the placed database by
 ``scripts/pad_list.tcl`` (``make pad-list``, to ``build/kholm_ti/kholm_ti_pads.csv``). Bond 1 is
-the northernmost pad of the west side and the order runs counter-clockwise; the five reserved sites
-are bonds 84 to 88.
+the northernmost pad of the west side, and the order runs counter-clockwise. The five reserved
+sites are bonds 84 to 88.
 
 Supply pads
 -----------
@@ -212,9 +229,9 @@ and west sides. The I/O ring takes one IOVDD and one IOVSS pad on each side.
 
 The core drop was computed with the flow's static analysis (``make supply-drop``) on the first
 placed run, at the power that the timer gives with its default activity at the slow corner, fed at
-the supply pads' straps only. It is an estimate: the activity is not the workload's, and the pads'
-own 38 mW are charged to VDD, which makes it pessimistic. The limit is the specification's 3% per
-rail.
+the supply pads' straps only. It is an estimate, because the activity is not the workload's. It is
+also pessimistic, because the pads' own 38 mW are charged to VDD. The limit is the specification's
+3% per rail.
 
 .. list-table::
    :header-rows: 1
@@ -240,16 +257,32 @@ rail.
      - 1.92%
      - 22 / 22
 
-The drop is set by the rails and straps near the densest logic, not by the feed: four pads of each
-net give the same worst drop as six. The DC limits of the kit are 1 mA/um on Metal1, 2 mA/um on
-Metal2 to Metal5, 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2, so the 5 um ring carries 75 to
-80 mA and each 30 um pad strap 480 mA, against at most 22 mA in any segment and about 10 mA per
-pad. The I/O supply carries the outputs' charge into the 10 pF board loads: with every data output
-toggling each core cycle and ``tx_clk`` running, 35 outputs draw about 52 mA from IOVDD, 13 mA per
-pair. Neither rail is near its limits with 4 + 4 core pads and one I/O pair per side. The count of
-20 is therefore split to keep margin where the drop grows with activity: the two extra core pairs
-go to the long north and south sides, whose ring segments are 3.3 mm, and each side keeps one I/O
-pair, so that the I/O ring is fed from every side.
+The drop is set by the rails and straps near the densest logic, not by the feed. Four pads of each
+net give the same worst drop as six.
+
+.. list-table:: DC limits of the kit
+   :header-rows: 1
+
+   * - layer
+     - limit (mA/um)
+   * - Metal1
+     - 1
+   * - Metal2 to Metal5
+     - 2
+   * - TopMetal1
+     - 15
+   * - TopMetal2
+     - 16
+
+At these limits the 5 um ring carries 75 to 80 mA and each 30 um pad strap 480 mA, against at most
+22 mA in any segment and about 10 mA per pad. The I/O supply carries the outputs' charge into the
+10 pF board loads. With every data output toggling each core cycle and ``tx_clk`` running, the 35
+outputs draw about 52 mA from IOVDD, 13 mA per pair.
+
+Neither rail is near its limits with 4 + 4 core pads and one I/O pair per side. The count of 20 is
+therefore split to keep margin where the drop grows with activity. The two extra core pairs go to
+the long north and south sides, whose ring segments are 3.3 mm, and each side keeps one I/O pair,
+so that the I/O ring is fed from every side.
 
 Power grid
 ----------
@@ -278,57 +311,63 @@ Power grid
      - 2.0
      - pitch 60, VDD and VSS 30 apart
    * - pad straps
-     - TopMetal2 (VSS north and south: TopMetal1)
+     - TopMetal2, or TopMetal1 for VSS on the north and south sides
      - 30.0
      - one per core supply pad
 
 The rails connect to the TopMetal1 straps through via stacks, and the SRAM stripes to the Metal4
 pins below and the TopMetal1 straps above. The first stripe of each SRAM crosses the short ``VDD!``
-pins in the periphery band along its pin edge, which is at the top of a mirrored macro. The ring is
-fed only from the core supply pads (``flow/pdn_pads.tcl``): a strap from the VDD ring onto each VDD
-pad's TopMetal2 pin, and from the VSS ring onto each VSS pad's TopMetal1 bus, nearest the core, which
-on the north and south sides passes over the VDD ring on TopMetal1. Each strap is placed clear of
-the other net's shapes. No grid enters the keep-out.
+pins in the periphery band along its pin edge, which is at the top of a mirrored macro.
+
+The ring is fed only from the core supply pads (``flow/pdn_pads.tcl``). A strap runs from the VDD
+ring onto each VDD pad's TopMetal2 pin. Another runs from the VSS ring onto each VSS pad's
+TopMetal1 bus nearest the core, and on the north and south sides this strap passes over the VDD
+ring on TopMetal1. Each strap is placed clear of the other net's shapes. No grid enters the
+keep-out.
 
 TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them for more than 50 um
-(the kit's rule TM2.bR). The ring is 5 um wide; the 6 um straps stand 60 um apart and at least
-29 um inside the ring; the pad straps run less than 50 um beside anything.
+(the kit's rule TM2.bR). The ring is 5 um wide. The 6 um straps stand 60 um apart and at least
+29 um inside the ring. The pad straps run less than 50 um beside anything.
 
 Placement
 ---------
 
 Flops that take their data straight from an input pad, or drive an output pad directly or through
 the scan-out mux, are fixed on the nearest free sites in front of their pads for global placement
-(``flow/pad_registers.tcl``) and released for resizing and legalization. The rest is placed by
-wirelength at a target density of 0.55; the timing-driven and routability-driven modes are off. Scan
-flops replace every flop after the floorplan, and the eight chains are stitched by location after
-global placement (``flow/scan_stitch.tcl``): west to east in balanced strips, each tree of a strip
-in turn from north to south, with a lockup latch where a chain changes clock tree and never ending on
-a synchronizer's first stage. Chain k enters on ``rxe_label[k]`` and leaves through the tie in front
-of ``txd_i[k]``, whose place the stitcher records in the database.
+(``flow/pad_registers.tcl``). They are released for resizing and legalization. The rest is placed
+by wirelength at a target density of 0.55, with the timing-driven and routability-driven modes
+off.
 
-Nets across a bank row run through that row's channel, however short their half-perimeter,
-so ``flow/channel_buffers.tcl`` buffers them there. After a first global placement, every
-signal net with pins on both sides of a row gets an ``sg13g2_buf_4`` in the row's channel,
-which drives the pins on the far side from the driver. Global placement then runs again with
-the buffers held, so that the placer, the resizer and the clock tree builder see each part of
-such a net where it will be routed. The channels hold no logic: their rows are removed but for
-the rows that take the buffers side by side, since the crossing nets need the tracks, and the
-second global placement runs with placement blockages over both channels, so that it leaves the
-spare sites of those rows alone (without them it put 40 registers and their clock leaf into
-the top row's channel, ``runs/rc_model.rst``). Timing
-repair runs with buffer removal off everywhere in the flow, so that it keeps them. A clock gate
-whose registers lie on both sides of a row gets a copy on each further side, on the same clock
-and enables. On the current placement 266 nets cross the top row and 27 the bottom row, and 42
-more and 14 scan links are buffered after the second placement and the stitching.
+Scan flops replace every flop after the floorplan. The eight chains are stitched by location after
+global placement (``flow/scan_stitch.tcl``), west to east in balanced strips and each tree of a
+strip in turn from north to south. A lockup latch is placed where a chain changes clock tree, and
+no chain ends on a synchronizer's first stage. Chain k enters on ``rxe_label[k]`` and leaves
+through the tie in front of ``txd_i[k]``, whose place the stitcher records in the database.
 
-After detailed placement the flow repairs transitions to 1 ns and then setup at the slow
-corner with placement parasitics and a margin of 0.1 ns (``flow/place_repair.tcl``), reading the flow's constraints again, since
-their scan-link exception matches only once the chains are stitched. The flow's constraints
-are the functional ones with ``scan_en`` free. A scan link from a register of one functional
-clock into the scan data pin of a register of another carries data only in the test modes,
-where every register runs on ``clk_core``, so the flow cuts it; the test modes time it at
-sign-off.
+Nets across a bank row run through that row's channel, however short their half-perimeter, so
+``flow/channel_buffers.tcl`` buffers them there. After a first global placement, every signal net
+with pins on both sides of a row gets an ``sg13g2_buf_4`` in the row's channel, which drives the
+pins on the far side from the driver. Global placement then runs again with the buffers held, so
+that the placer, the resizer and the clock tree builder see each part of such a net where it will
+be routed. Timing repair runs with buffer removal off everywhere in the flow, so that it keeps the
+buffers. A clock gate whose registers lie on both sides of a row gets a copy on each further side,
+on the same clock and enables. On the current placement 266 nets cross the top row and 27 the
+bottom row, and 42 more and 14 scan links are buffered after the second placement and the
+stitching.
+
+The channels hold no logic. Their rows are removed, except the rows that take the buffers side by
+side, because the crossing nets need the tracks. The second global placement runs with placement
+blockages over both channels, so that it leaves the spare sites of those rows alone. Without the
+blockages it put 40 registers and their clock leaf into the top row's channel
+(``runs/rc_model.rst``).
+
+After detailed placement the flow repairs transitions to 1 ns, and then setup at the slow corner
+with placement parasitics and a margin of 0.1 ns (``flow/place_repair.tcl``). It reads the flow's
+constraints again first, because their scan-link exception matches only once the chains are
+stitched. The flow's constraints are the functional ones with ``scan_en`` free. A scan link from a
+register of one functional clock into the scan data pin of a register of another carries data only
+in the test modes, where every register runs on ``clk_core``. The flow therefore cuts it, and the
+test modes time it at sign-off.
 
 Unit placement
 --------------
@@ -339,9 +378,9 @@ Unit placement
 
 The units follow the data flow from the input pads in the north to the output pads in the south
 and west. Flat synthesis keeps only the names of registers, clock gates, SRAMs and their tie
-cells, so ``scripts/picture_units.tcl`` gives every other logic cell the unit of the nearest
-named cell in its fan-out, passing through buffers, and the few cells left over the unit of
-their driver. Resizer and channel buffers, scan ties and lockup latches form a class of their
+cells. ``scripts/picture_units.tcl`` therefore gives every other logic cell the unit of the
+nearest named cell in its fan-out, passing through buffers. The few cells left over take the unit
+of their driver. Resizer and channel buffers, scan ties and lockup latches form a class of their
 own, which after the clock tree also holds the clock buffers. The table counts the placed
 database of the current flow, which is bit for bit the placement of run I.
 
@@ -489,19 +528,39 @@ bottom row's 34 carry mostly the output formatter's nets toward the south and we
 
 Global routing of this placement after the clock tree (run I) ends without overflow on any
 layer, at 16.3% of the router's resource on Metal2, 19.2% on Metal3, 4.7% on Metal4 and 3.6% on
-Metal5. The router's usage map, per gcell and counted against the tracks that its layer derating
-leaves free, follows the cells:
+Metal5. The router's usage map follows the cells. It is counted per gcell against the tracks that
+the layer derating leaves free.
 
-- North band east of the table: 46% of the free Metal2 and Metal3 tracks are used, and 14% of
-  its gcells have every free Metal2 track taken. West of it, 16% of Metal2 and 11% of Metal3.
-- Spine east of x = 2700 um: 55% of Metal2 and 57% of Metal3, with 17% of the gcells full on
-  Metal2. West of x = 2000 um, 26% and 25%.
-- Top row's channel: 67% of Metal2 and 81% of Metal4, which carry the nets across the row.
-  Bottom row's channel: 31% and 17%.
-- South band: 11% of Metal2, 4% of Metal3, 10% of Metal4 and 2% of Metal5.
+.. list-table:: global-route usage by region, run I
+   :header-rows: 1
+
+   * - region
+     - free tracks used
+     - gcells with every free Metal2 track taken
+   * - north band east of the table
+     - 46% of Metal2 and Metal3
+     - 14%
+   * - north band west of the table
+     - 16% of Metal2, 11% of Metal3
+     -
+   * - spine east of x = 2700 um
+     - 55% of Metal2, 57% of Metal3
+     - 17%
+   * - spine west of x = 2000 um
+     - 26% of Metal2, 25% of Metal3
+     -
+   * - top row's channel
+     - 67% of Metal2 and 81% of Metal4, which carry the nets across the row
+     -
+   * - bottom row's channel
+     - 31% of Metal2, 17% of Metal4
+     -
+   * - south band
+     - 11% of Metal2, 4% of Metal3, 10% of Metal4, 2% of Metal5
+     -
 
 A full gcell has used the tracks left after the derating, which holds back half of Metal2 and
-Metal3 for pin access, and the detailed route of run I ended with no violation. Over the banks
+Metal3 for pin access. The detailed route of run I ended with no violation. Over the banks
 the map leaves no free track on Metal2 and Metal3 and at most one a gcell on Metal4, where the
 straps in the routing views take the rest. No global route crosses a bank row over its SRAMs,
 so every net across a row goes through its channel, as the channel buffers assume. Metal5 over
@@ -510,7 +569,7 @@ the banks is 7% used, by 14 nets that run along the rows.
 No unit needs to be moved and no region is needed. The busy gcells lie where the data flow has
 to pass the top row, and both routers close there. The west of the north band and the spine and
 the whole south band are spare room. The regions that would have filled them were tried and left
-off: regions over the south band for the output formatter, the SPI slave and the register file
+off. Regions over the south band for the output formatter, the SPI slave and the register file
 failed legalization or made global placement diverge (run record *Placement guidance: pad
 registers instead of regions*). Register groups on either side of the top row multiplied the
 nets across it or overflowed the north band (run record *North SRAMs facing south: routing
@@ -525,8 +584,8 @@ Clock trees
 
 ``clk_core`` enters at the east pad beside the top row's channel, and ``clk_rx`` and
 ``clk_spi`` leave the test clock muxes. ``clk_core`` is split into three branches before the
-tree is built (``flow/cts_pre.tcl``), each an ``sg13g2_buf_16`` on which the tree builder
-starts a tree of its own:
+tree is built (``flow/cts_pre.tcl``). Each branch is an ``sg13g2_buf_16`` on which the tree
+builder starts a tree of its own.
 
 .. list-table::
    :header-rows: 1
@@ -544,55 +603,59 @@ starts a tree of its own:
      - south mouth of the bottom row's channel
      - everything south of the bottom row, and the output registers of the west pads
 
-From a branch at a channel's mouth, every path to its sinks runs the way it will be routed.
-After the build, ``flow/cts_post.tcl`` replaces the builder's own tree over the three branch
-buffers, which was four buffers deep for three loads, by a buffer at the pad that drives the
-north and spine branches and a chain of four ``sg13g2_buf_16`` about 800 um apart along the
-spine to the south branch. The global router puts the tree's upper nets on Metal4 and Metal5,
-whose resistance is a quarter of Metal2's, but keeps the leaf nets, which reach registers, on the
-signal layers, so that 46% of the clock wire lies on Metal2 and Metal3. The clock wire of the
-flow's wire model (``flow/wire_rc.tcl``) is therefore fitted to the clock nets of a routed chip
-of this floorplan, extracted against their placement estimates: 0.134 fF/um across and
-0.113 fF/um along (``runs/rebuild.rst``). The earlier model, which took the Metal5 and Metal4
-figures of all nets, made the tree 14% heavier than routed and the south branch's long nets up
-to twice as heavy, so that the output registers came 0.6 ns early once routed. The tree builder places ``sg13g2_buf_16`` every 300 um along
-the trunks and groups registers in clusters of at most 8, which the kit's fanout limit of 8
-requires of clock nets too. No spacing rule is given to the clock nets.
+From a branch at a channel's mouth, every path to its sinks runs the way it will be routed. The
+tree builder places ``sg13g2_buf_16`` every 300 um along the trunks and groups registers in
+clusters of at most 8, which the kit's fanout limit of 8 requires of clock nets too. No spacing
+rule is given to the clock nets. After the build, ``flow/cts_post.tcl`` replaces the builder's
+own tree over the three branch buffers, which was four buffers deep for three loads. In its place
+a buffer at the pad drives the north and spine branches, and a chain of four ``sg13g2_buf_16``
+about 800 um apart runs along the spine to the south branch.
 
-The builder balances the tree to the clock gates' inputs against the tree to the free
-registers, but not the gates and the trees below them. A gate whose registers come late
-therefore takes its clock from an earlier ungated net of the tree, through a buffer beside it;
-the nets that a pad or the root chain drives are left out, since on the pad's own net seven such
-buffers slowed the whole tree's root by 0.1 ns (``runs/rc_model.rst``). ``flow/cts_post.tcl``
-then balances the built tree at the slow corner. The latest register of each clock sets its target, and the
-registers of every leaf net that arrive more than 0.3 ns (``CLOCK_WINDOW``) before it are moved
-behind delay cells and a copy of the leaf's driver, so that none passes the target. Each of the
-three rounds is legalised before it is measured, since the delay cells are stacked on their
-driver's site and legalising moves them. Timing repair and the last legalisation move cells of
-the tree too, so the stage ends with one more round: leaves that now come more than 0.05 ns
-after the target step their delay cells down (``dlygate4sd3`` to ``sd2`` to ``sd1`` to
-``buf_2``), and leaves that come early take more. No tap is hung on a net inside a delay chain,
-since a tap there slowed the delay cell and kept its leaf from the trim.
+The global router puts the tree's upper nets on Metal4 and Metal5, whose resistance is a quarter
+of Metal2's, but keeps the leaf nets, which reach registers, on the signal layers. As a result
+46% of the clock wire lies on Metal2 and Metal3. The clock wire of the flow's wire model
+(``flow/wire_rc.tcl``) is therefore fitted to the clock nets of a routed chip of this floorplan,
+extracted against their placement estimates. The fit gives 0.134 fF/um across and 0.113 fF/um
+along (``runs/rebuild.rst``). The earlier model took the Metal5 and Metal4 figures of all nets. It
+made the tree 14% heavier than routed and the south branch's long nets up to twice as heavy, so
+that on run I's main route the output registers came 0.51 to 0.71 ns early.
+
+The builder balances the tree to the clock gates' inputs against the tree to the free registers,
+but not the gates and the trees below them. A gate whose registers come late therefore takes its
+clock from an earlier ungated net of the tree, through a buffer beside it. The nets that a pad or
+the root chain drives are left out, because on the pad's own net seven such buffers slowed the
+whole tree's root by 0.1 ns (``runs/rc_model.rst``).
+
+Before the balancing, clock buffers that the tree builder left with more than 8 loads (six gated
+clocks with 16) are split. Each further group of 8 loads goes on a clone of the buffer on the same
+input net. ``flow/cts_post.tcl`` then balances the built tree at the slow corner. The latest
+register of each clock sets its target. The registers of every leaf net that arrive more than
+0.3 ns (``CLOCK_WINDOW``) before it are moved behind delay cells and a copy of the leaf's driver,
+so that none passes the target. Each of the three rounds is legalised before it is measured,
+because the delay cells are stacked on their driver's site and legalising moves them.
+
+Timing repair and the last legalisation move cells of the tree too, so the stage ends with one
+more round. Leaves that now come more than 0.05 ns after the target step their delay cells down
+(``dlygate4sd3`` to ``sd2`` to ``sd1`` to ``buf_2``), and leaves that come early take more. No
+tap is hung on a net inside a delay chain, because a tap there slowed the delay cell and kept its
+leaf from the trim.
 
 The leaves below the south branch are balanced 0.5 ns (``CLOCK_SOUTH_OFFSET``) after the others.
-Every net on their way, from the root repeaters to the south band's tree, runs alone through
-the spine's Metal5, the bottom row's channel and the empty south band, where it extracts at
-about 0.08 fF/um against 0.10 to 0.19 for the clock nets through the logic. No single clock wire
-of the estimate fits both, and without the offset the south branch came 0.5 ns early once
-routed. Before the balancing, clock buffers that the tree builder left with more than 8 loads
-(six gated clocks with 16) are split, each further group of 8 on a clone of the buffer on the
-same input net.
+Every net on their way, from the root repeaters to the south band's tree, runs alone through the
+spine's Metal5, the bottom row's channel and the empty south band. There it extracts at about
+0.08 fF/um, against 0.10 to 0.19 for the clock nets through the logic. No single clock wire of the
+estimate fits both, and without the offset the south branch came 0.5 ns early once routed.
 
-The SRAM clock pins are kept off the tree while it is built, since the builder would balance
-them on a tree of their own. Each pin is then driven by a ``sg13g2_buf_4`` beside it, fed from
-the ungated tree net whose arrival best matches the mean arrival of the registers that read the
-port (for a write-only port, of the registers that drive its address) less 0.15 ns, and never
-more than 0.3 ns (``CLOCK_SRAM_SPAN``) before the clock's latest register. An SRAM is
-so clocked up to 0.3 ns before its read registers, which lengthens the read path's budget and
-the input pins' hold margin, within the skew limit of 0.6 ns.
+The SRAM clock pins are kept off the tree while it is built, because the builder would balance
+them on a tree of their own. Each pin is then driven by a ``sg13g2_buf_4`` beside it. The buffer
+is fed from the ungated tree net whose arrival best matches the mean arrival of the registers that
+read the port, less 0.15 ns. For a write-only port the registers that drive its address are used.
+The tap is never more than 0.3 ns (``CLOCK_SRAM_SPAN``) before the clock's latest register. An
+SRAM is therefore clocked up to 0.3 ns before its read registers. This lengthens the read path's
+budget and the input pins' hold margin, within the skew limit of 0.6 ns.
 
 .. list-table:: clock insertion from the pad and skew over registers and SRAM clock pins after the
-   tree, placement parasitics, no derate (``make timing-report TIMING_STAGE=cts``)
+   tree, run L, placement parasitics, no derate (``make timing-report TIMING_STAGE=cts``)
    :header-rows: 1
 
    * - clock
@@ -603,39 +666,44 @@ the input pins' hold margin, within the skew limit of 0.6 ns.
      - skew, fast (ns)
    * - ``clk_core``
      - 3,861
-     - 2.31 to 2.91
-     - 0.60
-     - 1.05 to 1.46
-     - 0.41
+     - 2.795 to 3.599
+     - 0.804
+     - 1.212 to 1.815
+     - 0.603
    * - ``clk_rx``
      - 111
-     - 1.85 to 2.07
-     - 0.22
-     - 0.83 to 1.03
-     - 0.20
+     - 1.464 to 1.734
+     - 0.270
+     - 0.614 to 0.784
+     - 0.170
    * - ``clk_spi``
      - 51
-     - 1.44 to 1.60
-     - 0.17
-     - 0.67 to 0.75
-     - 0.09
+     - 1.405 to 1.583
+     - 0.178
+     - 0.599 to 0.682
+     - 0.083
+
+The ``clk_core`` skew on placement parasitics includes the south branch's offset of 0.5 ns
+(``CLOCK_SOUTH_OFFSET``, see the run record Rebuild from an empty folder, section South branch
+offset), which the route takes back. On run L's main
+route, before any ECO, the own check read 0.538 ns at the slow corner.
 
 The flow reads its constraints again once the tree is built, with ``::clock_tree_built`` set,
-so that the port budgets follow the tree, and then repairs setup and hold with margins of
-0.1 ns at both corners.
+so that the port budgets follow the tree, and then repairs setup with a margin of 0.3 ns
+(``SETUP_SLACK_MARGIN``) and hold with 0.1 ns (``HOLD_SLACK_MARGIN``) at both corners.
 
 Forwarded clock
 ---------------
 
-``tx_clk`` is taken from the tree by the same rule, aimed at the mean arrival of the output
-registers, through a ``sg13g2_buf_4`` at its pad. The output pad falls faster than it rises, so
-the data must reach the pads at least 1.5 ns after ``tx_clk`` at the fast corner for the
-receiver's 1.0 ns hold. ``flow/tx_balance.tcl`` adds delay cells in front of each data pad,
-timing the output hold in a session with the fast corner alone until it has 0.1 ns
-(``TX_HOLD_MARGIN``) to spare. With both corners loaded, the forwarded clock's latency mixes
-them, so the flow's own repair leaves the output bus out.
+``tx_clk`` is taken from the tree by the same rule as an SRAM clock pin, aimed at the mean
+arrival of the output registers, through a ``sg13g2_buf_4`` at its pad. The output pad falls
+faster than it rises, so the data must reach the pads at least 1.5 ns after ``tx_clk`` at the fast
+corner for the receiver's 1.0 ns hold. ``flow/tx_balance.tcl`` adds delay cells in front of each
+data pad until the output hold has 0.1 ns (``TX_HOLD_MARGIN``) to spare. It times the hold in a
+session with the fast corner alone, because with both corners loaded the forwarded clock's latency
+mixes them. The flow's own repair leaves the output bus out for the same reason.
 
-.. list-table:: output bus after the clock tree
+.. list-table:: output bus after the clock tree, run L (``make timing-report TIMING_STAGE=cts``)
    :header-rows: 1
 
    * - corner
@@ -643,44 +711,43 @@ them, so the flow's own repair leaves the output bus out.
      - output setup slack (ns)
      - output hold slack (ns)
    * - slow
-     - 3.71 to 4.24
-     - +0.75
-     - +2.16
+     - 3.944 to 4.386
+     - +0.462
+     - +2.344
    * - fast
-     - 1.67 to 1.79
-     - +3.82
-     - +0.11
+     - 1.708 to 1.802
+     - +3.774
+     - +0.118
 
 Routing
 -------
 
-Signals use Metal2 to Metal5, clock nets Metal4 and Metal5. The global router derates Metal2
-and Metal3 by 0.5, since the cells' pins crowd them, Metal4 by 0.05 and Metal5 by 0.15. The
-channels carry every net across the bank rows on Metal2 and Metal4 and hold no logic; at the
-earlier derating of 0.65 and 0.15 the top row's channel, 148 um wide, had about 370 vertical
-tracks against 346 crossing nets and the clock, and overflowed. A region derating of the
-channels was tried and removed: it underflowed the router's capacity (GRT-0113).
+Signals use Metal2 to Metal5, and clock nets Metal4 and Metal5. The global router derates Metal2
+and Metal3 by 0.5, because the cells' pins crowd them, Metal4 by 0.05 and Metal5 by 0.15. The
+channels carry every net across the bank rows on Metal2 and Metal4 and hold no logic. The top
+row leaves one way between the north band and the spine, its east channel, which the channel
+buffers make the placer, the resizer and the tree builder see (``runs/channel_buffers.rst``).
+At the earlier derating of 0.65 and 0.15, the top row's channel, then 148 um wide, had about
+370 vertical tracks against 346 crossing nets and the clock, and overflowed. A region derating of
+the channels was tried and removed, because it underflowed the router's capacity (GRT-0113).
 
-The SRAMs block Metal1 to Metal3 entirely, while on Metal4 they have supply straps 2.3 um wide
-at a 5.6 um pitch, between which signals may cross. The global router, however, blocks a
-macro's layer across the bounding box of its obstructions. For routing, each bank-row SRAM
-therefore takes a copy of its view without the Metal4 obstructions, and every strap is placed
-as an obstruction of the block (``flow/route_pre.tcl``); after detailed routing the SRAMs take
-their own views back and the copies are removed (``flow/route_post.tcl``). The north band's
-SRAMs keep their own views, so that nets go round them: with the copy, the routers laid
-vertical wiring over the table SRAM that crossed its Metal5 supply straps (run F,
-``runs/rc_model.rst``). With the north SRAMs
-facing south, global routing ends with no overflow and detailed routing with 4 violations
-(``runs/north_srams_south.rst``). The top row leaves one way between the north band and the
-spine, its east channel, which the channel buffers make the placer, the resizer and the tree
-builder see (``runs/channel_buffers.rst``).
+The SRAMs block Metal1 to Metal3 entirely. On Metal4 they have supply straps 2.3 um wide at a
+5.6 um pitch, between which signals may cross. The global router, however, blocks a macro's
+layer across the bounding box of its obstructions. For routing, each bank-row SRAM therefore
+takes a copy of its view without the Metal4 obstructions, and every strap is placed as an
+obstruction of the block (``flow/route_pre.tcl``). After detailed routing the SRAMs take their
+own views back, and the copies are removed (``flow/route_post.tcl``). The north band's SRAMs keep
+their own views, so that nets go round them. With the copy, the routers laid vertical wiring over
+the table SRAM that crossed its Metal5 supply straps (run F, ``runs/rc_model.rst``). On the first
+run with the north SRAMs facing south, global routing ended with no overflow and detailed routing
+with 4 violations (``runs/north_srams_south.rst``).
 
-The port of each signal pad keeps one pin, on its bond pad; the pad placer also gives it one on
-the pad cell, and the detailed router stops on a port with two pins. After routing, the ECO
-stage moves each port's pin from the bond pad's TopMetal2 plate to its Metal5 plate, the same
-node of the bond pad's stack (``flow/port_pins.tcl``), so that no signal stands above Metal5.
-The rows are filled with ``sg13g2_fill_*`` cells only, because the kit's decap cells break
-Metal1 spacing.
+The pad placer gives the port of each signal pad a pin on the pad cell as well as on its bond
+pad, and the detailed router stops on a port with two pins. Each port therefore keeps only the
+pin on its bond pad. After routing, the ECO stage moves that pin from the bond pad's TopMetal2
+plate to its Metal5 plate, the same node of the bond pad's stack (``flow/port_pins.tcl``), so that
+no signal stands above Metal5. The rows are filled with ``sg13g2_fill_*`` cells only, because the
+kit's decap cells break Metal1 spacing.
 
 ECO
 ---
@@ -689,7 +756,35 @@ The routed database is repaired in four scripted passes on its extracted parasit
 (``flow/eco.tcl``), each on the extraction of the one before. Nets that a pass changes are
 estimated with the flow's wire model, and every other net keeps the extraction. Only new and
 resized cells move in legalisation, and only their nets are routed again, followed by up to
-three rounds of antenna repair.
+three rounds of antenna repair. The four passes form one stage of the Makefile (``make eco``) and
+run in this order on every build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - setting or script
+     - work
+   * - first functional
+     - ``ECO_CLOCK=1``
+     - clock steps, then design-rule and setup repair twice and hold repair once
+   * - trim
+     - ``ECO_CLOCK=2``
+     - trim steps, then the functional repair again
+   * - test
+     - ``flow/eco_tx.tcl``, ``flow/flow_test.sdc``
+     - output hold at the fast corner, then hold with the capture mode's clocking
+   * - last functional
+     -
+     - the functional repair without the clock steps
+
+With the clock tree built to its target at the tree stage, the clock steps of the first two passes
+are a residual repair. A leaf is delayed only if it comes 0.45 ns early, and trimmed only if the
+clock's sinks spread over 0.5 ns. On run L the first pass delayed 11 of the leaves and the trim
+pass stepped none back, against 88 and 46 on run J (``runs/rebuild.rst``).
+
+First functional pass
+~~~~~~~~~~~~~~~~~~~~~
 
 The first functional pass works with the flow's constraints and starts with the clock tree
 (``flow/eco_clock.tcl``, ``ECO_CLOCK=1``):
@@ -706,67 +801,86 @@ The first functional pass works with the flow's constraints and starts with the 
 - An SRAM output that drives more than 56 fF (``ECO_MACRO_OUTPUT_CAP``, against the kit's
   64 fF) gets a buffer at its pin.
 
-Then design rules and setup are repaired twice, and hold once. ``test_mode`` is released from
+Design rules and setup are then repaired twice, and hold once. ``test_mode`` is released from
 its case analysis during the design-rule repair, because the net from its pad crosses the core
 and would otherwise never be buffered.
 
-The trim pass (``ECO_CLOCK=2``) reads the clock tree from the first pass's extraction. The
-first pass's delay cells were chosen on estimated wiring; routed, leaves came up to 0.46 ns
-later than that estimate, and the gated leaves that the tree stage had padded with
-``dlygate4sd3`` cells came last (clk_core spread 0.736 ns at the slow corner on run H):
+Trim pass
+~~~~~~~~~
+
+The trim pass (``ECO_CLOCK=2``) reads the clock tree from the first pass's extraction. The first
+pass chose its delay cells on estimated wiring. Once routed, leaves came up to 0.46 ns later than
+that estimate, and the gated leaves that the tree stage had padded with ``dlygate4sd3`` cells came
+last (clk_core spread 0.736 ns at the slow corner on run H). The pass takes three steps:
 
 - Each leaf whose last sink (register or SRAM clock pin) comes more than 0.5 ns
   (``ECO_CLOCK_TRIM``, late and derated) after its clock's first sink steps down the delay
   cells that feed it alone, ``dlygate4sd3`` to ``sd2`` to ``sd1`` to ``buf_2``, never below
   the clock's first sink.
-- A clock pin over 0.17 ns of slew at the slow corner (``ECO_CLOCK_SLEW``; sign-off's bound is
-  0.15 ns at typical, about 0.19 at slow) has the delay cells at the head of its net moved to
-  its sinks' centre; a leaf without such cells takes a larger driver or a clone of it.
+- A clock pin over 0.17 ns of slew at the slow corner (``ECO_CLOCK_SLEW``) has the delay cells at
+  the head of its net moved to its sinks' centre. A leaf without such cells takes a larger driver
+  or a clone of it. Sign-off's bound is 0.15 ns at typical, about 0.19 ns at slow.
 - The first pass's steps follow with a window 0.05 ns wider than the trim's, so that they act
-  only where the trim fell short; the SRAM-output step runs again on the new extraction.
+  only where the trim fell short. The SRAM-output step runs again on the new extraction.
 
 It then repeats the functional repair.
+
+Test pass
+~~~~~~~~~
 
 The test pass first sets the output bus's hold at the fast corner alone, in a session of its own
 (``flow/eco_tx.tcl``), with at most two delay cells a pad. It then repairs hold with the capture
 mode's clocking and ``scan_en`` free (``flow/flow_test.sdc``), where the functional mode's clock
 domain crossings become timed paths. Every net that the pass before left with a violation is
 routed again from new guides. Nets that a session before changed move to new nets once the
-incremental route is open, since that route lays only the nets that change while it is open.
+incremental route is open, because that route lays only the nets that change while it is open.
+
+Last functional pass
+~~~~~~~~~~~~~~~~~~~~
 
 The last pass repeats the functional repair without the clock steps. The delayed output
 registers also launch the slot counter's paths into the interleaver, which the first pass met
 on its estimate and missed by 0.13 ns once routed.
-
-The four passes form one stage of the Makefile (``make eco``), run in this order on every
-build. With the clock tree built to its target at the tree stage, the clock steps of the first
-two passes are a residual repair: a leaf is delayed only if it comes 0.45 ns early, and trimmed
-only if the clock's sinks spread over 0.5 ns.
 
 Flow stages
 -----------
 
 ``make signoff`` runs the stages synth, floorplan, place, cts, route, eco and gds into the
 build folder, then sign-off and the project's own checks. A stage runs when the checksum of its
-inputs differs from the one in its stamp (``build/kholm_ti/stamps``): the committed files that
-it reads, the database that it starts from, the tools' versions and the settings given on
-make's command line. File dates play no part, so a new checkout over a kept build folder
+inputs differs from the one in its stamp (``build/kholm_ti/stamps``). The inputs are the committed
+files that it reads, the database that it starts from, the tools' versions and the settings given
+on make's command line. File dates play no part. A new checkout over a kept build folder therefore
 neither redoes a stage nor skips one whose inputs changed, and a stage whose output comes out
-unchanged leaves the stages after it alone. The thread count is pinned at 8 (``NUM_CORES``):
-at a fixed count the placer and both routers give the same database on every run, and two
-builds of the same inputs gave byte-identical databases through placement (``runs/rebuild.rst``).
+unchanged leaves the stages after it alone.
+
+The thread count is pinned at 8 (``NUM_CORES``). At a fixed count the placer and both routers give
+the same database on every run. Three builds of the same inputs gave byte-identical databases
+through placement, and the rebuilds since have repeated the placement's figures exactly
+(``runs/rebuild.rst``).
 
 Chip finishing
 --------------
 
-``flow/chip_gds.py`` adds to the flow's GDS, in its top cell, the kit's seal ring along the die
-edge and fill on every layer inside it: Activ and GatPoly off every cell, metal on Metal1 to
-TopMetal2, each with the kit's fill sizes and clearances, drawn in tiles of 200 um. Metal1 takes
-3.5 um squares 1.2 um apart, then 5 x 2.4 um and 1 x 2.4 um bars centred between the rails of
-the rows, then 1 um squares; Metal2 takes squares and upright bars 0.8 um apart; Metal3 to
-Metal5 take the squares alone, since their windows at the pad ring's corners come near 60%. The
-keep-out stays empty on every layer, and the five reserved pad sites hold I/O filler only.
+``flow/chip_gds.py`` adds the kit's seal ring along the die edge to the top cell of the flow's
+GDS, and fill on every layer inside it. Activ and GatPoly fill is kept off every cell, and metal
+fill is drawn on Metal1 to TopMetal2. Each layer takes the kit's fill sizes and clearances, drawn
+in tiles of 200 um.
+
+.. list-table:: metal fill shapes
+   :header-rows: 1
+
+   * - layer
+     - shapes
+   * - Metal1
+     - 3.5 um squares 1.2 um apart, then 5 x 2.4 um and 1 x 2.4 um bars centred between the rails
+       of the rows, then 1 um squares
+   * - Metal2
+     - squares and upright bars 0.8 um apart
+   * - Metal3 to Metal5
+     - the squares alone, since their windows at the pad ring's corners come near 60%
+
+The keep-out stays empty on every layer, and the five reserved pad sites hold I/O filler only.
 Filler cells flush with the keep-out's east edge reach 0.07 to 0.24 um into it with their NWell
 and pSD shapes, so the finish stage removes every filler within 1 um of it
-(``flow/keepout_fill.tcl``); ``scripts/keepout_gds.py`` counts the shapes inside the keep-out in
+(``flow/keepout_fill.tcl``). ``scripts/keepout_gds.py`` counts the shapes inside the keep-out in
 the final GDS.

@@ -1,8 +1,10 @@
 Kholm-TI interface
 ==================
 
-This document specifies what is seen at the chip's pins and registers. Function and numeric formats
-are in the specification (Kholm-TI specification). Times are at the pins.
+Kholm-TI takes two input buses from the BICM encoder on its north side and drives one output bus to
+the OFDM modulator on its south and west sides. The core clock, the reset, the SPI port for the
+registers, the interrupt and the test pins are on the east side. Function and numeric formats are
+in the specification (Kholm-TI specification). Every time below is given at the pins.
 
 Pins
 ----
@@ -44,7 +46,7 @@ Pins
      - in
      - north
      - ``rx_clk``
-     - enhanced-layer label; scan inputs while ``test_mode`` is high
+     - enhanced-layer label, and scan inputs while ``test_mode`` is high
    * - ``rxe_tag[1:0]``, ``rxe_valid``, ``rxe_fec_start``
      - in
      - north
@@ -59,27 +61,27 @@ Pins
      - out
      - south, west
      - ``tx_clk``
-     - output cell; ``txd_i[7:0]`` are scan outputs while ``test_mode`` is high
+     - output cell, and ``txd_i[7:0]`` are scan outputs while ``test_mode`` is high
    * - ``txd_valid``
      - out
-     - west
+     - south
      - ``tx_clk``
      - output cell present
    * - ``txd_frame_start``
      - out
-     - west
+     - south
      - ``tx_clk``
      - first cell of an output frame
    * - ``txd_tag[1:0]``
      - out
-     - west
+     - south
      - ``tx_clk``
      - channel of the output cell
    * - ``core_clk``
      - in
      - east
      -
-     - core clock, 87.5 MHz; scan clock, 25 MHz
+     - core clock at 87.5 MHz, scan clock at 25 MHz
    * - ``rst_n``
      - in
      - east
@@ -111,9 +113,9 @@ Input bus
 
 Both layers are sampled on the rising edge of ``rx_clk``. The pins must be stable from 4.5 ns after
 one rising edge of ``rx_clk`` at the pins until 1.0 ns after the next. A cell is taken in every cycle
-with ``valid`` high. The two layers are independent: each carries its own cells in channel order, and
-the chip pairs the n-th cell of one layer's channel with the n-th of the other's. The encoder paces
-cells to one per core cycle on average over both layers' streams, and each channel to at most
+with ``valid`` high. The two layers are independent. Each carries its own cells in channel order,
+and the chip pairs the n-th cell of one layer's channel with the n-th of the other's. The encoder
+paces cells to one per core cycle on average over both layers' streams, and each channel to at most
 1/N_CH of that.
 
 Output bus
@@ -147,7 +149,8 @@ SPI
 The chip is an SPI mode 0 slave (clock idle low). It samples ``spi_mosi`` on the rising edge of
 ``spi_sclk`` and changes ``spi_miso`` after the rising edge, and the host samples ``spi_miso`` on the
 next rising edge. Bits are sent most significant first and numbered from 0 at the first rising edge
-after ``spi_cs_n`` falls. ``spi_miso`` is 0 outside the data bits of a read.
+after ``spi_cs_n`` falls. ``spi_miso`` is 0 outside the data bits of a read. A frame is laid out
+as follows:
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +176,7 @@ after ``spi_cs_n`` falls. ``spi_miso`` is 0 outside the data bits of a read.
 
 A write takes effect when bit 23 is sampled. A frame that ends earlier writes nothing, and bits after
 23 are ignored. A read returns the register as it was between 1 and 4 core cycles after bit 7 was
-sampled. Timing at the pins:
+sampled. The table below gives the SPI timing at the pins.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +230,8 @@ N_CH = 2 the registers of channels 2 and 3 do not exist. All registers reset to 
    * - 0x02
      - ``CTRL``
      - W, R
-     - 0 ``SRST_IN``, 1 ``SRST_DP``; writing 1 starts that soft reset, reads give 1 while it is active
+     - 0 ``SRST_IN``, 1 ``SRST_DP``. Writing 1 starts that soft reset, and a read gives 1 while
+       it is active
    * - 0x03
      - ``CH_EN``
      - RW
@@ -267,7 +271,7 @@ N_CH = 2 the registers of channels 2 and 3 do not exist. All registers reset to 
    * - 0x0E
      - ``TBL_Q``
      - RW
-     - 15:0 high half; a write stores ``{TBL_Q, TBL_I}`` at ``TBL_ADDR``
+     - 15:0 high half of the table word. A write stores ``{TBL_Q, TBL_I}`` at ``TBL_ADDR``
    * - 0x10 + 8c
      - ``CH_MODE``
      - RW
@@ -306,6 +310,9 @@ N_CH = 2 the registers of channels 2 and 3 do not exist. All registers reset to 
 Meeting requests
 ----------------
 
+The table gives the outcome where two requests meet on one register, address or resource, or a
+request meets a reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -320,29 +327,32 @@ Meeting requests
    * - table write to an enabled channel's entries
      - applies from the next cell that reaches the table read
    * - mode, gain or normalization write while the channel is enabled
-     - applies from the next cell that reaches that unit; no cell mixes two settings
+     - applies from the next cell that reaches that unit, and no cell mixes two settings
    * - cell arriving at a full FIFO
-     - dropped; ``OVF_CORE`` or ``OVF_ENH`` is set
+     - dropped, and ``OVF_CORE`` or ``OVF_ENH`` is set
    * - cell arriving during the input-path reset
-     - dropped; no status bit
+     - dropped, with no status bit
    * - overflow whose handshake has not reached the core when the input-path reset starts
-     - lost with the cells; no status bit
+     - lost with the cells, with no status bit
    * - both FIFOs hold cells and the head pair carries a TI block's last cell whose write must wait
      - the pair waits in the FIFOs, and every channel waits with it
    * - channel disabled in mid-block
-     - the partly written block is discarded; a block whose last cell has left the aligner is finished and read out
+     - the partly written block is discarded, and a block whose last cell has left the aligner is
+       finished and read out
    * - channel enabled while ``BUSY``
-     - accepted; the channel starts on its next FEC-block start, and the new block waits for the read-out as above
+     - accepted, and the channel starts on its next FEC-block start. The new block waits for the
+       read-out as above
    * - a block completes while the previous block of the channel is still being read
-     - cannot happen: the aligner holds the block's last cell until the previous read-out is about to end
+     - cannot happen, because the aligner holds the block's last cell until the previous read-out
+       is about to end
    * - datapath reset during read-out
      - read-out ends at once, ``BUSY`` falls, ``txd_valid`` is low until a new block is read
    * - input-path reset in mid-block
-     - every channel's partly written block is discarded; finished blocks are read out
+     - every channel's partly written block is discarded, and finished blocks are read out
    * - SPI write and the datapath's use of the same register in one cycle
      - the datapath uses the old value in that cycle and the new one from the next
    * - SPI frame while ``rst_n`` is low
      - ignored
    * - ``CTRL`` soft reset written while the same soft reset is active
-     - the reset restarts its 16 cycles (at the SPI timings above a second write cannot arrive in
-       time, so this is seen only at the register file's inputs)
+     - the reset restarts its 16 cycles. At the SPI timings above a second write cannot arrive in
+       time, so this case is seen only at the register file's inputs

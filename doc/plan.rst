@@ -87,8 +87,8 @@ from the clock tree leaf that clocks the output registers and driven out through
 In the test modes the clock muxes (``kh_clkmux``) put the ``clk_rx`` and ``clk_spi`` registers on
 ``core_clk``, the reset synchronizers are bypassed so that ``rst_n`` acts directly, and every clock
 gate is forced open while ``scan_en`` is high. The SPI frame reset then follows ``rst_n`` alone and
-ignores ``spi_cs_n``. Eight scan chains take their inputs from
-``rxe_label[7:0]`` and drive ``txd_i[7:0]`` through the scan-out muxes while ``test_mode`` is high.
+ignores ``spi_cs_n``. While ``test_mode`` is high, the eight scan chains take their inputs from
+``rxe_label[7:0]`` and drive ``txd_i[7:0]`` through the scan-out muxes.
 
 Data path
 ---------
@@ -148,12 +148,28 @@ Input capture and FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each layer's pins are registered on the rising edge of ``rx_clk``. A cell is taken when its
-``valid`` pin is high. The FIFO word holds the label, tag and FEC-block start flag (core layer: bits
-3:0 label, 5:4 tag, 6 FEC start; enhanced layer: bits 7:0 label, 9:8 tag, 10 FEC start; other bits
-zero). A cell that arrives while its FIFO is full is dropped and raises an overflow event. Overflow
-events reach the core domain through a request and acknowledge handshake (below), so that every
-overflow sets its interrupt status bit again after the host has cleared it. A FIFO holds at least
-256 cells.
+``valid`` pin is high, and its label, tag and FEC-block start flag are written as one FIFO word.
+The other bits of the word are zero. A FIFO holds at least 256 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - core-layer word (bits)
+     - enhanced-layer word (bits)
+   * - label
+     - 3:0
+     - 7:0
+   * - tag
+     - 5:4
+     - 9:8
+   * - FEC-block start
+     - 6
+     - 10
+
+A cell that arrives while its FIFO is full is dropped and raises an overflow event. Overflow events
+reach the core domain through a request and acknowledge handshake (section Crossings), so that
+every overflow sets its interrupt status bit again after the host has cleared it.
 
 Layer alignment
 ~~~~~~~~~~~~~~~
@@ -161,18 +177,22 @@ Layer alignment
 The aligner pairs one core-layer cell with one enhanced-layer cell. It has two states.
 
 *Hunt*. Each FIFO is popped alone while its head is not an FEC-block start, and the popped cells are
-discarded. When both heads are FEC-block starts, they are compared: equal tags lock the aligner and
-the pair is used; different tags discard the core-layer head and the hunt goes on. The aligner
-leaves reset in hunt. A channel starts on any FEC-block start, since the chip cannot see where the
-encoder's TI blocks begin. The streams carry no block number, so a loss of whole FEC blocks in one
-layer that keeps the tags in step cannot be detected.
+discarded. When both heads are FEC-block starts, their tags are compared. Equal tags lock the
+aligner, and the pair is used. Different tags discard the core-layer head, and the hunt goes on.
+The aligner leaves reset in hunt. A channel starts on any FEC-block start, since the chip cannot
+see where the encoder's TI blocks begin. The streams carry no block number, so a loss of whole FEC
+blocks in one layer that keeps the tags in step cannot be detected.
 
-*Locked*. Both FIFOs are popped together, one pair per cycle at most, when both are non-empty. Each
-pair is checked: the tags must be equal, both or neither cell must flag an FEC-block start, and for a
-channel that has started, an FEC start must come exactly where the channel's cell count within the
-FEC block returns to 0 (every ``NR`` cells), and nowhere else. Any failure is an alignment error. It sets
-``IRQ_STATUS.ALIGN_ERR``, returns the aligner to hunt, and discards the partly written TI block of
-every channel. The failing pair is discarded too.
+*Locked*. Both FIFOs are popped together, one pair per cycle at most, when both are non-empty.
+Each pair is checked for three conditions:
+
+* the tags are equal,
+* both cells or neither flag an FEC-block start,
+* for a channel that has started, an FEC start comes exactly where the channel's cell count within
+  the FEC block returns to 0 (every ``NR`` cells), and nowhere else.
+
+Any failure is an alignment error. It sets ``IRQ_STATUS.ALIGN_ERR``, returns the aligner to hunt,
+and discards the partly written TI block of every channel. The failing pair is discarded too.
 
 *Channels*. A channel starts on the first locked pair with its tag that flags an FEC-block start
 while the channel is enabled. From there the aligner counts the channel's cells and marks each cell
@@ -197,7 +217,7 @@ Mappers
 
 All amplitudes before the combiner are signed 16-bit values with 13 fraction bits (1.0 = 8192).
 
-Core layer, per channel ``CH_MODE.MOD``:
+The core-layer point follows the channel's ``CH_MODE.MOD``:
 
 .. list-table::
    :header-rows: 1
@@ -215,16 +235,17 @@ Core layer, per channel ``CH_MODE.MOD``:
 L1 is ``QPSK_LEVEL``, L1q is ``QAM_INNER`` and L3 is ``QAM_OUTER`` (15-bit magnitudes). QPSK ignores
 label bits 3:2.
 
-Enhanced layer: label bits 5:0 select the point and bits 7:6 the quadrant. The constellation table
-is read at address ``{tag, label[5:0]}`` (with N_CH = 2, tag bit 1 is 0). A table word holds the
-first-quadrant point as two 15-bit magnitudes: bits 14:0 I and bits 30:16 Q. Bits 15 and 31 are
-stored and ignored. The point is I = label[7] ? -I_t : +I_t and Q = label[6] ? -Q_t : +Q_t.
+In the enhanced layer, label bits 5:0 select the point and bits 7:6 the quadrant. The
+constellation table is read at address ``{tag, label[5:0]}`` (with N_CH = 2, tag bit 1 is 0). A
+table word holds the first-quadrant point as two 15-bit magnitudes, I in bits 14:0 and Q in bits
+30:16. Bits 15 and 31 are stored and ignored. The point is I = label[7] ? -I_t : +I_t and
+Q = label[6] ? -Q_t : +Q_t.
 
-The table is a two-port SRAM. The register file writes port A, and the mapper reads port B only for a
-valid cell. When a write and the mapper's read meet on one address in one cycle, the write is
-performed, the read is suppressed, and the written word is passed to the mapper, so that the cell
-uses the new point. A table write applies from the next cell that reaches the table read. A
-channel's 64 points are meant to be loaded while the channel is disabled; a write to an enabled
+The table is a two-port SRAM. The register file writes port A, and the mapper reads port B only
+for a valid cell. A table write applies from the next cell that reaches the table read. When a
+write and the mapper's read meet on one address in one cycle, the write is performed, the read is
+suppressed, and the written word is passed to the mapper, so that the cell uses the new point.
+A channel's 64 points are meant to be loaded while the channel is disabled. A write to an enabled
 channel's entries is allowed and applies as stated.
 
 Combiner
@@ -235,14 +256,16 @@ For each of I and Q, with core value ``c``, enhanced value ``e``, the channel's 
 fraction bits):
 
 1. ``p = g * e`` (32-bit signed, exact)
-2. ``s = c * 256 + (p >>> 8)`` (25-bit signed; ``>>>`` is an arithmetic shift, rounding toward minus infinity)
+2. ``s = c * 256 + (p >>> 8)`` (25-bit signed)
 3. ``y = a * s`` (41-bit signed, exact)
 4. ``out = clamp((y + 2^23) >>> 24, -8192, 8191)`` (14-bit signed, 12 fraction bits, 1.0 = 4096)
+
+Here ``>>>`` is an arithmetic shift, which rounds toward minus infinity.
 
 A cell's mode, levels, gain and normalization are sampled once, in the cycle after it leaves the
 aligner, and travel with it. A register write therefore applies from the next cell sampled after it
 and never mixes two settings in one cell. The table is read in the cycle in which the cell leaves
-the aligner. Tags 2 and 3 name no channel when N_CH = 2: their cells are checked for alignment and
+the aligner. Tags 2 and 3 name no channel when N_CH = 2. Their cells are checked for alignment and
 discarded.
 
 The datapath from the aligner's output register to the combiner's output register is exactly 6 core
@@ -318,9 +341,9 @@ Write order
 ~~~~~~~~~~~
 
 Cell ``i`` of a TI block is stored in word ``i >> 1`` of the channel's write half, in bits 31:0 for
-even ``i`` and bits 63:32 for odd ``i``. A cell occupies 32 bits: I in 13:0, Q in 27:14, bits 31:28
-zero. With N_CH = 2 a half is two banks, and word bit 11 selects the bank. Words are written whole.
-The last word of a block with odd ``S`` has zero in bits 63:32.
+even ``i`` and bits 63:32 for odd ``i``. A cell occupies 32 bits, with I in bits 13:0, Q in bits
+27:14 and zero in bits 31:28. With N_CH = 2 a half is two banks, and word bit 11 selects the bank.
+Words are written whole. The last word of a block with odd ``S`` has zero in bits 63:32.
 
 Read order
 ~~~~~~~~~~
@@ -334,14 +357,14 @@ Output cell ``n`` of a TI block (0 to ``S`` - 1) is read from cell index ``i(n)`
     i(n) = k x NR + ((A x row + s_k) mod NR)
 
 This composes the cell permutation ``row -> (A x row + s_k) mod NR`` within each FEC block with the
-twisted block interleaver: FEC block ``k`` is written diagonal-wise (its row ``r`` lands in column
-``(k + r) mod NC``) and the matrix is read column by column.
+twisted block interleaver. In that interleaver FEC block ``k`` is written diagonal-wise (its row
+``r`` lands in column ``(k + r) mod NC``), and the matrix is read column by column.
 
 Bank state and block swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A channel's two halves alternate. Writes go to the write half. When the last word of a block is
-written, the halves swap at once: the finished block becomes the read half and is read out in the
+written, the halves swap at once. The finished block becomes the read half and is read out in the
 channel's slots, one cell per slot, in the order above. The other half then takes the next block.
 A finished block is always read out whole, also after its channel is disabled. ``STATUS.BUSY`` is
 high for a channel while a finished block of it is still being read.
@@ -352,7 +375,7 @@ Slot schedule and output
 Core cycles are numbered by a free-running slot counter, and slot ``t`` belongs to channel
 ``t mod N_CH``. In a channel's slot, if it has a block in read-out, one cell is read and appears on
 the output bus with ``txd_valid`` high and ``txd_tag`` equal to the channel. Otherwise the bus shows
-``txd_valid`` low for that cycle, and ``txd_i``, ``txd_q``, ``txd_frame_start`` are 0. The output
+``txd_valid`` low for that cycle, and ``txd_i``, ``txd_q`` and ``txd_frame_start`` are 0. The output
 registers change on the rising edge of ``clk_core``, and the receiver samples them on the next
 rising edge of ``tx_clk``.
 
@@ -360,17 +383,31 @@ Frame-boundary latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The first cell of a finished TI block is launched from the output registers at most 7 core cycles
-after the clock edge at which the SRAM writes the block's last word (E0). With the pad delays, this brings it to the pins
-within the 8 core cycles that the statement of work allows. An assertion in ``kh_ti_ctrl`` checks the
-bound on every block.
+after the clock edge at which the SRAM writes the block's last word (E0). With the pad delays,
+this brings it to the pins within the 8 core cycles that the statement of work allows. An
+assertion in ``kh_ti_ctrl`` checks the bound on every block.
 
-The read of a cell is launched when the bank's address registers load (L). The SRAM reads at L+1,
-the read register loads at L+2 and the output register at L+3. The first read of a block is
-launched at E0 - 1 + w at the earliest, where w (0 to N_CH - 1) is the wait for the channel's slot,
-so the first cell reaches the output register at E0 + 3 + w. When the previous block's last read
-takes that slot, the first read moves to the next one, which gives the worst case of 7 cycles with
-N_CH = 4 and 5 with N_CH = 2. A read in the cycle after E0 is legal because the write has then
-completed.
+The read of a cell takes four clock edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - L
+     - the bank's address registers load, which launches the read
+   * - L+1
+     - the SRAM reads
+   * - L+2
+     - the read register loads
+   * - L+3
+     - the output register loads
+
+The first read of a block is launched at E0 - 1 + w at the earliest, where w (0 to N_CH - 1) is
+the wait for the channel's slot, so the first cell reaches the output register at E0 + 3 + w.
+When the previous block's last read takes that slot, the first read moves to the next one. This
+gives the worst case of 7 cycles with N_CH = 4 and 5 with N_CH = 2. A read in the cycle after E0
+is legal because the write has then completed.
 
 Throughput
 ~~~~~~~~~~
@@ -464,16 +501,17 @@ Crossings
      - every domain
      - reset synchronizer
 
-Overflow handshake: the ``clk_rx`` side sets a pending bit on every dropped cell. When the pending bit
-is set and the request toggle equals the synchronized acknowledge, it flips the request toggle and
-clears the pending bit (a drop in that cycle keeps it set). The core side sets the overflow status
-bit whenever the synchronized request differs from its acknowledge toggle, and then copies the
-request into the acknowledge. Drops that fall within one handshake set the status bit once.
+In the overflow handshake, the ``clk_rx`` side sets a pending bit on every dropped cell. When the
+pending bit is set and the request toggle equals the synchronized acknowledge, it flips the request
+toggle and clears the pending bit. A drop in that cycle keeps the bit set. The core side sets the
+overflow status bit whenever the synchronized request differs from its acknowledge toggle, and then
+copies the request into the acknowledge. Drops that fall within one handshake set the status bit
+once.
 
 Test
 ----
 
-Every register except the SRAMs is on a scan chain. Eight chains are balanced and stitched by
+Every register except the SRAMs is on a scan chain. The eight chains are balanced and stitched by
 placement. A lockup latch joins a chain where it crosses between clock trees, and no chain ends on
 the first stage of a synchronizer. Every register bank with an enable is clock-gated through
 ``kh_clkgate`` (``sg13g2_slgcp_1``, test enable ``scan_en``).

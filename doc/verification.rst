@@ -5,24 +5,37 @@ The chip is verified at its pins by one self-checking testbench (``tb/kholm_ti_t
 bit-exact reference model (``model/kholm_model.py``). The model takes the two input cell streams
 and the register writes and gives the output cells of every channel in order. ``model/gen_cases.py``
 turns a set of scenarios into vector files under ``tests/cases``, which the testbench reads. The
-model and the testbench were written from the specification, apart from the RTL.
+model and the testbench were written from the specification, separately from the RTL.
 
 Model
 -----
 
-``python3 model/test_model.py`` checks the model against worked examples: the combiner's rounding
-and saturation, the read order of a 4 x 3 block worked by hand, the seed register's step and period,
-the frame rule, the mappers, table auto-increment, geometry rejection and the aligner's hunt. It was
-seen to fail on four planted faults (rounding by 2^22, ``col + row`` in the read order, a wrong
-feedback tap, the frame rule rounding down). ``python3 model/kholm_model.py tests/cases/*`` checks
-the committed vectors against the model.
+``python3 model/test_model.py`` checks the model against worked examples:
+
+* the combiner's rounding and saturation,
+* the read order of a 4 x 3 block worked by hand,
+* the seed register's step and period,
+* the frame rule,
+* the mappers,
+* table auto-increment,
+* geometry rejection,
+* the aligner's hunt.
+
+The test was seen to fail on four planted faults (rounding by 2^22, ``col + row`` in the read
+order, a wrong feedback tap, the frame rule rounding down). The committed vectors are checked
+against the model by ``python3 model/kholm_model.py tests/cases/*``.
 
 Testbench runs
 --------------
 
-Every run checks each output cell against the model's vectors where they apply, that the bus shows
-zeros when ``txd_valid`` is low, that ``txd_tag`` steps through the slots, and ends with a
-watchdog. The input is paced at exactly one cell per core cycle on average from the core period.
+The input is paced at exactly one cell per core cycle on average from the core period. Every run
+checks that:
+
+* each output cell matches the model's vectors where they apply,
+* the bus shows zeros when ``txd_valid`` is low,
+* ``txd_tag`` steps through the slots.
+
+Every run ends with a watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +43,7 @@ watchdog. The input is paced at exactly one cell per core cycle on average from 
    * - run
      - what it checks
    * - ``workload``
-     - all four channels at full rate, mixed geometries and modulations; prints
+     - all four channels at full rate, mixed geometries and modulations, and prints
        ``FIGURE cells_per_kcycle``
    * - ``max_geometry``
      - S = 4,096, disable during read-out, re-enable while busy, geometry rejected while busy
@@ -61,8 +74,9 @@ watchdog. The input is paced at exactly one cell per core cycle on average from 
 Results
 -------
 
-Figures from ``signoff run signoff/kholm_ti.toml --only design,bench,coverage,mutants`` on commit
-17e653b.
+The figures below are from this run on commit 17e653b::
+
+    signoff run signoff/kholm_ti.toml --only design,bench,coverage,mutants
 
 .. list-table::
    :header-rows: 1
@@ -93,23 +107,33 @@ Figures from ``signoff run signoff/kholm_ti.toml --only design,bench,coverage,mu
      - 40 s
 
 Gate-level simulation of the synthesized netlist passes every run from three random starts and from
-all ones. Sign-off's gate-level check runs the routed chip's final netlist in the same way, and on run J
-all 12 runs passed from the same four starts.
+all ones. Sign-off's gate-level check runs the routed chip's final netlist in the same way. On
+run J all 12 runs passed from the same four starts.
 
 Known survivors and gaps
 ------------------------
 
 Three mutants survive. Each was analysed, and none changes a pin for any input that the
-specification allows:
+specification allows.
 
-* ``kh_regfile``: the input-path soft-reset counter without a reset. The counter runs only while
-  the soft reset is active and is loaded with 0 at every start, so a stale value is never read. The
-  testbench applies ``rst_n`` while both soft resets count and sees the first cell and write taken.
-* ``kh_ti_seed_mod``: bit 2 of the count after a datapath reset. It stores one zero seed into a slot
-  that the next block overwrites before it is read.
-* ``kh_ti_seed_mod``: the completion flag inverted. The seed slot is written in every cycle of the
-  division instead of once, but a frame of at least 64 cells gives the 17-cycle division time to
-  finish before its block can be read.
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - mutant
+     - analysis
+   * - ``kh_regfile``
+     - the input-path soft-reset counter without a reset
+     - The counter runs only while the soft reset is active and is loaded with 0 at every start,
+       so a stale value is never read. The testbench applies ``rst_n`` while both soft resets
+       count and sees the first cell and write taken.
+   * - ``kh_ti_seed_mod``
+     - bit 2 of the count after a datapath reset
+     - It stores one zero seed into a slot that the next block overwrites before it is read.
+   * - ``kh_ti_seed_mod``
+     - the completion flag inverted
+     - The seed slot is written in every cycle of the division instead of once, but a frame of at
+       least 64 cells gives the 17-cycle division time to finish before its block can be read.
 
 The collision of a table write with the mapper's read is hit by timing from the pins, about five
 times in 24 writes, but the cell at the collision cannot be told from one that was mapped one cycle

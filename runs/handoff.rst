@@ -11,7 +11,7 @@ the views' writers and were mended (sections below). The second run, at the comm
 them, took 5 min 5 s at ``NUM_CORES=2`` with two report sessions at a time, beside a rebuild on the
 same machine, and ended with exit status 0.
 
-.. code-block:: none
+.. code-block:: text
 
    make BUILD=<folder> HANDOFF_ODB=<run J>/final.odb HANDOFF_GDS=<run J>/final.gds \
         HANDOFF_SIGNOFF=<run J's sign-off folder> NUM_CORES=2 HANDOFF_JOBS=2 handoff
