@@ -46,6 +46,8 @@ INPUTS_eco       = $(FLOW_COMMON) $(BUILD_DIR)/5_3_fillcell.odb $(BUILD_DIR)/rep
 	flow/eco.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_tx.tcl flow/port_pins.tcl \
 	flow/supplies.tcl flow/route_pre.tcl flow/fastroute.tcl flow/channel_buffers.tcl flow/route_post.tcl \
 	flow/clock_procs.tcl flow/flow_test.sdc
+INPUTS_limits    = $(FLOW_COMMON) $(STAMP_DIR)/eco flow/eco_limits.tcl flow/eco_extract.tcl flow/port_pins.tcl \
+	flow/supplies.tcl flow/scan.tcl flow/route_pre.tcl flow/fastroute.tcl flow/channel_buffers.tcl flow/route_post.tcl
 INPUTS_gds       = $(FLOW_COMMON) $(BUILD_DIR)/5_route.odb flow/keepout_fill.tcl flow/keepout_box.tcl \
 	flow/chip_gds.py
 
@@ -63,7 +65,8 @@ define stage
 	fi
 endef
 
-.PHONY: eco stage-synth stage-floorplan stage-place stage-cts stage-route stage-eco stage-gds
+.PHONY: eco limits stage-synth stage-floorplan stage-place stage-cts stage-route stage-eco stage-limits \
+	stage-gds
 
 synth:
 	$(call stage,synth)
@@ -150,10 +153,24 @@ stage-eco:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=func ECO_SDC=$(abspath flow/flow.sdc) \
 	  ECO_IN=$(BUILD_DIR)/5_6_eco.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_6_eco_test_out ECO_EXTRA_NETS= \
 	  ECO_VIOLATIONS=$(BUILD_DIR)/reports/5_6_eco_drc.rpt ECO_DRC=$(BUILD_DIR)/reports/5_7_eco_drc.rpt \
-	  ECO_OUT=$(BUILD_DIR)/5_route.odb $(ECO_ARGS) ECO_CLOCK=0 RUN_LOG_NAME_STEM=5_7_eco_final
+	  ECO_OUT=$(BUILD_DIR)/5_7_eco.odb $(ECO_ARGS) ECO_CLOCK=0 RUN_LOG_NAME_STEM=5_7_eco_final
+
+# Load pins that the ECO left over their slew limit get a buffer beside them, on the last pass's
+# extraction. A build folder from before this stage has the last pass's database as 5_route.odb.
+LIMITS_ARGS = ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
+limits: eco
+	$(call stage,limits,$(LIMITS_ARGS))
+
+stage-limits:
+	test -f $(BUILD_DIR)/5_7_eco.odb || cp -p $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_7_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_limits.tcl) ECO_SDC=$(abspath flow/flow.sdc) \
+	  ECO_IN=$(BUILD_DIR)/5_7_eco.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_7_eco_final_out \
+	  ECO_OUT=$(BUILD_DIR)/5_route.odb ECO_DRC=$(BUILD_DIR)/reports/5_8_eco_limits_drc.rpt \
+	  $(LIMITS_ARGS) RUN_LOG_NAME_STEM=5_8_eco_limits
 
 # the flow's GDS, then seal ring and fill in the top cell
-gds: eco
+gds: limits
 	$(call stage,gds)
 
 stage-gds:

@@ -7,7 +7,8 @@ specification (Kholm-TI specification and Kholm-TI interface) and the last colum
 run that covers it. R1 to R12 come from the first reading of the plan, R13 to R17 from a second
 reading, and R18 to R22 from a reading of the floorplan change that buffers the nets across the
 bank rows in the channels and splits the core clock into branches (doc/floorplan.rst). R23 to R26
-come from a reading of the signed-off chip's records ahead of a rebuild from an empty folder.
+come from a reading of the signed-off chip's records ahead of a rebuild from an empty folder, and
+R27 to R29 from the sign-off of the rebuilds and the first opening of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,32 @@ come from a reading of the signed-off chip's records ahead of a rebuild from an 
        groups tried earlier diverged or multiplied the nets across the row.
      - unit picture and congestion map of the placed database (doc/floorplan.rst, Unit
        placement)
+   * - R27
+     - The tree builder leaves the ``clk_rx`` test clock mux (``sg13g2_mux2_2``) driving the
+       tree's first buffers where it placed them, one of them 1.1 mm away: 267 fF at 0.85 ns of
+       slew, 0.95 ns of the tree's insertion at slow. Every input capture register's hold at
+       the slow corner carries it, and run K missed hold by 0.002 ns (``rxe_label[3]`` to the
+       scan data pin of ``u_rx_enh.tag_q[0]``).
+     - high
+     - A test clock mux whose output net carries more than 100 fF (``CLOCK_MUX_LOAD``) gets a
+       ``sg13g2_buf_16`` beside it at the tree stage. The ``clk_spi`` mux (56.7 fF) is kept.
+     - run L: ``clk_rx`` at 1.835 to 2.119 ns after the tree against 2.252 to 2.507 ns on the
+       same placement (run K), and 1.661 to 1.927 ns on the main route (own check, slow)
+   * - R28
+     - ``repair_timing -hold`` found that endpoint at -0.002 ns, inserted nothing and reported
+       its worst as +0.051 ns, so the ECO left a miss that its own report did not show.
+     - medium
+     - After the hold repair the ECO reads the extraction again and gives every endpoint under
+       half the hold margin a delay cell at its pin, where setup allows, for up to three rounds.
+     - run K's last ECO pass run again: both ``u_rx_enh`` endpoints given a cell; run L: no
+       endpoint left, so no cell added
+   * - R29
+     - The hand-off netlists left out the 538 antenna diodes that the SPEF names (46 nets partly
+       annotated, fast hold 9 ps optimistic), and the timing model gave ``tx_clk`` a
+       falling-edge arc with negative delays, so that a board captured the output bus a cycle
+       early (-10.8 ns).
+     - high
+     - The netlists keep the antenna cells, and ``tx_clk`` gets one positive-unate combinational
+       arc from ``core_clk``.
+     - ``make handoff`` on run J: every view opened, SPEF slacks equal sign-off's, model within
+       -0.22 to +0.28 ns at the ports (Hand-off views of run J)
