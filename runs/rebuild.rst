@@ -343,3 +343,98 @@ from an input is hardest at the slow corner here, since the input's minimum dela
 the forwarded clock at the pad while the capture register's clock comes through the clk_rx
 tree, 2.2 to 2.5 ns at slow. Its drc, lvs, goals and record checks, and the own checks, had not
 run.
+
+Test clock mux and residual hold
+--------------------------------
+
+Run K's one miss came from the ``clk_rx`` tree. The tree builder had left the test clock mux
+``u_clkmux_rx`` (``sg13g2_mux2_2``) driving the tree's two first buffers where it placed them,
+the register branch 160 um away and the FIFO write gates' branch 1.1 mm away::
+
+    2  267.4660    0.8514    0.9545    1.5059 ^ u_core.u_clkmux_rx.u_cell/X (sg13g2_mux2_2)
+
+That is 0.95 ns of the tree's 2.6 ns at the slow corner, and every input capture register's hold
+at that corner carries it, since the input's minimum delay counts from the clock at the pad. The
+tree stage now puts a ``sg13g2_buf_16`` beside a test clock mux whose output net carries more than
+100 fF (``CLOCK_MUX_LOAD``). On run K's placement the ``clk_rx`` registers then came at 1.835 to
+2.119 ns after the tree, against 2.252 to 2.507 ns. The ``clk_spi`` mux drives 56.7 fF and is
+kept.
+
+The ECO's hold repair had found the endpoint and left it::
+
+    0 |  0 |  0 |  0 | +0.0% | -0.002 | -0.002 | u_core.u_rx_enh.tag_q[0]$_DFF_PN0_/SCD
+    final |  0 |  0 |  0 | +0.0% |  0.051 |  0.000 | u_core.u_nuc_table.u_mem/A_DIN[18]
+
+After the repair the ECO now reads the extraction again and gives each endpoint under half the
+hold margin a delay cell at its pin, where setup allows. Run again on run K's last ECO pass, it gave
+``tag_q[0]/SCD`` and then ``label_q[3]/D``, which the first cell had sped up, a cell each. A
+``buf_1`` in place of the delay cell gained only 5 ps once routed, because its sharper slew raised
+the pin's hold time by about as much as it added.
+
+Run L
+-----
+
+Run L is ``make signoff`` from an empty folder at commit 3a27937, run K's flow with the two fixes
+above, in a checkout of its own with 8 threads. Its placement repeated run K's exactly (HPWL
+2,501,259.1 um, displacement 4,875.5 um).
+
+.. list-table:: run L, stage times (wall clock)
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - synth, floorplan, place
+     - 1 min 20 s, 24 s, 6 min 32 s
+   * - cts
+     - 5 min 44 s
+   * - route
+     - 23 min 52 s
+   * - eco (four passes)
+     - 1 h 31 min 39 s
+   * - gds
+     - 26 min 20 s
+   * - sign-off run, own checks, floorplan check
+     - 1 h 13 min, 6 min
+
+The main route, extracted before the ECO, passes the own check in every mode and corner, and the
+ECO's clock steps are small. Its first pass delayed 11 leaves, the trim pass stepped none back and
+mended three leaf nets over the slew bound, and the test and last passes changed no leaf. The
+residual hold step found no endpoint in any pass.
+
+.. list-table:: main route before the ECO, own check, no derate (ns)
+   :header-rows: 1
+
+   * - run
+     - ``clk_core`` slow
+     - skew slow / typical / fast
+     - ``clk_rx`` slow
+     - ECO clock steps (delayed, trimmed)
+     - setup / hold before the ECO (slow)
+   * - J
+     - 2.212 to 3.267
+     - 1.055 / 0.622 / 0.415
+     - not measured
+     - 88, 46
+     - -0.007 / not recorded
+   * - K
+     - 2.682 to 3.269
+     - 0.587 / 0.376 / 0.306
+     - 2.226 to 2.494
+     - 23, 0
+     - -0.591 / -0.090
+   * - L
+     - 2.676 to 3.214
+     - 0.538 / 0.328 / 0.218
+     - 1.661 to 1.927
+     - 11, 0
+     - -0.28 / -0.22
+
+Run L's sign-off passed timing with more margin than run J's (setup +0.160 ns, hold +0.068 ns at
+slow and +0.044 ns at fast, the input ``rxe_label[7]`` at +0.287 ns where run J's thinnest input
+had +0.016 ns), and every own check passed on its final database (``clk_core`` skew 0.408 ns at
+slow, 0.273 typical, 0.233 fast). It failed electrical on one pin: a tree-stage hold cell
+(``dlygate4sd3``) drives the core FIFO SRAM's ``A_DIN[2]`` from 225 um away at 0.636 ns against
+the SRAM's 0.595 ns at the slow corner. The last ECO pass had found that violation and changed
+nothing. The limits stage after the ECO (``flow/eco_limits.tcl``, commit 54399a9) buffers each load
+pin over its limit beside the pin. Tried on run L's database, it placed one ``buf_2``, routed two
+nets again with no violation and left setup +0.16 ns and hold +0.04 ns as they were, in 8 min.

@@ -15,6 +15,16 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run L: rebuild from an empty folder at 3a27937, run K's flow with the test clock mux
+       buffered at the tree stage and the ECO's residual hold step (``rebuild``)
+     - sign-off, SIGNOFF FAIL: electrical, one SRAM pin's slew (0.636 against 0.595 ns, slow);
+       28 checks and every own check pass (``signoff.rst``)
+     - -0.28 extracted before the ECO; +0.160 at sign-off
+     - -0.22 extracted before the ECO; +0.068 (slow), +0.044 (fast) at sign-off
+     - 0
+     - main route 0 violations; sign-off DRC 0
+     - 683,328 um2 in 40,038 cells, 53.5%; clk_core before the ECO skew 0.538 (slow), 0.328
+       (typical), 0.218 (fast), after 0.408 (slow)
    * - run K: rebuild from an empty folder at 18daaee, run J's flow with the south branch
        offset and the tree stage's fanout split (``rebuild``)
      - sign-off, unfinished at this record: slack fails on one hold endpoint (-0.002 ns, input

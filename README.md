@@ -107,23 +107,26 @@ Closed:
   shapes); the floorplan check with utilization. The SDC sets no clock-path transition limit,
   so no clock-pin slew script of its own is needed; sign-off's clocks check bounds it at 150 ps.
   All pass on run J's final database.
-- Hand-off views: `make handoff BUILD=<run J's build folder>` wrote the GDS, LEF, netlists, SPEF
-  and Liberty at slow and fast (one session a corner) and the three mode SDCs from run J's final
-  database (1 min 40 s); the views were not read back by any tool.
+- Hand-off views: `make handoff` writes the GDS, LEF, netlists, SPEF and Liberty at slow and
+  fast (one session a corner) and the three mode SDCs, opens each of them with the tool an
+  integrator would use, and writes the clock and hold reports. On run J's final database it
+  passed after two faults of the views were mended (antenna diodes missing from the netlists,
+  a falling-edge arc on `tx_clk` in the timing model), in 5 min 5 s (runs/handoff.rst). The pad
+  table (doc/pads.rst) and the integration notes (doc/integration.rst) are written from run J.
 - The estimate now follows the route: run F's global route read setup -0.84 ns and its
   extraction -0.55 ns, where the third chip's read -0.41 and -1.73 ns (runs/rc_model.rst).
 
 Open (none fails run J's sign-off):
-- Clock tree before the ECO: on run J's main route clk_core spread 1.055 ns at slow (0.622
-  typical, 0.415 fast) against the 0.6 ns that the tree stage is to meet before any ECO,
-  because the south branch's isolated nets extract lighter than any single clock wire; without
-  the output registers it was 0.552 ns. The ECO's first pass still delayed 88 leaves and the trim
-  pass stepped 46 back. The flow at head (unchanged since 18daaee) balances the south branch 0.5 ns later
-  and splits over-fanout clock buffers at the tree stage; its rebuild (run K) meets the target
-  on the main route (0.587 ns slow, 0.376 typical, 0.306 fast, own check passing), but its
-  sign-off run, unfinished at this record, fails slack on one hold endpoint: the input
-  `rxe_label[3]` to the scan data pin of `u_rx_enh.tag_q[0]`, -0.002 ns at slow (run J's
-  thinnest hold, +0.016 ns). Head is therefore not signed off as rebuilt; run J's commit is.
+- Rebuild at head. Run K's one hold miss came from the `clk_rx` test clock mux driving 267 fF
+  over 1.1 mm; the tree stage now buffers such a mux, and the ECO gives a delay cell to a hold
+  endpoint that its repair passes over. Run L (`make signoff` from an empty folder at 3a27937)
+  met the pre-ECO clock target (clk_core 0.538 ns slow, 0.328 typical, 0.218 fast before any
+  ECO; the ECO delayed 11 leaves and trimmed none) and timing (setup +0.160 ns, hold +0.044 ns),
+  with every own check passing, but its sign-off failed electrical on one pin: the core FIFO
+  SRAM's `A_DIN[2]` at 0.636 ns against 0.595 ns (slow), driven by a tree-stage hold cell 225 um
+  away (runs/signoff.rst). The limits stage after the ECO (54399a9) buffers such a pin; its
+  `make signoff` over a copy of run L's build folder, which keeps synthesis to the ECO by their
+  checksums, was running at this record.
 - Run J's `make signoff` (f795286) did not pass `--record`; runs/signoff.csv holds run I's
   figures, with which run J's record check agreed. The target records from 18daaee on.
 - Thin margins: setup +0.051 ns and hold +0.016 ns at slow (above).
