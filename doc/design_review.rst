@@ -8,7 +8,7 @@ run that covers it. R1 to R12 come from the first reading of the plan, R13 to R1
 reading, and R18 to R22 from a reading of the floorplan change that buffers the nets across the
 bank rows in the channels and splits the core clock into branches (doc/floorplan.rst). R23 to R26
 come from a reading of the signed-off chip's records ahead of a rebuild from an empty folder, and
-R27 to R29 from the sign-off of the rebuilds and the first opening of the hand-off views.
+R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -257,4 +257,11 @@ R27 to R29 from the sign-off of the rebuilds and the first opening of the hand-o
      - The netlists keep the antenna cells, and ``tx_clk`` gets one positive-unate combinational
        arc from ``core_clk``.
      - ``make handoff`` on run J: every view opened, SPEF slacks equal sign-off's, model within
-       -0.22 to +0.28 ns at the ports (Hand-off views of run J)
+       -0.22 to +0.28 ns at the ports (Hand-off views)
+   * - R30
+     - A tree-stage hold cell (``dlygate4sd3``) drives the core FIFO SRAM's ``A_DIN[2]`` from
+       225 um away, 0.636 ns at the pin against the SRAM's 0.595 ns at slow (run L's sign-off,
+       electrical). The ECO's ``repair_design`` found it and changed nothing.
+     - medium
+     - A limits stage after the ECO buffers every load pin over its slew limit beside the pin.
+     - run M: one buffer, electrical 28 of 28, SIGNOFF PASS

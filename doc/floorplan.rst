@@ -842,10 +842,22 @@ The last pass repeats the functional repair without the clock steps. The delayed
 registers also launch the slot counter's paths into the interleaver, which the first pass met
 on its estimate and missed by 0.13 ns once routed.
 
+Limits stage
+~~~~~~~~~~~~
+
+After the four passes, ``flow/eco_limits.tcl`` reads the last pass's extraction and gives every
+load pin over its slew limit a ``sg13g2_buf_2`` beside it, with the ECO's design-wide bound of
+1.5 ns and the cells' and SRAMs' own limits. Pad cells and bond pads are left out, as sign-off
+leaves their board side. The pin that called for it was the core FIFO SRAM's ``A_DIN[2]``, which
+a tree-stage hold cell (``dlygate4sd3``) drove from 225 um away at 0.636 ns against 0.595 ns at
+the slow corner. ``repair_design`` cannot mend such a net, since the delay cell has no larger size
+and the wire is shorter than its buffering length. On run M the stage placed one buffer and routed
+two nets again in 7 min.
+
 Flow stages
 -----------
 
-``make signoff`` runs the stages synth, floorplan, place, cts, route, eco and gds into the
+``make signoff`` runs the stages synth, floorplan, place, cts, route, eco, limits and gds into the
 build folder, then sign-off and the project's own checks. A stage runs when the checksum of its
 inputs differs from the one in its stamp (``build/kholm_ti/stamps``). The inputs are the committed
 files that it reads, the database that it starts from, the tools' versions and the settings given

@@ -48,7 +48,7 @@ Hand-off views
 ``make handoff`` writes the views of the final database into ``build/kholm_ti/handoff``, opens
 each of them with the tool an integrator would use, and writes the clock and hold reports
 (``kholm_ti_clocks.txt``, ``kholm_ti_hold.txt``). What was opened, and how the timing model
-compares with sign-off, is recorded in Hand-off views of run J. Each corner's Liberty and SPEF come
+compares with sign-off, is recorded in Hand-off views. Each corner's Liberty and SPEF come
 from an OpenROAD session with that corner's libraries alone. The SPEF is extracted with the
 platform's OpenRCX rules, which are nominal, and its capacitance is scaled by 1.12 at the slow
 corner and 0.88 at the fast one. The Liberty views are timed from the functional constraints

@@ -1,5 +1,63 @@
-Hand-off views of run J
-=======================
+Hand-off views
+==============
+
+Run M
+-----
+
+``make handoff NUM_CORES=4 HANDOFF_JOBS=3`` on run M's final database, in run M's checkout at
+commit 54399a9, took 4 min 44 s and ended with exit status 0. Every check passed, and the SPEF
+slacks equal sign-off's.
+
+.. code-block:: text
+
+    func setup worst 0.1601 ns, sign-off 0.1601 ns, difference -0.0000 ns   (slow)
+    func hold  worst 0.0440 ns, sign-off 0.0440 ns, difference -0.0000 ns   (fast)
+    handoff spef slow: PASS
+    handoff liberty slow: PASS
+    handoff spef fast: PASS
+    handoff liberty fast: PASS
+    handoff netlist: PASS
+    handoff gds: PASS
+    hold buffers: PASS
+
+.. list-table:: run M, worst port slack, timing model against sign-off (ns)
+   :header-rows: 1
+
+   * - port slack
+     - slow: sign-off
+     - slow: model
+     - fast: sign-off
+     - fast: model
+   * - input setup (``spi_mosi``)
+     - +0.722
+     - +0.999
+     - +0.891
+     - +1.036
+   * - input hold (``rxe_label[7]``)
+     - +0.287
+     - +0.471
+     - +0.623
+     - +0.697
+   * - output setup (``txd_i[13]``)
+     - +0.311
+     - +0.143
+     - +3.665
+     - +3.587
+   * - output hold
+     - +2.386 (``txd_frame_start``)
+     - +2.179 (``txd_q[6]``)
+     - +0.105 (``txd_q[6]``)
+     - +0.002 (``txd_q[6]``)
+
+As on run J, the model is optimistic at the inputs (up to +0.28 ns in setup and +0.18 ns in hold
+at slow) and pessimistic at the outputs. The clock report gives ``clk_core`` 2.756 to 3.163 ns
+from the pad with 0.408 ns of skew at slow (9 to 17 levels, 2,051 buffers, 1,119 delay cells,
+159 gates), ``clk_rx`` 0.263 ns and ``clk_spi`` 0.161 ns, and ``tx_clk`` leaving its pad 4.034 to
+4.327 ns after the 32 output registers are clocked (slow). The hold report counts 1,665 hold
+buffers, 26,989 um2, 3.97% of the cell area. The sections below record the first hand-off runs, on run J's final database.
+
+Run J
+-----
 
 ``make handoff`` wrote the views of run J's final database (``final.odb`` and ``final.gds`` of its
 build folder, signed off with SIGNOFF PASS as described in Sign-off runs, section Sign-off of the

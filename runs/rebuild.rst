@@ -438,3 +438,35 @@ the SRAM's 0.595 ns at the slow corner. The last ECO pass had found that violati
 nothing. The limits stage after the ECO (``flow/eco_limits.tcl``, commit 54399a9) buffers each load
 pin over its limit beside the pin. Tried on run L's database, it placed one ``buf_2``, routed two
 nets again with no violation and left setup +0.16 ns and hold +0.04 ns as they were, in 8 min.
+
+Run M
+-----
+
+Run M is ``make signoff`` at commit 54399a9, which adds the limits stage, in a fresh checkout over
+a copy of run L's build folder. The stage checksums kept synthesis to the ECO, whose inputs are
+unchanged, and the limits stage ran first::
+
+    eco: inputs unchanged since its last run, stage kept
+    ECO limits: u_core.u_fifo_core.u_ram.u_mem/A_DIN[2] at 0.640 ns, limit 0.600 ns
+    ECO limits: 1 buffers, 2 nets to route again.
+
+.. list-table:: run M, stage times (wall clock)
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - synth to eco
+     - kept from run L
+   * - limits
+     - 7 min 20 s
+   * - gds
+     - 24 min 1 s
+   * - sign-off run, own checks, floorplan check
+     - 1 h 17 min, 7 min
+   * - total
+     - 1 h 56 min
+
+Run M ended in **SIGNOFF PASS** (29 checks) with every own check passing (``signoff.rst``). It is
+not a build from an empty folder at one commit: its stages up to the ECO were built at 3a27937,
+whose stage inputs are byte for byte those of 54399a9. A ``make signoff`` from an empty folder at
+54399a9 or later has not yet been run.

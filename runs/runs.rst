@@ -15,6 +15,15 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run M: ``make signoff`` at 54399a9 over a copy of run L's build folder, stages to the ECO
+       kept by their checksums, limits stage added (``rebuild``)
+     - sign-off, SIGNOFF PASS, 29 checks, every own check passes (``signoff.rst``), 1 h 56 min
+     - +0.160 at sign-off
+     - +0.068 (slow), +0.044 (fast) at sign-off
+     - 0
+     - 0 router violations; sign-off DRC 0
+     - 683,338 um2 in 40,039 cells, 53.5%; clk_core skew 0.408 (slow), 0.273 (typical), 0.233
+       (fast)
    * - run L: rebuild from an empty folder at 3a27937, run K's flow with the test clock mux
        buffered at the tree stage and the ECO's residual hold step (``rebuild``)
      - sign-off, SIGNOFF FAIL: electrical, one SRAM pin's slew (0.636 against 0.595 ns, slow);

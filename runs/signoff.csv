@@ -1,15 +1,15 @@
 name,figure,value
 kholm_ti,bench_cells_per_kcycle,1000
-kholm_ti,cell_area_um2,682086
+kholm_ti,cell_area_um2,683338
 kholm_ti,core_area_um2,9.2305e+06
 kholm_ti,die_area_um2,1.38224e+07
 kholm_ti,excepted_endpoints,329
 kholm_ti,exceptions,27
-kholm_ti,hold_slack_ns,0.050003
+kholm_ti,hold_slack_ns,0.043995
 kholm_ti,max_delays_ns,21.428
 kholm_ti,period_ns,11.428
-kholm_ti,power_mw,80.9923
-kholm_ti,setup_slack_ns,0.090765
+kholm_ti,power_mw,80.8854
+kholm_ti,setup_slack_ns,0.160107
 kholm_ti,synth_cells,31781
 kholm_ti,timed_endpoints,35618
-kholm_ti,wire_length_um,2.92066e+06
+kholm_ti,wire_length_um,2.93053e+06

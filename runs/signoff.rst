@@ -1,6 +1,158 @@
 Sign-off runs
 =============
 
+Sign-off of run M: SIGNOFF PASS
+-------------------------------
+
+Run M is ``make signoff`` at commit 54399a9 in a fresh checkout over a copy of run L's build
+folder (``runs/rebuild.rst``, run M). The stages from synthesis to the ECO were kept, since the
+checksums of their inputs equal run L's, and the limits stage, the GDS, the full sign-off run
+(``signoff run signoff/kholm_ti.toml -j 8 --record``, 77 minutes), the own checks and the
+floorplan check ran, in 1 h 56 min, exit status 0. The verdict is **SIGNOFF PASS**: 29 checks
+pass, among them electrical (28 of 28) and goals with the die area. Frozen, rebuilt, levels and
+faults have nothing to judge, and record wrote the run's 14 figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  electrical   28 of 28 items passed, 309 s
+    PASS  slack        63 of 63 items passed, 312 s
+    PASS  drc          3 of 3 items passed, 4610 s
+    SIGNOFF PASS kholm_ti: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The limits stage placed one ``sg13g2_buf_2`` at the core FIFO SRAM's ``A_DIN[2]`` and routed two
+nets again. The other figures are run L's, or move by that buffer and its wiring:
+
+.. list-table:: run M against run L
+   :header-rows: 1
+
+   * - figure
+     - run L
+     - run M
+   * - verdict
+     - FAIL (electrical, one pin)
+     - PASS
+   * - setup, slow / typical / fast (ns)
+     - +0.160 / +0.815 / +0.891
+     - +0.160 / +0.815 / +0.891
+   * - hold, slow / fast (ns)
+     - +0.068 / +0.044
+     - +0.068 / +0.044
+   * - output setup (slow), output hold (fast) (ns)
+     - +0.311, +0.105
+     - +0.311, +0.105
+   * - cells, cell area (um2)
+     - 40,038, 683,328
+     - 40,039, 683,338
+   * - wire (um)
+     - 2,930,509
+     - 2,930,535
+   * - power at typical (mW)
+     - 80.886
+     - 80.885
+   * - static drop, VDD and VSS
+     - at most 0.224% (2.69 mV)
+     - 0.222% (2.66 mV), 0.224% (2.69 mV)
+   * - clock-pin slew, port-register skew
+     - 132.0 ps, 0.335 ns
+     - 132.0 ps, 0.335 ns
+
+The worst paths are those of run L (below). Setup is worst from ``u_regfile.g_channel[0].nr[3]``
+to ``g_chan[0].u_ti_addrgen.read_word[10]`` (func, slow, +0.160 ns). Hold is worst at slow from
+``g_chan[3].u_ti_ctrl.g_seed[0].value[3]`` to the scan data pin of
+``g_chan[2].u_ti_addrgen.column_weight[7]`` (+0.068 ns), and at fast from ``u_rx_core.valid_q`` to
+the core FIFO SRAM's ``A_MEN`` (+0.044 ns). The thinnest input hold is ``rxe_label[7]`` (+0.287 ns,
+slow).
+
+Own checks in the same ``make signoff``, on run M's database with its parasitics, all pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree (``scripts/clock_tree_report.tcl``)
+     - ``clk_core`` 2.782 to 3.190 ns, skew 0.408 ns (slow), 0.273 (typical), 0.233 (fast);
+       ``clk_rx`` skew 0.264 ns and ``clk_spi`` 0.165 ns (slow)
+   * - hold buffers
+     - 1,665 cells, 26,989 um2, 3.97% of cell area
+   * - TM2.bR, keep-out, xprop (RTL and netlist), scan shift through all eight chains
+     - pass
+   * - floorplan
+     - utilization 53.5% (683,338 um2 in 40,039 cells)
+
+Sign-off of run L: SIGNOFF FAIL on one SRAM pin's slew
+------------------------------------------------------
+
+``make signoff`` ran at commit 3a27937 in a fresh checkout with an empty build folder
+(``runs/rebuild.rst``, run L): every stage from synthesis to the GDS, the full sign-off run
+(``signoff run signoff/kholm_ti.toml -j 8 --record``, 73 minutes), the own checks and the
+floorplan check. No stage came from another build. The verdict is **SIGNOFF FAIL**: 28 checks
+pass and electrical fails on one pin in all three modes at the slow corner.
+
+.. code-block:: text
+
+    FAIL  electrical   25 of 28 items passed, 382 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_fifo_core.u_ram.u_mem/A_DIN[2] 0.636 ns (at most 0.5952)
+
+The pin is driven by the tree stage's hold cell ``hold8231`` (``sg13g2_dlygate4sd3_1``) from
+225 um away. The last ECO pass found the violation and ``repair_design`` changed nothing, since
+a delay cell has no larger size and the wire is shorter than the repair's buffering length. The
+fix is the limits stage after the ECO (``flow/eco_limits.tcl``), which buffers such a pin beside
+it (run M, above). Record wrote the run's 14 figures and compared none.
+
+.. list-table:: run L, sign-off figures
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - slack
+     - pass (63 items)
+     - setup +0.160 ns (slow), +0.815 (typical), +0.891 (fast); hold +0.068 ns (slow), +0.044 ns
+       (fast); shift and capture hold +0.068 (slow), +0.044 (fast); output setup +0.311 ns (slow),
+       output hold +0.105 ns (fast)
+   * - clocks
+     - pass (21 items)
+     - clock-pin slew at most 132.0 ps against 150 at typical; port-register skew 0.335 ns at most;
+       unjudged ``clock_skew_ns`` 0.822 ns
+   * - electrical
+     - fail (25 of 28)
+     - ``u_fifo_core`` SRAM ``A_DIN[2]`` 0.636 ns against 0.595 ns, slow, every mode
+   * - drc, lvs, routing, antenna, parasitics
+     - pass
+     - 0 DRC violations, LVS 26 of 26, 0 router violations, 2,930,509 um of wire
+   * - ir, power
+     - pass
+     - static drop at most 0.224% (2.69 mV); 80.9 mW at typical on the workload, 53.9 mW of it in
+       the pads
+   * - goals and the rest
+     - pass
+     - die 13,822,359 um2; 40,038 cells, 683,328 um2; 1,000 cells per 1,000 core cycles
+
+The worst setup path is ``u_regfile.g_channel[0].nr[3]`` to
+``g_chan[0].u_ti_addrgen.read_word[10]`` (func, slow, +0.160 ns), the worst hold path at slow
+``g_chan[3].u_ti_ctrl.g_seed[0].value[3]`` to the scan data pin of
+``g_chan[2].u_ti_addrgen.column_weight[7]`` (+0.068 ns), and at fast ``u_rx_core.valid_q`` to the
+core FIFO SRAM's ``A_MEN`` (+0.044 ns). The input with the least hold margin is now
+``rxe_label[7]``, +0.287 ns at slow, where run J had ``rxe_label[3]`` at +0.016 ns.
+
+Own checks in the same ``make signoff`` all pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree (``scripts/clock_tree_report.tcl``)
+     - pass: ``clk_core`` 2.782 to 3.190 ns, skew 0.408 ns (slow), 0.273 (typical), 0.233 (fast);
+       ``clk_rx`` 1.652 to 1.916 ns, skew 0.264; ``clk_spi`` skew 0.165 (slow)
+   * - hold buffers
+     - pass: 1,665 cells, 26,989 um2, 3.97% of cell area
+   * - TM2.bR, keep-out, xprop (RTL and netlist), scan shift
+     - pass
+   * - floorplan
+     - pass: utilization 53.5% (683,328 um2 in 40,038 cells)
+
 Sign-off of the rebuild from an empty folder (run J): SIGNOFF PASS
 -------------------------------------------------------------------
 
