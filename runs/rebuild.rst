@@ -469,4 +469,5 @@ unchanged, and the limits stage ran first::
 Run M ended in **SIGNOFF PASS** (29 checks) with every own check passing (``signoff.rst``). It is
 not a build from an empty folder at one commit: its stages up to the ECO were built at 3a27937,
 whose stage inputs are byte for byte those of 54399a9. A ``make signoff`` from an empty folder at
-54399a9 or later has not yet been run.
+a10af42, whose flow is that of 54399a9 (run N), was started at the end of this record and had not
+finished.

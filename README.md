@@ -78,7 +78,7 @@ called for one.
 
 | open | reason | record |
 |---|---|---|
-| A `make signoff` from an empty build folder at the signed-off commit | run M kept run L's stages to the ECO; a from-empty run at 54399a9 or later takes about 4 h and has not been run | runs/rebuild.rst |
+| A `make signoff` from an empty build folder at the signed-off flow | run M kept run L's stages to the ECO. A from-empty run takes about 4 h; one was started at a10af42 (run N, flow as at 54399a9) at the end of this record and had not finished | runs/rebuild.rst |
 | Release 1.0 (`signoff run --release` on the release database, a clean-clone rebuild at the release commit) | waits for the from-empty run above | |
 | Integration notes and pad table on the signed-off run | their figures are run J's | doc/integration.rst, doc/pads.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
