@@ -63,6 +63,11 @@ to ``g_chan[0].u_ti_addrgen.read_word[10]`` (func, slow, +0.160 ns). Hold is wor
 the core FIFO SRAM's ``A_MEN`` (+0.044 ns). The thinnest input hold is ``rxe_label[7]`` (+0.287 ns,
 slow).
 
+The clocks check's unjudged ``clock_skew_ns`` reads 0.822 ns, between the lockup latch
+``scan_lockup_7_3`` (``GATE_N``, active on the falling edge) and ``u_rx_enh.label_q[2]`` in shift
+and capture at the slow corner (``timing/shift/slow_1p08V_125C/sta.tsv``), the same kind of pair as
+on runs I and J (below). Over flops and SRAM clock pins alone, ``clk_core`` spreads 0.408 ns there.
+
 Own checks in the same ``make signoff``, on run M's database with its parasitics, all pass.
 
 .. list-table::

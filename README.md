@@ -66,7 +66,7 @@ called for one.
 
 | closed | record |
 |---|---|
-| Specification, interface, design review (R1 to R29) | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
+| Specification, interface, design review (R1 to R30) | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Bit-exact model and vectors; 12 testbench runs pass on the RTL and on the synthesized and final netlists; line and branch coverage 100%; mutants 29 of 30 and 18 of 20 caught | doc/verification.rst |
 | N_CH = 4 (25,921 logic cells, nearest the 30,000-cell estimate; 19,579 at N_CH = 2) | doc/plan.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
