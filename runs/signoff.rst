@@ -66,7 +66,8 @@ slow).
 The clocks check's unjudged ``clock_skew_ns`` reads 0.822 ns, between the lockup latch
 ``scan_lockup_7_3`` (``GATE_N``, active on the falling edge) and ``u_rx_enh.label_q[2]`` in shift
 and capture at the slow corner (``timing/shift/slow_1p08V_125C/sta.tsv``), the same kind of pair as
-on runs I and J (below). Over flops and SRAM clock pins alone, ``clk_core`` spreads 0.408 ns there.
+on runs I and J (below). In the functional mode at the slow corner, the ``clk_core`` sinks of the
+same report spread 0.408 ns, as the own check reads.
 
 Own checks in the same ``make signoff``, on run M's database with its parasitics, all pass.
 
