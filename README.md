@@ -73,14 +73,13 @@ called for one.
 | Stages run on a checksum of their inputs, not file dates; threads pinned at 8; placement repeats exactly | doc/floorplan.rst, section Flow stages |
 | Clock tree built to its target at the tree stage: run L met 0.6 ns before any ECO, and the ECO delayed 11 leaves and trimmed none (run J: 88 and 46) | runs/rebuild.rst |
 | Test clock mux buffered at the tree stage; residual hold step in the ECO; limits stage after the ECO | runs/rebuild.rst, runs/signoff.rst |
-| Hand-off views opened by `make handoff`, with the clock and hold reports; pad table; integration notes with the SDC exceptions | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
+| Hand-off views opened by `make handoff`, with the clock and hold reports (run M); pad table and integration notes with the SDC exceptions, on run M | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
 | Own checks, each seen to fail on a planted fault: clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
 | A `make signoff` from an empty build folder at the signed-off flow | run M kept run L's stages to the ECO. A from-empty run takes about 4 h; one was started at a10af42 (run N, flow as at 54399a9) at the end of this record and had not finished | runs/rebuild.rst |
 | Release 1.0 (`signoff run --release` on the release database, a clean-clone rebuild at the release commit) | waits for the from-empty run above | |
-| Integration notes and pad table on the signed-off run | their figures are run J's | doc/integration.rst, doc/pads.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | the tree stage keeps `dlygate4sd3`; chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught, above the bars | doc/verification.rst |
