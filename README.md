@@ -104,7 +104,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 13 min 40 s on 8 threads from a clean clone at commit 54399a9, beside a sign-off run, and passed.
+`make ci` (`bash .ci/run`) took 11 min 34 s on 8 threads from a clean clone at commit 2db6165, beside a rebuild, and passed.
 
 ## Layout of the repository
 
