@@ -26,15 +26,15 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - high
      - The table is the two-port 256 x 32 macro. The register file writes port A and the mapper reads
        port B.
-     - bench run ``test=table``: table load during full-rate traffic, no overflow, cells match the
-       model
+     - bench run ``test=table``, a table load during full-rate traffic with no overflow and every
+       cell equal to the model's
    * - R2
      - A 64-point load over SPI takes about 102 us, during which a running channel maps about 2,240
        cells with a mix of old and new points.
      - medium
      - Points are loaded while the channel is disabled. A write to an enabled channel's entries
        applies from the next cell that reaches the table read, as the interface states.
-     - bench run ``test=table``: load while disabled, and a write while enabled
+     - bench run ``test=table``, a load while disabled and a write while enabled
    * - R3
      - A reset synchronizer on ``clk_spi`` releases only after two SCLK edges, so the first two bits
        of the first frame after ``rst_n`` are lost.
@@ -42,14 +42,16 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - The SPI bit counter and shift register are reset asynchronously by ``rst_n`` or ``spi_cs_n``
        and released while SCLK is low, with no synchronizer. Recovery is timed against the first
        rising edge.
-     - bench run ``test=spi``: first frame 100 ns after ``rst_n``; recovery slack in sign-off timing
+     - bench run ``test=spi`` with the first frame 100 ns after ``rst_n``, and recovery slack in
+       sign-off timing
    * - R4
      - The host raises ``spi_cs_n`` 25 ns after the last rising edge. The core sees the request up to
        38 ns after that edge, after CS has cleared the request and data.
      - high
      - A holding register and a request toggle, cleared by ``rst_n`` only, are loaded at the last
        bit. The core acts on the synchronized toggle. A cut-short frame writes nothing.
-     - bench run ``test=spi``: CS rising at 25 ns, back-to-back writes, cut-short frame, reads
+     - bench run ``test=spi``, with CS rising at 25 ns, back-to-back writes, a cut-short frame and
+       reads
    * - R5
      - A datapath reset while channel 0 is 1,000 cells into a 4,050-cell FEC block restarts the
        writer at address 0 while the aligner stays started, so every later TI block straddles two
@@ -58,20 +60,20 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - Either soft reset, an alignment error and a channel disable clear the channel's framing in the
        aligner. A TI block opens only on an FEC-block start, and a ``ti_first`` discards a partly
        written block in the writer.
-     - bench runs ``test=reset_soft`` and ``test=reset_chip``: each reset alone in mid-block, then the
-       first TI block matches the model
+     - bench runs ``test=reset_soft`` and ``test=reset_chip``, each reset alone in mid-block, after
+       which the first TI block equals the model's
    * - R6
-     - N_CH = 4, B = 4,050, full rate: a block completes 4B - 1 cycles after the one before, with slot
+     - With N_CH = 4, B = 4,050 and full rate, a block completes 4B - 1 cycles after the one before, with slot
        wait 3. The previous block's last read takes the slot, and the new block's first cell reaches
        the pins 8 cycles and 4 ns after its last write.
      - high
      - The aligner pops the pair that carries a TI block's last cell only when the previous block's
        last read will have been launched by the time the last word is written. The plan's two-entry
        write buffer is not used, because R14 shows that it overflows.
-     - bench run ``test=hold``; RTL assertion of the 7-cycle register bound on every block of every
-       run
+     - bench run ``test=hold``, and the RTL assertion of the 7-cycle register bound on every block
+       of every run
    * - R7
-     - P_I = 2: the seed changes at every frame, but a single seed per TI block disagrees with a model
+     - With P_I = 2 the seed changes at every frame, but a single seed per TI block disagrees with a model
        built from the statement of work after each odd frame.
      - medium
      - Each FEC block takes the seed of the frame in which its first cell is written. Up to four
@@ -89,14 +91,14 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
        core.
      - high
      - Die = core + 2 x 337.5 um (seal ring 70, bond pad 70, pad cell 180, margin 17.5).
-     - floorplan script derives the die; first placed run
+     - floorplan script that derives the die, and the first placed run
    * - R10
      - 4 x 784.48 um of banks and two 60 um channels leave 14 um gaps, under the flow's 40 um default
        halo, and the top row's west channel ends under the keep-out.
      - medium
      - Halos of 10 um at most. The top row is flush west with one channel of about 140 um at its east
        end, and the bottom row is flush east with its channel at the west end.
-     - floorplan script asserts halos and channel widths; global-route congestion
+     - floorplan script that asserts halos and channel widths, and the global-route congestion
    * - R11
      - A hold budget sized from A_ADDR's 0.85 ns leaves 0.2 to 0.3 ns hold misses on 1,024 A_DIN
        pins. A_MEN and A_WEN need positive setup.
@@ -117,23 +119,23 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - The aligner locks only on a pair in which both layers flag an FEC-block start with one tag.
        Once locked, it checks tags, FEC flags and the FEC start every NR cells, and hunts again on
        any error.
-     - bench run ``test=align``: layers offset by three cells, then a tag mismatch
+     - bench run ``test=align``, with the layers offset by three cells and then a tag mismatch
    * - R14
      - The encoder sends runs of 16 cells per channel. A block completes up to nine cycles before the
-       previous block's last read, while nine more cells of the channel arrive: five words for a
+       previous block's last read, while nine more cells of the channel arrive. That is five words for a
        two-entry buffer, and nothing upstream can stall.
      - high
      - The write buffer is replaced by the aligner's hold (R6). The cells wait in the 256-cell FIFOs.
        The wait delays every later cell, so it does not recur in steady state.
-     - bench run ``test=hold``: 16-cell runs for three blocks per channel
+     - bench run ``test=hold``, with 16-cell runs for three blocks per channel
    * - R15
      - The mapper's idle read address equals a table address being written, so the write waits for
        ever or makes the same-address access that the rule forbids.
      - medium
      - Port B is read only for a valid cell. On a collision the write is performed, the read is
        suppressed and the written word is used.
-     - bench run ``test=table``: the write swept across four core cycles against reads of the same
-       point, about five of 24 writes colliding
+     - bench run ``test=table``, with the write swept across four core cycles against reads of the
+       same point, so that about five of 24 writes collide
    * - R16
      - A channel is disabled while its finished block is read out, and its geometry is changed. The
        address generator changes geometry in mid-block and sends wrong cells as valid.
@@ -141,15 +143,15 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - A finished block is read out whole after a disable. Geometry writes are dropped while the
        channel is enabled or busy, with ``CFG_REJECT``. ``STATUS.BUSY`` tells the host when a change
        is safe.
-     - bench runs ``test=spi`` and ``test=max_geometry``: geometry write while enabled and while busy,
-       read-out after a disable, re-enable while busy
+     - bench runs ``test=spi`` and ``test=max_geometry``, with a geometry write while enabled and
+       while busy, a read-out after a disable and a re-enable while busy
    * - R17
      - The sticky overflow flag in the ``clk_rx`` domain has no clear path, so a second overflow sets
        no status, or the status cannot be cleared.
      - medium
      - A request and acknowledge toggle handshake with a pending bit carries every overflow to the
        status bit, which sets again after it has been cleared.
-     - bench run ``test=overflow``: two overflows with a clear between
+     - bench run ``test=overflow``, with two overflows and a clear between them
    * - R18
      - With every net across a bank row buffered in its channel and the channel free of logic, the
        top row's channel is crossed by 319 to 403 nets at each horizontal cut, against about 370
@@ -165,23 +167,24 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
        because every leaf is padded up to the latest register, which the feed through the channel
        and the repeater chain to the south branch make late.
      - high
-     - ``core_clk`` moved beside the top row's channel; clock nets on Metal4 and Metal5, with those
-       layers' RC in the estimates.
-     - own clock-tree check on the routed chip: insertion 2.45 to 3.44 ns
+     - ``core_clk`` is moved beside the top row's channel. Clock nets run on Metal4 and Metal5, with
+       those layers' RC in the estimates.
+     - own clock-tree check on the routed chip, insertion 2.45 to 3.44 ns
    * - R20
      - clk_core skew at the fast corner is 0.69 ns after the tree, since the balancing reads the slow
        corner only and the chain to the south branch is mostly wire.
      - high
      - Chain on Metal5 with repeaters 800 um apart. Balancing at both corners is not done.
-     - own clock-tree check: 0.42 ns at the fast corner routed; 1.00 ns at the slow corner, open
+     - own clock-tree check on the routed chip, 0.42 ns at the fast corner and 1.00 ns at the slow
+       corner (open then)
    * - R21
      - The output registers of the west pads beside the spine hang on the spine branch while
        ``tx_clk`` and the other output registers hang on the south branch, so output hold fails
        on ``txd_q[13]``.
      - medium
      - Every output register takes the south branch.
-     - sign-off slack: output hold -0.15 ns on 11 outputs at the fast corner, open (the output
-       delay cells are set on the tree's estimate)
+     - sign-off slack, output hold -0.15 ns on 11 outputs at the fast corner, open then (the output
+       delay cells were set on the tree's estimate)
    * - R22
      - In the test modes the clk_rx registers come 4 ns after the pad, behind the test clock mux
        that the tree builder balanced as a sink, and capture-mode hold fails on the FIFO pointers'
@@ -189,50 +192,50 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - medium
      - The muxes' clk_core inputs are taken off the tree and hung on a net early by the tree behind
        them.
-     - run D after the tree: capture-mode hold -0.30 to -0.07 ns at the fast corner; sign-off of
-       run C (without it): -0.37 ns
+     - capture-mode hold at the fast corner, -0.30 to -0.07 ns in run D after the tree, against
+       -0.37 ns at the sign-off of run C (without it)
    * - R23
      - On run I's main route before the ECO, clk_core spreads 1.01 ns at the slow corner (own
-       check), against 0.53 ns at the tree stage: the output registers on the south branch come
+       check), against 0.53 ns at the tree stage. The output registers on the south branch come
        0.5 to 0.7 ns early and the north band's FIFO registers 0.2 ns early, because the tree was
        balanced on a clock wire 40% too heavy along and up to twice too heavy on the long nets.
      - high
      - The clock wire is fitted to the clock nets' own extraction against their placement
-       estimates; the tree stage legalises before each measurement and trims and pads once more
+       estimates. The tree stage legalises before each measurement and trims and pads once more
        after repair. The south branch, whose nets run alone and extract lighter than any
        estimate, is balanced 0.5 ns after the rest.
      - own clock-tree check before the ECO: run J (fit alone) 1.055 ns at slow, still open;
        run K (with the south offset) 0.587 ns slow, 0.376 typical, 0.306 fast
        (``runs/rebuild.rst``)
    * - R24
-     - A tree-stage tap hung on the output of a leaf's ``dlygate4sd3``: the cell drove 39 fF at
+     - A tree-stage tap hung on the output of a leaf's ``dlygate4sd3``. The cell drove 39 fF at
        0.71 ns, the leaf came 0.17 ns past the target and, no longer fed alone, was out of reach
        of the trim.
      - medium
      - Nets inside a delay chain are not tap candidates.
-     - tree-stage trials of ``runs/rebuild.rst``: latest register 3.676 to 3.551 ns
+     - tree-stage trials of ``runs/rebuild.rst``, latest register 3.676 to 3.551 ns
    * - R25
-     - Stage stamps by file date: a new checkout over a kept build folder makes every source
+     - With stage stamps by file date, a new checkout over a kept build folder makes every source
        newer and redoes the whole flow, while a changed hook script (``flow/cts_post.tcl``) is
        not a dependency of the flow's stage, which then passes an old database on.
      - medium
      - Each stage runs on a checksum of its committed inputs, its input database, the tools'
-       versions and the command line's settings; the ECO's four passes are one stage.
-     - ``make synth`` twice and after ``touch`` of every source: stage kept; run J from an
-       empty folder
+       versions and the command line's settings. The ECO's four passes are one stage.
+     - ``make synth`` twice and after ``touch`` of every source, with the stage kept, and run J
+       from an empty folder
    * - R26
      - The logic gathers at the east end of the north band and the spine, beside the top row's
        channel, while the south band and the west hold almost no cells.
      - low
-     - None needed: the channel is the only way between the north band and the spine, the
+     - None needed. The channel is the only way between the north band and the spine, the
        global route has no overflow and the detailed route no violation, and the regions and
        groups tried earlier diverged or multiplied the nets across the row.
      - unit picture and congestion map of the placed database (doc/floorplan.rst, Unit
        placement)
    * - R27
      - The tree builder leaves the ``clk_rx`` test clock mux (``sg13g2_mux2_2``) driving the
-       tree's first buffers where it placed them, one of them 1.1 mm away: 267 fF at 0.85 ns of
-       slew, 0.95 ns of the tree's insertion at slow. Every input capture register's hold at
+       tree's first buffers where it placed them, one of them 1.1 mm away, with 267 fF at 0.85 ns
+       of slew and 0.95 ns of the tree's insertion at slow. Every input capture register's hold at
        the slow corner carries it, and run K missed hold by 0.002 ns (``rxe_label[3]`` to the
        scan data pin of ``u_rx_enh.tag_q[0]``).
      - high
@@ -246,8 +249,8 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - medium
      - After the hold repair the ECO reads the extraction again and gives every endpoint under
        half the hold margin a delay cell at its pin, where setup allows, for up to three rounds.
-     - run K's last ECO pass run again: both ``u_rx_enh`` endpoints given a cell; run L: no
-       endpoint left, so no cell added
+     - run K's last ECO pass run again, which gave both ``u_rx_enh`` endpoints a cell, and run L,
+       which left no endpoint and added no cell
    * - R29
      - The hand-off netlists left out the 538 antenna diodes that the SPEF names (46 nets partly
        annotated, fast hold 9 ps optimistic), and the timing model gave ``tx_clk`` a

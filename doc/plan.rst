@@ -13,7 +13,8 @@ Parameters
 ----------
 
 ``N_CH`` is the number of channel contexts, 2 or 4. It is a parameter of the core (``kh_core``) and is
-set in the chip top. The chosen value and the cell counts that decided it are in the README.
+set in the chip top. The chosen value and the cell counts that decided it are in the run record
+*Channel count*.
 
 .. list-table::
    :header-rows: 1

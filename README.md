@@ -68,7 +68,7 @@ called for one.
 |---|---|
 | Specification, interface, design review (R1 to R30) | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Bit-exact model and vectors; 12 testbench runs pass on the RTL and on the synthesized and final netlists; line and branch coverage 100%; mutants 29 of 30 and 18 of 20 caught | doc/verification.rst |
-| N_CH = 4 (25,921 logic cells, nearest the 30,000-cell estimate; 19,579 at N_CH = 2) | doc/plan.rst |
+| N_CH = 4, with 25,842 logic cells (run M) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
 | Stages run on a checksum of their inputs, not file dates; threads pinned at 8; placement repeats exactly | doc/floorplan.rst, section Flow stages |
 | Clock tree built to its target at the tree stage: run L met 0.6 ns before any ECO, and the ECO delayed 11 leaves and trimmed none (run J: 88 and 46) | runs/rebuild.rst |
