@@ -4,7 +4,7 @@ Kholm-TI integration notes
 Kholm-TI is delivered as a complete chip in IHP SG13G2. A die of 4003 x 3453 um carries a ring of 88
 pad sites, of which 83 hold bonded pads and five are kept for a process and temperature monitor,
 with seal ring and fill around a core of 3326.88 x 2774.52 um. The core holds 11 SRAMs and, in the
-routed database of run M, 40,039 standard cells (39,435 logic, register, buffer and clock cells and
+routed database of run N, 40,039 standard cells (39,435 logic, register, buffer and clock cells and
 604 antenna diodes) besides 295,355 fill cells. The north pads take the core-layer and
 enhanced-layer input buses with their clock ``rx_clk``. The south and west pads drive the output bus
 of 14-bit I/Q cells with the forwarded clock ``tx_clk``, and the east pads carry the core clock, the
@@ -15,18 +15,22 @@ floorplan, pad ring and power grid in the floorplan document (Kholm-TI floorplan
 Runs and reports
 ----------------
 
-Every measured figure in these notes comes from run M, the ``make signoff`` at commit 54399a9
-whose sign-off ended in SIGNOFF PASS (Sign-off runs, section Sign-off of run M: SIGNOFF PASS).
-Run M kept run L's stages from synthesis to the ECO, because their inputs were unchanged. Report
-paths below are relative to that run's sign-off folder ``build/signoff/kholm_ti`` or its build
-folder ``build/kholm_ti``. When another run is signed off,
-each figure is read again from the same report of that run.
+Every measured figure in these notes comes from run N, the ``make signoff`` in a clean clone at
+commit a10af42 from an empty build folder, whose sign-off and release run ended in SIGNOFF PASS
+(Sign-off runs, section Sign-off of run N and the release run). It is the database of release
+1.0. The figures were first read from the reports of run M, an earlier build of the same flow.
+Run N's timing, drop and power reports, its scan chain list and the pad table generated from its
+pad list were compared with run M's file by file and are the same but for the build folder's path
+and the run named in the pad table's heading. Report paths
+below are relative to the run's sign-off folder ``build/signoff/kholm_ti`` or its build folder
+``build/kholm_ti``. When another run is signed off, each figure is read again from the same
+report of that run.
 
 .. list-table::
    :header-rows: 1
 
    * - figures
-     - report of run M
+     - report of run N
    * - verdict, cell and area counts, power, static drop, exception counts
      - ``report.json``
    * - slack per endpoint, worst paths
@@ -57,7 +61,7 @@ without the board's driving cell, because the timing model would otherwise count
 every arc from an input. In the Liberty views ``tx_clk`` has one positive-unate combinational arc
 from ``core_clk``, so ``clk_tx`` must be defined on the board as a generated clock of ``core_clk``
 at that pin, as in the functional SDC. The model is optimistic at the inputs by up to 0.28 ns in
-setup and 0.18 ns in hold at the slow corner (run M, liberty check of ``make handoff``), mostly
+setup and 0.18 ns in hold at the slow corner (run N, liberty check of ``make handoff``), mostly
 because its internal delays carry no derate, and should be used with that margin.
 
 .. list-table::
@@ -90,10 +94,10 @@ The signal pads are the kit's 3.3 V CMOS pads, ``sg13g2_IOPadIn`` for inputs and
 ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. Each pad stands behind a
 70 x 70 um bond pad. Bond 1 is the northernmost pad of the west side, and the numbering runs
 counter-clockwise. The five reserved sites north of the keep-out are bonds 84 to 88. They hold I/O
-filler and no bond pad, so they are left unbonded until the monitor's supplies are added. In run M
+filler and no bond pad, so they are left unbonded until the monitor's supplies are added. In run N
 the pad list of the final database has the same 88 rows as that of the placed database.
 
-.. list-table:: pad sites by side (run M, pad list of ``final.odb``)
+.. list-table:: pad sites by side (run N, pad list of ``final.odb``)
    :header-rows: 1
 
    * - side
@@ -132,7 +136,7 @@ split is derived in the floorplan document (Kholm-TI floorplan, section Supply p
 pad must be bonded. Sign-off fed the core grid at all six pads of each core rail, and the I/O ring
 is fed from one pair of pads on each side.
 
-.. list-table:: static drop of the core grid against the specification's 3% (run M, ``report.json``, ``ir/VDD.log``, ``ir/VSS.log``)
+.. list-table:: static drop of the core grid against the specification's 3% (run N, ``report.json``, ``ir/VDD.log``, ``ir/VSS.log``)
    :header-rows: 1
 
    * - rail
@@ -149,7 +153,7 @@ is fed from one pair of pads on each side.
      - 5.09 mA
 
 The drop is static, with ideal supplies at the six pin shapes of each rail on TopMetal2, for the
-27.0 mW that the core draws at the typical corner on the workload (run M, ``ir/VDD.log``). It is an
+27.0 mW that the core draws at the typical corner on the workload (run N, ``ir/VDD.log``). It is an
 estimate. The pads' own current is left out, and ``IOVDD`` and ``IOVSS`` are not analysed because
 they feed no logic cell or macro. The SRAMs enter through their abstracts and their typical-corner
 Liberty power, so the drop inside them is not known. The I/O ring carries the outputs' charge into
@@ -185,7 +189,7 @@ Clocks
 
 The three input clocks are mutually asynchronous. The constraints assume a 50% duty cycle on each,
 and no other duty cycle was timed. Inputs are timed as driven by an ``sg13g2_buf_4`` at the pin,
-which gives edges of about 0.3 to 0.4 ns at the slow corner (run M,
+which gives edges of about 0.3 to 0.4 ns at the slow corner (run N,
 ``timing/func/slow_1p08V_125C/setup.rpt``). Slower board edges add delay that is not in the margins
 below. Every output is timed into 10 pF, where its rising edge takes 2.44 ns at the slow corner
 (same report). The setup uncertainty is 3% of each period and the hold uncertainty 50 ps, on top of
@@ -199,7 +203,7 @@ Both layers are sampled on the rising edge of ``rx_clk``. The board must hold ea
 below is extra delay that a data pin may have over ``rx_clk``, and a hold margin is time by which it
 may come earlier.
 
-.. list-table:: input bus margins against ``rx_clk`` (run M, ``timing/func/<corner>/sta.tsv``)
+.. list-table:: input bus margins against ``rx_clk`` (run N, ``timing/func/<corner>/sta.tsv``)
    :header-rows: 1
 
    * - corner
@@ -236,7 +240,7 @@ margin is extra delay that ``tx_clk`` may have over a data pin. The board skew b
 and the data must stay within -0.105 ns (``tx_clk`` later) and +0.311 ns (data later) at the
 receiver.
 
-.. list-table:: output bus margins against ``tx_clk`` (run M, ``timing/func/<corner>/sta.tsv``)
+.. list-table:: output bus margins against ``tx_clk`` (run N, ``timing/func/<corner>/sta.tsv``)
    :header-rows: 1
 
    * - corner
@@ -265,7 +269,7 @@ the pins. ``spi_miso`` is valid within 27.5 ns of the rising edge. ``spi_cs_n`` 
 before the first rising edge and rises no earlier than the falling edge after the last one. The full
 timing at the pins is in the interface document (Kholm-TI interface, section SPI).
 
-.. list-table:: SPI margins (run M, ``timing/func/<corner>/sta.tsv``)
+.. list-table:: SPI margins (run N, ``timing/func/<corner>/sta.tsv``)
    :header-rows: 1
 
    * - check
@@ -299,7 +303,7 @@ timing at the pins is in the interface document (Kholm-TI interface, section SPI
 
 The ``spi_mosi`` setup margin is small. It is met only because the ``spi_sclk`` tree delays the
 capture edge at ``u_spi.read_frame`` by 1.536 ns at the slow corner, against 1.5 ns of uncertainty
-and 0.3485 ns of setup (run M, ``timing/func/slow_1p08V_125C/setup.rpt``). Without that delay the
+and 0.3485 ns of setup (run N, ``timing/func/slow_1p08V_125C/setup.rpt``). Without that delay the
 path would miss by 0.814 ns. A host that changes ``spi_mosi`` later than 22.5 ns after the falling
 edge, or a low phase of ``spi_sclk`` shorter than 25 ns, takes the difference off the 0.722 ns.
 
@@ -354,9 +358,9 @@ disabled and ``STATUS.BUSY`` is low, and a write at any other time is dropped an
 ``CFG_REJECT``.
 
 In the functional mode ``rst_n`` is bounded to 10 ns to every register, which it meets with
-+5.259 ns at the slow corner (run M, ``timing/func/slow_1p08V_125C/sta.tsv``, into the SPI shift
++5.259 ns at the slow corner (run N, ``timing/func/slow_1p08V_125C/sta.tsv``, into the SPI shift
 register), and its removal is not checked (see Timing exceptions). In the test modes it is a timed
-input of every register, with +20.567 ns recovery and +6.331 ns removal at the slow corner (run M,
+input of every register, with +20.567 ns recovery and +6.331 ns removal at the slow corner (run N,
 ``timing/shift/slow_1p08V_125C/sta.tsv``).
 
 Timing exceptions
@@ -369,7 +373,7 @@ exception in them. None of them holds a multicycle path, a clock group or a disa
 paths lies inside one clock. Every crossing is bounded with ``set_max_delay -ignore_clock_latency``
 to the shorter period of its two clocks, which keeps the skew between the bits of a Gray pointer
 under one cycle, and has its hold check removed. Sign-off counts 27 exceptions on 329 endpoints,
-none without a reason and none that matches no path (run M, ``report.json``, check exceptions).
+none without a reason and none that matches no path (run N, ``report.json``, check exceptions).
 Every bounded path meets its bound, the nearest with +3.800 ns (``rxe_label[7]`` to the scan data
 pin of ``u_spi.miso`` against 10 ns, ``timing/func/slow_1p08V_125C/setup.rpt``).
 
@@ -468,7 +472,7 @@ pin of ``u_spi.miso`` against 10 ns, ``timing/func/slow_1p08V_125C/setup.rpt``).
      - In capture every register runs on ``core_clk`` and the clock gates follow their enables.
      - Static pins in test. The scan paths are timed in shift.
 
-The lockup-latch and chain-head rows are crossings by construction, and run M's final netlist
+The lockup-latch and chain-head rows are crossings by construction, and run N's final netlist
 (``6_final.v``) bears this out. Each of its ten lockup latches, seven on the ``clk_rx`` tree and
 three on the ``clk_spi`` tree, drives the scan data pin of a ``clk_core`` or ``clk_spi`` register,
 and the one chain head behind ``rxe_label`` on another clock is ``u_spi.miso`` behind
@@ -484,7 +488,7 @@ Test
 test. In the test modes every register runs on ``core_clk`` through the test clock muxes, the reset
 synchronizers are bypassed so that ``rst_n`` acts on every register directly, and ``rx_clk`` and
 ``spi_sclk`` are not used (the scan shift simulation holds them low). Every register except the
-SRAMs is on one of eight scan chains, 3,985 scan flops in all in run M, with a lockup latch wherever
+SRAMs is on one of eight scan chains, 3,985 scan flops in all in run N, with a lockup latch wherever
 a chain passes between clock trees. The SRAMs' BIST pins are tied inactive.
 
 .. list-table::
@@ -506,7 +510,7 @@ a chain passes between clock trees. The SRAMs' BIST pins are tied inactive.
      - ``core_clk`` at 25 MHz (40 ns)
      - follow their enables
 
-.. list-table:: scan chains (run M, ``build/kholm_ti/scan_chains.txt``)
+.. list-table:: scan chains (run N, ``build/kholm_ti/scan_chains.txt``)
    :header-rows: 1
 
    * - chain k
@@ -527,7 +531,7 @@ every output 10 ns before the next rising edge. A bit driven before rising edge 
 at that edge, and chain k shows it on ``txd_i[k]`` from edge m + L - 1, where L is the chain's
 length.
 
-.. list-table:: test-mode margins (run M, ``timing/<mode>/<corner>/sta.tsv``)
+.. list-table:: test-mode margins (run N, ``timing/<mode>/<corner>/sta.tsv``)
    :header-rows: 1
 
    * - check
@@ -549,7 +553,7 @@ length.
      - +0.044
      - fast
 
-The shift through every chain was simulated on run M's final netlist at 25 MHz without delays, and
+The shift through every chain was simulated on run N's final netlist at 25 MHz without delays, and
 every chain passed (64 or 65 bits checked each, own check ``scan_shift_sim.sh``).
 
 Monitor keep-out
@@ -558,10 +562,10 @@ Monitor keep-out
 The keep-out takes the core's north-west corner, 450.24 x 453.60 um (450 um grown to whole sites and
 rows), from (337.92, 2661.12) to (788.16, 3114.72) in die coordinates. It holds a placement blockage
 and an obstruction on every routing and cut layer, its rows are removed, and no grid shape enters
-it. In run M's final GDS no shape of any layer lies inside it but the kit's two whole-die boundary
+it. In run N's final GDS no shape of any layer lies inside it but the kit's two whole-die boundary
 markers (own check ``keepout_gds.py``). The process and temperature monitor can be placed there,
 with its supplies on the five reserved pad sites directly north of it. They are the north sites from
-die x 320 to 720 um, centred at x = 360, 440, 520, 600 and 680 um (bonds 88 to 84), and in run M's
+die x 320 to 720 um, centred at x = 360, 440, 520, 600 and 680 um (bonds 88 to 84), and in run N's
 final database they hold eight ``sg13g2_Filler10000`` cells and no pad or bond pad.
 
 Power
@@ -570,7 +574,7 @@ Power
 Sign-off computes power at the typical corner on the testbench's ``workload`` run (all four channels
 at full rate), over 1,192,316 ns of activity with 100% of the pins annotated.
 
-.. list-table:: power on the workload, typical corner (run M, ``report.json``, estimate)
+.. list-table:: power on the workload, typical corner (run N, ``report.json``, estimate)
    :header-rows: 1
 
    * - part

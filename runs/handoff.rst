@@ -1,6 +1,28 @@
 Hand-off views
 ==============
 
+Run N, the release database
+---------------------------
+
+``make handoff`` (8 threads, ``HANDOFF_JOBS=3``) on run N's final database, in run N's checkout at
+commit a10af42, took 4 min 7 s and ended with exit status 0. Every check passed with the same
+lines as on run M. Each view and report equals run M's byte for byte (LEF, both netlists, both
+Liberty views, the three SDCs, the clock and hold reports, and both SPEFs but for their date
+lines), and ``strmcmp`` finds no difference between the two GDS files. The excerpts of run M below
+therefore stand for the release.
+
+.. code-block:: text
+
+    func setup worst 0.1601 ns, sign-off 0.1601 ns, difference -0.0000 ns   (slow)
+    func hold  worst 0.0440 ns, sign-off 0.0440 ns, difference -0.0000 ns   (fast)
+    handoff spef slow: PASS
+    handoff liberty slow: PASS
+    handoff spef fast: PASS
+    handoff liberty fast: PASS
+    handoff netlist: PASS
+    handoff gds: PASS
+    hold buffers: PASS
+
 Run M
 -----
 

@@ -468,6 +468,56 @@ unchanged, and the limits stage ran first::
 
 Run M ended in **SIGNOFF PASS** (29 checks) with every own check passing (``signoff.rst``). It is
 not a build from an empty folder at one commit: its stages up to the ECO were built at 3a27937,
-whose stage inputs are byte for byte those of 54399a9. A ``make signoff`` from an empty folder at
-a10af42, whose flow is that of 54399a9 (run N), was started at the end of this record and had not
-finished.
+whose stage inputs are byte for byte those of 54399a9. Run N below is the build from an empty
+folder.
+
+Run N
+-----
+
+Run N is ``make signoff`` in a clean clone at commit a10af42, whose flow, constraints and sign-off
+configuration are those of 54399a9, into an empty build folder (``/var/cache/kholm/rebuildN``), at
+8 threads. The first session ran synthesis to the main route and was stopped 14 minutes into the
+ECO. The same command in the same checkout and build folder went on in the next session, where
+the stage checksums kept the five finished stages and the ECO started again from its input::
+
+    synth: inputs unchanged since its last run, stage kept
+    floorplan: inputs unchanged since its last run, stage kept
+    place: inputs unchanged since its last run, stage kept
+    cts: inputs unchanged since its last run, stage kept
+    route: inputs unchanged since its last run, stage kept
+
+.. list-table:: run N, stage times (wall clock, from the stamps)
+   :header-rows: 1
+
+   * - stage
+     - time
+   * - synth, floorplan, place
+     - 1 min 16 s, 20 s, 6 min 6 s
+   * - cts
+     - 4 min 29 s
+   * - route
+     - 22 min 37 s
+   * - eco (four passes, second session)
+     - 1 h 18 min 12 s
+   * - limits
+     - 5 min 51 s
+   * - gds
+     - 20 min 33 s
+   * - sign-off run, own checks, floorplan check
+     - 1 h 11 min, 6 min
+   * - total
+     - 37 min 13 s in the first session (14 min of it in the cut ECO), 3 h 1 min 27 s in the
+       second
+
+Run N repeats runs L and M exactly. Its placement and tree figures are run L's, the main route's
+extraction before the ECO (``5_4_eco_in.spef``) equals run L's but for its date line, and the
+ECO's final extractions at slow and fast (``5_7_eco_final_out_{slow,fast}.spef``) equal those of
+run L, on which run M was signed off, but for their date lines. The ECO again delayed 11 leaves,
+trimmed none and found no endpoint for the residual hold step, and the limits stage buffered the
+same SRAM pin (``A_DIN[2]`` of the core FIFO at 0.640 ns, limit 0.600 ns).
+
+Run N ended in **SIGNOFF PASS** (29 checks, ``signoff.rst``), and every own check and the
+floorplan check passed. Its 97 sign-off figures equal run M's except the RTL simulation's run
+time, its ``--record`` wrote ``runs/signoff.csv`` byte for byte as committed from run M, and the
+own checks printed the same lines as run M's. Run N is the from-empty build of the signed-off
+flow, and the release is built from it.

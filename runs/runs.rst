@@ -15,6 +15,23 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - release run: ``signoff run --release`` at a10af42 on run N's database (``signoff``)
+     - sign-off under the release bars, SIGNOFF PASS, 30 checks, record compared 14 figures,
+       70 min 46 s
+     - +0.160 at sign-off
+     - +0.068 (slow), +0.044 (fast) at sign-off
+     - 0
+     - sign-off DRC 0
+     - as run N
+   * - run N: ``make signoff`` in a clean clone at a10af42 (flow as at 54399a9) from an empty
+       build folder, over two sessions (``rebuild``)
+     - sign-off, SIGNOFF PASS, 29 checks, every own check passes (``signoff.rst``), 37 min and
+       3 h 1 min
+     - +0.160 at sign-off
+     - +0.068 (slow), +0.044 (fast) at sign-off
+     - 0
+     - 0 router violations; sign-off DRC 0
+     - 683,338 um2 in 40,039 cells, 53.5%, equal to run M in every sign-off figure and own check
    * - run M: ``make signoff`` at 54399a9 over a copy of run L's build folder, stages to the ECO
        kept by their checksums, limits stage added (``rebuild``)
      - sign-off, SIGNOFF PASS, 29 checks, every own check passes (``signoff.rst``), 1 h 56 min

@@ -1,6 +1,40 @@
 Sign-off runs
 =============
 
+Sign-off of run N and the release run: SIGNOFF PASS
+---------------------------------------------------
+
+Run N is ``make signoff`` in a clean clone at commit a10af42 (flow as at 54399a9) from an empty
+build folder, over two sessions (``runs/rebuild.rst``, run N). Its full sign-off run
+(``signoff run signoff/kholm_ti.toml -j 8 --record``, 71 minutes) ended in **SIGNOFF PASS**. 29
+checks pass, among them electrical (28 of 28), slack (63 of 63) and goals with the die area.
+Frozen, rebuilt, levels and faults have nothing to judge, and record wrote the run's 14 figures to
+``runs/signoff.csv``, which came out byte for byte as run M had written it.
+
+.. code-block:: text
+
+    PASS  electrical   28 of 28 items passed, 322 s
+    PASS  slack        63 of 63 items passed, 325 s
+    SIGNOFF PASS kholm_ti: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run, ``signoff run signoff/kholm_ti.toml --release -j 7 --out build/signoff/release``
+in the same checkout on run N's database, ran beside the recording run and took 70 min 46 s. It
+applied the release bars, under which nothing may be open, and ended in **SIGNOFF PASS** with 30
+checks. Record compared all 14 figures with ``runs/signoff.csv`` (16 of 16 items). As at every
+release over 10,000 cells, the kit's extra DRC rules were not run.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 4235 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kholm_ti: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Of the 97 figures in ``report.json``, run N's and the release run's equal run M's except the RTL
+simulation's run time (30.4, 25.5 and 23.7 s). The own checks of run N's ``make signoff`` printed
+the same lines as run M's and all pass. The figures, worst paths and own checks of run M below
+therefore stand for run N and the release.
+
 Sign-off of run M: SIGNOFF PASS
 -------------------------------
 

@@ -8,20 +8,21 @@ ping-pong pair of SRAM banks on its way to the OFDM modulator, at one cell per c
 (87.5 Mcells/s). It is a complete chip in IHP SG13G2 with an 88-site pad ring, a 3.33 x 2.77 mm
 core with 11 SRAMs and 40,039 standard cells after routing, seal ring and fill.
 
-<img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring, from the GDS of run M">
+<img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring, from the GDS of run N, the release database">
 
-The chip is **signed off** at commit 54399a9. Its `make signoff` (run M) ended in SIGNOFF PASS,
-with 29 checks passing in the modes func, shift and capture at the slow, typical and fast corners,
-the die-area goal on the frozen outline among them, and every own check passing
-(runs/signoff.rst). Run M kept the stages from synthesis to the ECO from run L, a `make signoff`
-from an empty build folder at 3a27937, because their inputs are the same byte for byte. Run L
-itself failed on one SRAM pin's slew, which the limits stage added at 54399a9 mends. A rebuild
-from an empty folder at 54399a9 or later has not yet been run, so the last from-empty run that
-passed is run J at f795286 (runs/rebuild.rst). Release 1.0 has not been made.
+The chip is **signed off**. Run N, a `make signoff` in a clean clone at commit a10af42 from an
+empty build folder, ended in SIGNOFF PASS with 29 checks passing in the modes func, shift and
+capture at the slow, typical and fast corners, the die-area goal on the frozen outline among them,
+and with every own check passing. The release run (`signoff run --release`) on run N's database
+ended in SIGNOFF PASS with 30 checks under the release bars, with nothing open
+(runs/signoff.rst). Run N's database is **release 1.0**. Its design, constraints, flow and
+sign-off configuration are those of commit a10af42, and the commits after it change only
+README.md, doc/ and runs/, which no flow stage reads. Run N repeats run M, an earlier build of the
+same flow, in every sign-off figure, own check, hand-off view and in the GDS (runs/rebuild.rst).
 
 ## Results
 
-The figures are from run M (commit 54399a9) at the slow corner (1.08 V, 125 C) unless stated, with
+The figures are from run N (commit a10af42) at the slow corner (1.08 V, 125 C) unless stated, with
 N_CH = 4. "Sign-off" is the `signoff run -j 8 --record` of its `make signoff`, and "own check" is
 scripts/checks.mk in the same target, on the same database and parasitics (runs/signoff.rst).
 
@@ -34,7 +35,7 @@ scripts/checks.mk in the same target, on the same database and parasitics (runs/
 | output bus against `tx_clk` | 5.0 ns setup, 1.0 ns hold at 10 pF | setup +0.311 ns (slow), hold +0.105 ns (fast) | sign-off slack |
 | insertion delay per domain | <= 3.5 ns from the pad | clk_core 2.782 to 3.190 ns, clk_rx 1.652 to 1.916, clk_spi 1.405 to 1.570 | own check |
 | skew over flops and SRAM clock pins | <= 0.6 ns | clk_core 0.408 ns (slow), 0.273 (typical), 0.233 (fast), clk_rx 0.264, clk_spi 0.165 (slow) | own check |
-| skew before any ECO (main route) | <= 0.6 ns | clk_core 0.538 ns (slow), 0.328 (typical), 0.218 (fast), run L | own check |
+| skew before any ECO (main route) | <= 0.6 ns | clk_core 0.538 ns (slow), 0.328 (typical), 0.218 (fast), run L, whose main route run N repeats | own check |
 | port-register skew | <= 0.5 ns from the mean (1.2 in the test modes) | 0.335 ns at most | sign-off clocks |
 | clock-pin slew | 150 ps at typical | 132.0 ps at most | sign-off clocks |
 | hold buffers | < 10% of cell area | 1,665 cells, 26,989 um2 (3.97%) | own check |
@@ -62,26 +63,26 @@ the top row, which removes the channel crossing from the setup path.
 The RTL in rtl/ is frozen as of commit 320b368. The outline was computed from the clock-tree cell
 area of the frozen RTL (doc/plan.rst, section Pads and floorplan) and is held at 4003 x 3453 um.
 An RTL change after freeze needs a reason from a report, a review or a failing test, and no run has
-called for one.
+called for one. signoff/pending is empty.
 
 | closed | record |
 |---|---|
 | Specification, interface, design review (R1 to R30) | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
-| Bit-exact model and vectors; 12 testbench runs pass on the RTL and on the synthesized and final netlists; line and branch coverage 100%; mutants 29 of 30 and 18 of 20 caught | doc/verification.rst |
-| N_CH = 4, with 25,842 logic cells (run M) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
+| Bit-exact model and vectors. 12 testbench runs pass on the RTL and on the synthesized and final netlists, line and branch coverage is 100%, and mutants are caught 29 of 30 and 18 of 20 | doc/verification.rst |
+| N_CH = 4, with 25,842 logic cells (run N) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
-| Stages run on a checksum of their inputs, not file dates; threads pinned at 8; placement repeats exactly | doc/floorplan.rst, section Flow stages |
-| Clock tree built to its target at the tree stage: run L met 0.6 ns before any ECO, and the ECO delayed 11 leaves and trimmed none (run J: 88 and 46) | runs/rebuild.rst |
-| Test clock mux buffered at the tree stage; residual hold step in the ECO; limits stage after the ECO | runs/rebuild.rst, runs/signoff.rst |
-| Hand-off views opened by `make handoff`, with the clock and hold reports (run M); pad table and integration notes with the SDC exceptions, on run M | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
-| Own checks, each seen to fail on a planted fault: clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
+| Stages run on a checksum of their inputs, not file dates, at 8 pinned threads. Run N, stopped and continued in a second session, gave run M's database | doc/floorplan.rst, section Flow stages, and runs/rebuild.rst |
+| Clock tree built to its target at the tree stage. The main route met 0.6 ns before any ECO, and the ECO delayed 11 leaves and trimmed none (run J 88 and 46) | runs/rebuild.rst |
+| Test clock mux buffered at the tree stage, residual hold step in the ECO, limits stage after the ECO | runs/rebuild.rst, runs/signoff.rst |
+| `make signoff` from an empty build folder at one commit with SIGNOFF PASS and every own check passing (run N at a10af42) | runs/rebuild.rst, runs/signoff.rst |
+| Release 1.0, `signoff run --release` on run N's database with SIGNOFF PASS (30 checks, 70 min 46 s) | runs/signoff.rst |
+| Hand-off views opened by `make handoff` on run N, with the clock and hold reports. Pad table and integration notes with the SDC exceptions, on run N | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
+| Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
-| A `make signoff` from an empty build folder at the signed-off flow | run M kept run L's stages to the ECO. A from-empty run takes about 4 h; one was started at a10af42 (run N, flow as at 54399a9) at the end of this record and had not finished | runs/rebuild.rst |
-| Release 1.0 (`signoff run --release` on the release database, a clean-clone rebuild at the release commit) | waits for the from-empty run above | |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
-| Delay cells | the tree stage keeps `dlygate4sd3`; chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
+| Delay cells | the tree stage keeps `dlygate4sd3`. Chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught, above the bars | doc/verification.rst |
 | The kit's extra DRC rules | left out, as sign-off does at over 10,000 cells | doc/integration.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
@@ -95,7 +96,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` with an empty HOME |
+| `bash .ci/run` | the test command, which runs `make ci` with an empty HOME |
 | `make ci` | model self-test, signoff lock, design, bench, coverage and mutants, flow to placement, `--early`, floorplan check, four-state reset simulation |
 | `make synth floorplan place cts route eco limits gds` | the flow, stage by stage, into build/kholm_ti; a stage runs only when the checksum of its inputs changed |
 | `make signoff` | the flow to GDS, the full sign-off run with its figures recorded in runs/signoff.csv, the own checks and the floorplan check |
