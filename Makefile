@@ -217,8 +217,12 @@ flow-check-fail: place
 	@echo "flow-check-fail: the check reported every planted fault"
 
 # hand-off pad list with bond order, from the placed database
-pad-list: place
-	$(ORFS) run RUN_SCRIPT=$(abspath scripts/pad_list.tcl) CHECK_ODB=$(PLACED) \
+# pad list with bond order, from the final database unless PAD_ODB names another database of
+# the build (3_place.odb has the same pads). It runs no stage.
+PAD_ODB ?= $(BUILD_DIR)/final.odb
+pad-list:
+	test -s $(PAD_ODB) || { echo "pad-list: $(PAD_ODB) is missing or empty"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/pad_list.tcl) CHECK_ODB=$(abspath $(PAD_ODB)) \
 		PAD_LIST_OUT=$(BUILD_DIR)/kholm_ti_pads.csv RUN_LOG_NAME_STEM=pad_list
 
 # pad table for the documents, from the pad list of the run that PAD_SOURCE names. PAD_CHECK is a

@@ -216,8 +216,9 @@ table that it sets. ``core_clk`` enters beside the top row's channel, midway bet
 band and the spine, so that the north and spine branches of its tree both start about 300 um
 from the pad.
 
-The hand-off pad list with bond order is written from the placed database by
-``scripts/pad_list.tcl`` (``make pad-list``, to ``build/kholm_ti/kholm_ti_pads.csv``). Bond 1 is
+The hand-off pad list with bond order is written from the final database by
+``scripts/pad_list.tcl`` (``make pad-list``, to ``build/kholm_ti/kholm_ti_pads.csv``). The placed
+database has the same pads (``make pad-list PAD_ODB=build/kholm_ti/3_place.odb``). Bond 1 is
 the northernmost pad of the west side, and the order runs counter-clockwise. The five reserved
 sites are bonds 84 to 88.
 

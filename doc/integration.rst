@@ -83,7 +83,7 @@ because its internal delays carry no derate, and should be used with that margin
      - ``kholm_ti_func.sdc``, ``kholm_ti_shift.sdc``, ``kholm_ti_capture.sdc``
 
 The pad list with bond order is a table of its own (Kholm-TI pad list). ``make pad-list`` writes it
-from the placed database to ``build/kholm_ti/kholm_ti_pads.csv``, and ``make pad-table`` turns that
+from the final database to ``build/kholm_ti/kholm_ti_pads.csv``, and ``make pad-table`` turns that
 file into the table.
 
 Pads and bonding

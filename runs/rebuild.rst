@@ -521,3 +521,11 @@ floorplan check passed. Its 97 sign-off figures equal run M's except the RTL sim
 time, its ``--record`` wrote ``runs/signoff.csv`` byte for byte as committed from run M, and the
 own checks printed the same lines as run M's. Run N is the from-empty build of the signed-off
 flow, and the release is built from it.
+
+After the run, ``make pad-list PLACED=build/kholm_ti/final.odb`` in run N's checkout (to write the
+pad list from the final database, which the target then did not do by itself) put ``PLACED`` into
+the stage settings, so synthesis, floorplan and placement ran again, and ``make gds`` without it ran
+them a third time (10 min). After the third, the tree stage and every later stage were kept on
+their checksums, which include ``3_place.odb``, so that placement gave run N's database byte for
+byte. The second placement was overwritten before it was compared. The ``pad-list`` target now reads the final database itself and runs no stage
+(``PAD_ODB``).

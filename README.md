@@ -16,8 +16,9 @@ capture at the slow, typical and fast corners, the die-area goal on the frozen o
 and with every own check passing. The release run (`signoff run --release`) on run N's database
 ended in SIGNOFF PASS with 30 checks under the release bars, with nothing open
 (runs/signoff.rst). Run N's database is **release 1.0**. Its design, constraints, flow and
-sign-off configuration are those of commit a10af42, and the commits after it change only
-README.md, doc/ and runs/, which no flow stage reads. Run N repeats run M, an earlier build of the
+sign-off configuration are those of commit a10af42. The commits after it change README.md, doc/
+and runs/, and the Makefile's `pad-list` target, which now reads the final database. No flow stage
+reads any of them. Run N repeats run M, an earlier build of the
 same flow, in every sign-off figure, own check, hand-off view and in the GDS (runs/rebuild.rst).
 
 ## Results
@@ -101,7 +102,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make synth floorplan place cts route eco limits gds` | the flow, stage by stage, into build/kholm_ti; a stage runs only when the checksum of its inputs changed |
 | `make signoff` | the flow to GDS, the full sign-off run with its figures recorded in runs/signoff.csv, the own checks and the floorplan check |
 | `make handoff` | the hand-off views, each opened by its integration tool, and the clock and hold reports, into build/kholm_ti/handoff |
-| `make pad-list`, `make pad-table` | the pad list with bond order, and its table in doc/pads.rst |
+| `make pad-list`, `make pad-table` | the pad list with bond order from the final database, and its table in doc/pads.rst |
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
