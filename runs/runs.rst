@@ -15,6 +15,15 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - release 1.0: ``signoff run --release`` at 73cffb0 on run N's database, every stage kept
+       on its checksum at that commit (``signoff``)
+     - sign-off under the release bars, SIGNOFF PASS, 30 checks, record compared 14 figures,
+       78 min 6 s
+     - +0.160 at sign-off
+     - +0.068 (slow), +0.044 (fast) at sign-off
+     - 0
+     - sign-off DRC 0
+     - as run N
    * - release run: ``signoff run --release`` at a10af42 on run N's database (``signoff``)
      - sign-off under the release bars, SIGNOFF PASS, 30 checks, record compared 14 figures,
        70 min 46 s

@@ -17,8 +17,9 @@ Frozen, rebuilt, levels and faults have nothing to judge, and record wrote the r
     PASS  slack        63 of 63 items passed, 325 s
     SIGNOFF PASS kholm_ti: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The release run, ``signoff run signoff/kholm_ti.toml --release -j 7 --out build/signoff/release``
-in the same checkout on run N's database, ran beside the recording run and took 70 min 46 s. It
+The first release run, ``signoff run signoff/kholm_ti.toml --release -j 7 --out
+build/signoff/release`` in the same checkout at a10af42 on run N's database, ran beside the
+recording run and took 70 min 46 s. It
 applied the release bars, under which nothing may be open, and ended in **SIGNOFF PASS** with 30
 checks. Record compared all 14 figures with ``runs/signoff.csv`` (16 of 16 items). As at every
 release over 10,000 cells, the kit's extra DRC rules were not run.
@@ -30,9 +31,23 @@ release over 10,000 cells, the kit's extra DRC rules were not run.
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS kholm_ti: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Of the 97 figures in ``report.json``, run N's and the release run's equal run M's except the RTL
-simulation's run time (30.4, 25.5 and 23.7 s). The own checks of run N's ``make signoff`` printed
-the same lines as run M's and all pass. The figures, worst paths and own checks of run M below
+The release run was made again at commit 73cffb0, release 1.0, in run N's checkout brought up to
+that commit. There ``make gds`` first kept every stage on its checksum (2 s), so the database is
+the one that a ``make signoff`` at 73cffb0 builds.
+``signoff run signoff/kholm_ti.toml --release -j 7 --out build/signoff/release_73cffb0`` took
+78 min 6 s, beside the CI run of the same commit, and ended in **SIGNOFF PASS** with 30 checks,
+record again comparing all 14 figures.
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 4680 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kholm_ti: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Of the 97 figures in ``report.json``, run N's and both release runs' equal run M's except the RTL
+simulation's run time (30.4 s for run M, 25.5 s for run N, 23.7 and 30.5 s for the release
+runs). The own checks of run N's ``make signoff`` printed the same lines as run M's and all
+pass. The figures, worst paths and own checks of run M below
 therefore stand for run N and the release.
 
 Sign-off of run M: SIGNOFF PASS

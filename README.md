@@ -10,16 +10,17 @@ core with 11 SRAMs and 40,039 standard cells after routing, seal ring and fill.
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring, from the GDS of run N, the release database">
 
-The chip is **signed off**. Run N, a `make signoff` in a clean clone at commit a10af42 from an
-empty build folder, ended in SIGNOFF PASS with 29 checks passing in the modes func, shift and
-capture at the slow, typical and fast corners, the die-area goal on the frozen outline among them,
-and with every own check passing. The release run (`signoff run --release`) on run N's database
-ended in SIGNOFF PASS with 30 checks under the release bars, with nothing open
-(runs/signoff.rst). Run N's database is **release 1.0**. Its design, constraints, flow and
-sign-off configuration are those of commit a10af42. The commits after it change README.md, doc/
-and runs/, and the Makefile's `pad-list` target, which now reads the final database. No flow stage
-reads any of them. Run N repeats run M, an earlier build of the
-same flow, in every sign-off figure, own check, hand-off view and in the GDS (runs/rebuild.rst).
+The chip is **signed off**, and **release 1.0 is commit 73cffb0**. Run N, a `make signoff` in a
+clean clone at commit a10af42 from an empty build folder, ended in SIGNOFF PASS with 29 checks
+passing in the modes func, shift and capture at the slow, typical and fast corners, the die-area
+goal on the frozen outline among them, and with every own check passing. The design, constraints,
+flow and sign-off configuration of 73cffb0 are those of a10af42. The commits between them change
+README.md, doc/ and runs/, and the Makefile's `pad-list` target, which now reads the final
+database. In run N's checkout at 73cffb0, `make gds` kept every stage on its checksum, and
+`signoff run --release` on that database ended in SIGNOFF PASS with 30 checks under the release
+bars, with nothing open (runs/signoff.rst). Run N repeats run M, an earlier build of the same
+flow, in every sign-off figure, own check and hand-off view, and in the GDS (runs/rebuild.rst).
+The commits after 73cffb0 change only README.md and runs/.
 
 ## Results
 
@@ -76,7 +77,7 @@ called for one. signoff/pending is empty.
 | Clock tree built to its target at the tree stage. The main route met 0.6 ns before any ECO, and the ECO delayed 11 leaves and trimmed none (run J 88 and 46) | runs/rebuild.rst |
 | Test clock mux buffered at the tree stage, residual hold step in the ECO, limits stage after the ECO | runs/rebuild.rst, runs/signoff.rst |
 | `make signoff` from an empty build folder at one commit with SIGNOFF PASS and every own check passing (run N at a10af42) | runs/rebuild.rst, runs/signoff.rst |
-| Release 1.0, `signoff run --release` on run N's database with SIGNOFF PASS (30 checks, 70 min 46 s) | runs/signoff.rst |
+| Release 1.0 at 73cffb0, `signoff run --release` on run N's database with SIGNOFF PASS (30 checks, 78 min 6 s, and 70 min 46 s at a10af42) | runs/signoff.rst |
 | Hand-off views opened by `make handoff` on run N, with the clock and hold reports. Pad table and integration notes with the SDC exceptions, on run N | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
 | Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
@@ -106,7 +107,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 11 min 34 s on 8 threads from a clean clone at commit 2db6165, beside a rebuild, and passed.
+`make ci` (`bash .ci/run`) took 17 min 31 s on 8 threads from a clean clone at commit 73cffb0, beside the release run, and passed.
 
 ## Layout of the repository
 
