@@ -183,14 +183,16 @@ stage-gds:
 		-rd keepout=$(BUILD_DIR)/keepout.txt -rd threads=$(NUM_CORES) -rd output=$(BUILD_DIR)/final.gds
 
 # sign-off of the routed chip, its figures recorded in runs/signoff.csv, then the project's own
-# checks and the floorplan check on the final database; every part runs, and the target fails
-# if any of them failed
+# checks and the floorplan check on the final database; then the release 1.1 ECO on that
+# database and its sign-off (eco/eco.mk). Every part runs, and the target fails if any of them
+# failed.
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k -f scripts/checks.mk checks || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_ODB=$(BUILD_DIR)/final.odb \
 	  RUN_LOG_NAME_STEM=check_floorplan_final || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # checks of the placed database
@@ -275,14 +277,19 @@ picture-routed:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# continuous integration: the model's self-test, the function checks, the flow through placement
-# with the early sign-off run and the floorplan check, and the four-state reset simulation
+# continuous integration: the model's self-test, the function checks, those of release 1.1 on
+# the patched copy, the flow through placement with the early sign-off run and the floorplan
+# check, and the four-state reset simulation
 ci:
 	python3 model/test_model.py
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 		--out build/signoff/ci_function
+	$(MAKE) eco-source
+	python3 $(ECO_SRC)/model/test_model.py
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_eco_function
 	$(MAKE) place
 	$(MAKE) early flow-check
 	scripts/xprop_sim.sh
 
 include flow/handoff.mk
+include eco/eco.mk
