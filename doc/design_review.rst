@@ -8,7 +8,9 @@ run that covers it. R1 to R12 come from the first reading of the plan, R13 to R1
 reading, and R18 to R22 from a reading of the floorplan change that buffers the nets across the
 bank rows in the channels and splits the core clock into branches (doc/floorplan.rst). R23 to R26
 come from a reading of the signed-off chip's records ahead of a rebuild from an empty folder, and
-R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-off views.
+R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-off views. R31 to
+R34 come from a reading of release 1.1, which adds the FIFO fill marks as an ECO on the release 1.0
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +270,50 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
      - medium
      - A limits stage after the ECO buffers every load pin over its slew limit beside the pin.
      - run M: one buffer, electrical 28 of 28, SIGNOFF PASS
+   * - R31
+     - An input-path reset in mid-traffic after 1,000,400 cells through the core-layer FIFO. The
+       reset clears the read pointer a cycle before the synchronized write pointer follows, so for
+       one or two core cycles the fill reads the old write pointer, 464, and ``FILL_MAX_CORE``
+       keeps a value that a 256-word FIFO cannot hold.
+     - high
+     - The load enables of both marks are gated with the input-path reset register, so the marks
+       hold while the reset is active. The synchronizer settles well before the reset ends.
+     - bench run ``test=reset_soft``, with both marks checked after an input-path reset in
+       mid-traffic
+   * - R32
+     - A single gate per nine-flop bank, as synthesis writes it, drives 9 flops, over the kit's
+       fanout limit of 8, and a gate on a late ``clk_core`` leaf would push the bank's clock
+       arrival out of the 0.6 ns skew window.
+     - medium
+     - Two gates per bank in the ECO, each driving at most 8 flops, tap an early leaf of the north
+       branch that has room.
+     - the ECO's run record (Release 1.1 ECO: fill high-water marks, section Clock) and the own
+       clock-tree check on the ECO's database
+   * - R33
+     - The change as first written bounded the difference between the write side's count and the
+       core-side fill by 7 words, 4 missed writes (three core periods at one write per 10 ns) and 3
+       missed reads, and took a mark of 249 as a possible overflow. The write side decides only at
+       its own clock edges, and a write 40 ns before such an edge has passed the synchronizer (the
+       10 ns crossing bound and two core periods, 32.9 ns). At most 3 writes are missed, so a mark
+       of 249 cannot go with an overflow.
+     - low
+     - The bound is 6 words (Kholm-TI interface, section Fill marks), and a dropped cell leaves a
+       mark of at least 250.
+     - the model's self-test (``test_fill_lag``) and the testbench's burst bounds use 6 words. The
+       bound itself rests on the derivation, since the testbench's crossings have no delay
+   * - R34
+     - With ``test_mode`` high and ``scan_en`` low, 1,000,400 cells pass the core-layer FIFO and
+       ``CTRL.SRST_IN`` is written. The test modes keep the soft reset out of the ``clk_rx``
+       domain, so the read pointer clears while the write pointer keeps its count of 464. When the
+       reset ends the fill reads 464 or more, and ``FILL_MAX_CORE`` takes it.
+     - low
+     - None. The test modes are not operating modes, and the FIFO's pointers are out of step after
+       such a reset in release 1.0 too. The specification states that the fill and the marks have
+       no meaning then until the next chip reset.
+     - none, since the testbench's ``test_mode`` run writes no soft reset
+
+The reading of release 1.1 also checked the following and found them to hold: the core-side fill
+never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not
+read gives a mark of 256, the conversion of the synchronized write pointer from Gray code to binary
+is exact, a write meeting a new largest fill gives the same value as either alone, and the change
+adds no crossing.

@@ -248,6 +248,10 @@ N_CH = 2 the registers of channels 2 and 3 do not exist. All registers reset to 
      - ``IRQ_ENABLE``
      - RW
      - 3:0, one per ``IRQ_STATUS`` bit
+   * - 0x07
+     - ``FILL_MAX_CORE``
+     - R, a write loads the fill
+     - 8:0 largest fill of the core-layer FIFO (section Fill marks)
    * - 0x08
      - ``QPSK_LEVEL``
      - RW
@@ -260,6 +264,10 @@ N_CH = 2 the registers of channels 2 and 3 do not exist. All registers reset to 
      - ``QAM_OUTER``
      - RW
      - 14:0
+   * - 0x0B
+     - ``FILL_MAX_ENH``
+     - R, a write loads the fill
+     - 8:0 largest fill of the enhanced-layer FIFO (section Fill marks)
    * - 0x0C
      - ``TBL_ADDR``
      - RW
@@ -307,6 +315,37 @@ N_CH = 2 the registers of channels 2 and 3 do not exist. All registers reset to 
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is high in the same position.
 
+Fill marks
+----------
+
+``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` show how close the core-layer and enhanced-layer FIFOs have
+come to an overflow. They are new in release 1.1. Release 1.0 lacks both, so a release 1.0 part
+reads 0 at 0x07 and 0x0B and ignores writes there. ``ID`` is the same in both releases, but a
+release 1.1 mark reads at least 1 once a cell has passed through its FIFO since the chip reset or
+the last write to the mark.
+
+The fill of a FIFO is the number of words in its SRAM as the core side sees it. It is the write
+pointer, as it arrives through the two-stage synchronizer, less the read pointer. It ranges from 0
+to 256 and is taken in every core cycle. Cells that wait in the read side's output registers (head,
+skid and the SRAM output) are not counted. Each mark holds the largest fill since the chip reset or
+since the last write to it. A write of any data sets the mark to the fill of the cycle in which the
+write takes effect. A read returns the mark as it was at the read snapshot, as for every register.
+The chip reset clears both marks to 0. They hold while the input-path reset is active and go on
+through the datapath reset (Kholm-TI specification, section Resets).
+
+The write side decides an overflow from its own count, the write pointer less the read pointer as
+it arrives through the write side's synchronizer. At every ``rx_clk`` edge this count exceeds the
+fill of the core cycle in which the edge falls by at most 6 words:
+
+* The core side can miss the writes of the three ``rx_clk`` edges before it, 10, 20 and 30 ns
+  earlier. A write 40 ns earlier has passed the synchronizer, because it reaches the first stage
+  within the crossing's bound of 10 ns and is through the second within two core periods (22.9 ns)
+  after that.
+* The write side can miss the reads launched in the last 30 ns, the same bound and two ``rx_clk``
+  periods. At one read per core cycle these are at most 3.
+
+A mark of M therefore means that the write side's count has not passed M + 6.
+
 Meeting requests
 ----------------
 
@@ -328,8 +367,18 @@ request meets a reset.
      - applies from the next cell that reaches the table read
    * - mode, gain or normalization write while the channel is enabled
      - applies from the next cell that reaches that unit, and no cell mixes two settings
-   * - cell arriving at a full FIFO
-     - dropped, and ``OVF_CORE`` or ``OVF_ENH`` is set
+   * - cell arriving at a full FIFO, whose write side counts 256 words
+     - dropped, and ``OVF_CORE`` or ``OVF_ENH`` is set, as in release 1.0. The write side compares
+       its write pointer in Gray code with the read pointer as synchronized to ``rx_clk``, which
+       lags behind the reads (section Fill marks), so the SRAM then holds 253 to 256 words. The
+       FIFO's mark reads 250 to 256
+   * - write to a fill mark and a new largest fill in one cycle
+     - the mark takes the fill of that cycle, which both requests give
+   * - input-path reset, and a write to a fill mark during it
+     - both marks hold while the reset is active. A write to a mark cannot arrive then at the SPI
+       timings above, because the next write takes effect more than 100 core cycles after the
+       write to ``CTRL`` that started the reset. At the register file's inputs the mark would hold
+       and the write would be lost
    * - cell arriving during the input-path reset
      - dropped, with no status bit
    * - overflow whose handshake has not reached the core when the input-path reset starts

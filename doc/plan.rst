@@ -7,7 +7,8 @@ and the OFDM modulator of a broadcast exciter. Cells enter on two input buses at
 core cycle, are mapped to constellation points, combined, written into a ping-pong pair of
 interleaver memories per channel, and leave on one output bus in a fixed slot schedule. The chip is
 built in IHP SG13G2 and runs at 87.5 MHz. Registers are set over SPI. The ports and registers are
-specified in the interface document (Kholm-TI interface).
+specified in the interface document (Kholm-TI interface). This edition describes release 1.1, which
+adds two FIFO fill registers to release 1.0 (section Releases).
 
 Parameters
 ----------
@@ -168,9 +169,18 @@ The other bits of the word are zero. A FIFO holds at least 256 cells.
      - 6
      - 10
 
-A cell that arrives while its FIFO is full is dropped and raises an overflow event. Overflow events
+The write side counts its FIFO full when the write pointer is 256 words ahead of the read pointer as
+it arrives through the write side's synchronizer. The two pointers are compared in Gray code. A
+cell that arrives while its FIFO is full is dropped and raises an overflow event. Overflow events
 reach the core domain through a request and acknowledge handshake (section Crossings), so that
 every overflow sets its interrupt status bit again after the host has cleared it.
+
+The read side keeps its own count of the words in the SRAM, the fill. It converts the synchronized
+write pointer from Gray code back to binary and subtracts the read pointer. The fill marks
+``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` record the largest fill of each FIFO, so that the host can
+read how close the input has come to an overflow. The fill's range, the marks' update rule and the
+largest difference between the fill and the write side's count are specified with the registers
+(Kholm-TI interface, section Fill marks).
 
 Layer alignment
 ~~~~~~~~~~~~~~~
@@ -454,6 +464,15 @@ discards cells, and the output bus shows ``txd_valid`` low. Either soft reset di
 written block of every channel, so the first TI block after it starts on an FEC-block start. The
 datapath reset also ends the read-out of finished blocks and reloads every seed register.
 
+The fill marks are cleared to 0 by the chip reset alone. They hold their values while the
+input-path reset is active. That reset clears the read pointer one core cycle before the
+synchronized write pointer follows, and for one or two cycles the difference of the two is no fill
+but the write pointer from before the reset, up to 511. The datapath reset does not touch the
+FIFOs, and the marks go on recording through it. In the test modes the input-path reset is kept
+out of the ``clk_rx`` domain and clears only the read side. After such a reset the two pointers
+are out of step, as in release 1.0, and the fill and the marks have no meaning until the next chip
+reset.
+
 The SPI slave's bit counter and shift register are reset asynchronously while ``rst_n`` is low or
 ``spi_cs_n`` is high, and released while ``spi_sclk`` is low. The write holding register and the
 request toggles are cleared only by ``rst_n``. The host must wait 100 ns after ``rst_n`` rises before
@@ -546,3 +565,19 @@ The core holds the cells and macros at 53% of its area less the keep-out, with a
 
 The pad list by side, the floorplan and the power grid are in the floorplan document (Kholm-TI
 floorplan).
+
+Releases
+--------
+
+Release 1.0 is the signed-off chip. Release 1.1 adds ``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` as a
+functional ECO on the release 1.0 layout. Nothing else differs. The pins, the other registers and
+the interface timing are those of release 1.0. A release 1.0 part lacks both registers and reads 0
+at their addresses.
+
+In the RTL each mark is a bank of nine registers behind its own clock gate (``kh_clkgate``), like
+every other register bank. A mark loads the fill when it is written or when the fill exceeds it,
+and never while the input-path reset register is set. In the layout the gate of each bank is split
+into two gates of at most eight registers, because the kit's Liberty sets a fanout limit of 8.
+Both tap an early leaf of the north branch of ``clk_core`` that has room, so that the banks are
+clocked within the skew limit of the frozen tree. The ECO adds no crossing, because the fill is
+computed in the core domain from the write pointer after its synchronizer.
