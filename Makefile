@@ -182,17 +182,26 @@ stage-gds:
 		klayout -n sg13g2 -zz -r flow/chip_gds.py -rd input=$(BUILD_DIR)/6_final.gds \
 		-rd keepout=$(BUILD_DIR)/keepout.txt -rd threads=$(NUM_CORES) -rd output=$(BUILD_DIR)/final.gds
 
-# sign-off of the routed chip, its figures recorded in runs/signoff.csv, then the project's own
-# checks and the floorplan check on the final database; then the release 1.1 ECO on that
-# database and its sign-off (eco/eco.mk). Every part runs, and the target fails if any of them
-# failed.
+# Sign-off of both releases, side by side: release 1.0's routed chip and then release 1.1's ECO on
+# its database (eco/eco.mk). Each records its figures in runs/signoff.csv and runs the project's
+# own checks and the floorplan check on its final database. Both parts run, their logs follow,
+# and the target fails if either failed.
+.PHONY: signoff-1.0
 signoff: gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 > $(BUILD_DIR)/signoff.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > $(BUILD_DIR)/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD_DIR)/signoff.log $(BUILD_DIR)/signoff_eco.log; \
+	exit $$status
+
+signoff-1.0: gds
 	status=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k -f scripts/checks.mk checks || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_ODB=$(BUILD_DIR)/final.odb \
 	  RUN_LOG_NAME_STEM=check_floorplan_final || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # checks of the placed database

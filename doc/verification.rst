@@ -139,3 +139,79 @@ The collision of a table write with the mapper's read is hit by timing from the 
 times in 24 writes, but the cell at the collision cannot be told from one that was mapped one cycle
 earlier. The 16-cycle soft resets cannot be read back as active over SPI at the interface's timing.
 A loss of whole FEC blocks in one layer that keeps the tags in step cannot be detected by design.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the fill marks ``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` as an ECO. The testbench
+and the model of release 1.1 are those of release 1.0 with ``eco/tb.patch`` and
+``eco/model.patch`` applied (``make eco-source`` writes the patched copy), and sign-off runs them
+through ``signoff/kholm_ti_eco.toml``. The mark checks sit in the existing runs, since the bench
+may have twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks of the marks
+   * - ``workload``
+     - both marks after full-rate traffic, between 1 and 256
+   * - ``overflow``
+     - 0 after the chip reset, 256 for a FIFO filled while the aligner holds it with no cell lost,
+       256 at an overflow of either FIFO and of both, a write reloading the fill of an empty FIFO
+       and a read right after it, the marks through the input-path reset with a full FIFO
+   * - ``registers``
+     - exact marks of a FIFO held with a known number of words, a burst against a held FIFO
+       within bounds from the burst's length, a read snapshot of a rising fill, a write meeting a
+       new largest fill, and the marks in the register sweeps
+   * - ``reset_soft``
+     - both marks read after an input-path reset in mid-block and in a burst, within bounds from
+       the words written, and unchanged across the datapath reset while a FIFO fills
+   * - ``reset_chip``
+     - both marks 0 after ``rst_n``, from known non-zero values
+
+Every read of 0x07 or 0x0B also checks that bits 15:9 are 0. Bounds are derived from the
+testbench's own traffic: a held FIFO holds the words written less the three in its output
+registers, and a burst's fill is bounded by the words written, the reads possible in its span and
+the 6-word lag of the interface specification (section Fill marks). ``model/test_model.py`` of
+the patched copy adds ``test_fill_marks`` and ``test_fill_lag``. Each new check was seen to fail
+on a copy of the RTL with one fault, none of which is committed: marks that do not hold during
+the input-path reset (``reset_soft`` reads 468 against 52 to 63), a write that does not reload
+the mark, a mark that the chip reset does not clear, and the two addresses swapped. Nine more
+faulty copies of the new logic were run: a lost read bit 8, two wrong Gray-to-binary conversions,
+a lost bit 0 of the fill, a wrong write decode, the load gated by the datapath reset, bits 15:9
+set, and the enhanced mark compared with the core mark were each caught by at least one run. The
+comparison ``>`` changed to ``>=`` gives the same marks and was not caught.
+
+The figures below are from this run on the patches of commit a09a06b::
+
+    signoff run signoff/kholm_ti_eco.toml --only design,bench,coverage,mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - result
+     - bar
+   * - runs passing
+     - 12 of 12
+     - all
+   * - line coverage
+     - 100% (756 of 756)
+     - 90%
+   * - branch coverage
+     - 100% (319 of 319)
+     - 90%
+   * - mutants caught, all modules
+     - 29 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 14 of 20
+   * - simulation time of all runs
+     - 20.0 s
+     - 40 s
+
+The three survivors are those of release 1.0. The two mutants drawn in the new logic, each load
+enable of a mark stuck at 0, are caught by the ``overflow`` run. No mutant was drawn in the fill
+computation of ``kh_cdc_fifo``.

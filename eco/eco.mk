@@ -41,7 +41,7 @@ ECO_START_SPEF = $(BUILD_DIR)/5_8_eco_limits_out
 ECO_CHANGED ?= ^u_core\.u_regfile\.snapshot\\\[[0-8]\\\]
 ECO_LEAF    ?= ^clknet_leaf_[0-9]+_clk_core_north_branch_net$$
 
-INPUTS_eco_synth   = $(FLOW_COMMON) design.json flow/design_files.tcl $(RTL_FILES) $(ECO_PATCHES) eco/design_json.py
+INPUTS_eco_synth   = $(FLOW_COMMON) design.json flow/design_files.tcl $(RTL_FILES) eco/rtl.patch eco/design_json.py
 INPUTS_eco_patch   = $(FLOW_COMMON) $(STAMP_DIR)/gds $(ECO_STAMPS)/eco_synth eco/fill_marks_patch.py \
 	flow/wire_rc.tcl
 INPUTS_eco_closure = $(FLOW_COMMON) $(ECO_DIR)/5_0_patch.odb $(ECO_DIR)/5_0_patch_nets.txt flow/eco.tcl \

@@ -197,6 +197,41 @@ for name in sorted(masters):
 for unit in sorted({u for u in units.values() if u}):
     print(f"  cells on {unit} alone: {sum(1 for u in units.values() if u == unit)}")
 
+# Setup slack of the start nets that the cones read, and of their buffered copies, before the
+# patch touches them: a net on a path with little slack takes its new loads behind a tap.
+tcl("read_sdc $::env(ECO_SDC)")
+tcl("set_propagated_clock [all_clocks]")
+tcl("source $::env(ECO_WIRE_RC)")
+tcl("estimate_parasitics -placement")
+for corner in ("slow", "fast"):
+    tcl(f"read_spef -corner {corner} {env['ECO_SPEF_STEM']}_{corner}.spef")
+tcl("report_worst_slack -max")
+timing = openroad.Timing(design)
+
+
+def setup_slack(pin):
+    """Worst setup slack through a pin, in ns (the timer gives seconds)."""
+    return 1e9 * min(timing.getPinSlack(pin, edge, timing.Max) for edge in (timing.Rise, timing.Fall))
+
+
+start_slack = {}
+for name, leaf in leaves.items():
+    if leaf[0] != "pin":
+        continue
+    inst = start_register(leaf[1])
+    if inst is None or inst.findITerm(leaf[2]).getNet() is None:
+        continue
+    tree = [inst.findITerm(leaf[2]).getNet()]
+    for current in tree:
+        for pin in loads(current):
+            if is_buffer(pin.getInst()) and pin.getInst().findITerm("X").getNet() is not None:
+                tree.append(pin.getInst().findITerm("X").getNet())
+    for net in tree:
+        start_slack[net.getName()] = setup_slack(driver(net))
+critical_count = sum(1 for value in start_slack.values() if value < 1.0)
+print(f"ECO patch: leaf tree slack from {min(start_slack.values()):.3f} to {max(start_slack.values()):.3f} ns")
+print(f"ECO patch: {len(start_slack)} start nets in the cones' leaf trees, {critical_count} with under 1.0 ns of setup slack")
+
 # the old cones of the changed registers, for the dead-gate count
 old_d_nets = []
 for synth_inst in changed_registers:
@@ -410,9 +445,31 @@ for unit in ("u_core.u_fifo_core", "u_core.u_fifo_enh"):
     for name, cell_unit in units.items():
         if cell_unit == unit:
             anchors[copies[name].getName()] = point
+# The marks sit beside their FIFOs, with the fill and the comparison, and only their outputs and
+# the write decode cross to the register file: the gates' enables then start and end on the
+# FIFO's side. A mark flop belongs to the FIFO whose fill its data cone reads, a gate to its flops.
+fifo_centre = {unit: group_centre(re.escape(unit) + r"\.(read_pointer|u_sync_write_gray)")
+               for unit in ("u_core.u_fifo_core", "u_core.u_fifo_enh")}
+register_unit = {}
+for synth_inst in new_registers:
+    pin = synth_inst.findITerm("D")
+    if pin is None:
+        continue
+    source = driver(resolve(pin.getNet()))
+    found = leaves_of(source.getInst(), set()) if source is not None and not is_sequential(source.getInst()) else set()
+    register_unit[synth_inst.getName()] = unit_of(found)
+for synth_inst in new_registers:
+    pin = synth_inst.findITerm("GCLK")
+    if pin is None:
+        continue
+    flop_units = {register_unit.get(load.getInst().getName()) for load in loads(pin.getNet())}
+    register_unit[synth_inst.getName()] = flop_units.pop() if len(flop_units) == 1 else None
+for name, unit in register_unit.items():
+    if unit is None:
+        raise RuntimeError(f"{name} belongs to neither FIFO")
+    anchors[created[name].getName()] = fifo_centre[unit]
+    print(f"ECO patch: {name} beside {unit}")
 read_side = group_centre(r"u_core\.u_regfile\.snapshot")
-for inst in created.values():
-    anchors[inst.getName()] = read_side
 
 position = {inst.getName(): anchors.get(inst.getName(), read_side) for inst in new_cells}
 links = {}
@@ -714,12 +771,21 @@ with open(env["ECO_CHAINS_OUT"], "w") as stream:
     for chain in sorted(length):
         stream.write(f"chain {chain} length {length[chain]}\n")
 
+# timing with the start nets' extraction and the new nets estimated
+tcl("estimate_parasitics -placement")
+for corner in ("slow", "fast"):
+    tcl(f"read_spef -corner {corner} {env['ECO_SPEF_STEM']}_{corner}.spef")
+tcl("report_worst_slack -max")
+
 # The repairs can neither buffer in front of a start cell's pin nor split a start net whose
 # loads are start cells. A start net that new pins join takes them behind one buffer beside
 # its own pin nearest to them, unless they lie within TAP_REACH of its pins and within its
 # fanout; a start pin on a new net gets a buffer of its own beside it.
 TAP_MASTER = db.findMaster("sg13g2_buf_2")
 TAP_REACH = 150.0
+# a start net on a path with less setup slack than this takes its new loads behind a tap beside
+# its driver, so that they add one buffer's input to it
+CRITICAL_SLACK = 1.0
 SCAN_DELAY = db.findMaster("sg13g2_dlygate4sd3_1")
 taps = []
 
@@ -739,6 +805,7 @@ def nearest(points, here):
     return min(points, key=lambda point: abs(point[0] - here[0]) + abs(point[1] - here[1]))
 
 
+critical_taps = 0
 boundary = {}
 for inst in list(new_cells):
     for pin in inst.getITerms():
@@ -770,27 +837,25 @@ for name in sorted(boundary):
     old_points = [centre(pin.getInst()) for pin in old_loads + [source]]
     reach = max(um(min(abs(centre(pin.getInst())[0] - q[0]) + abs(centre(pin.getInst())[1] - q[1])
                        for q in old_points)) for pin in new_loads)
-    if len(old_loads) + len(new_loads) <= FANOUT_LIMIT and reach <= TAP_REACH:
+    critical = start_slack.get(net.getName(), CRITICAL_SLACK) < CRITICAL_SLACK
+    if len(old_loads) + len(new_loads) <= FANOUT_LIMIT and reach <= TAP_REACH and not critical:
         continue
     points = [centre(pin.getInst()) for pin in new_loads]
     middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    if critical:
+        old_points = [centre(source.getInst())]
+        critical_taps += 1
     branch = new_net(f"{NET_STEM}tap_{len(taps)}")
     for pin in new_loads:
         pin.disconnect()
         pin.connect(branch)
     add_buffer(f"{CELL_STEM}tap_buffer_{len(taps)}", net, branch, nearest(old_points, middle))
 legalise(taps)
-print(f"ECO patch: {len(taps)} buffers between start nets and new pins")
+print(f"ECO patch: {len(taps)} buffers between start nets and new pins, {critical_taps} of them "
+      f"beside the driver of a net with under {CRITICAL_SLACK} ns of setup slack")
 
 # Delay cells by the clock's arrival at slow: each gate's flops as near the middle of the
 # clk_core registers' spread as the three delay cells allow. Start nets keep their extraction.
-tcl("read_sdc $::env(ECO_SDC)")
-tcl("set_propagated_clock [all_clocks]")
-tcl("source $::env(ECO_WIRE_RC)")
-tcl("estimate_parasitics -placement")
-for corner in ("slow", "fast"):
-    tcl(f"read_spef -corner {corner} {env['ECO_SPEF_STEM']}_{corner}.spef")
-tcl("report_worst_slack -max")
 tcl("""proc ::eco_arrivals { names } {
   set values {}
   foreach name $names {

@@ -6,13 +6,16 @@ release 1.0's final database (run N, ``build/kholm_ti/final.odb``). The RTL chan
 ``eco/rtl.patch``. Release 1.0 has no spare cells, so this is an all-layer ECO: new cells take
 free sites, and every net that the patch makes or changes is routed again on all signal layers.
 The stages are ``eco-synth``, ``eco-patch``, ``eco-closure`` and ``eco-gds`` in ``eco/eco.mk``.
+The closure runs release 1.0's ECO passes (``flow/eco.tcl`` functional, test and functional again,
+then ``flow/eco_limits.tcl``) on the patched database, in which the patch has marked every start
+cell and every net that it left alone as do-not-touch.
 
 Plan
 ----
 
-The plan was derived from the netlists (``make eco-plan``) and from a trial of the patch stage's
-placement on run N's database, before the first closure run. The figures below are those of the
-patch stage's log.
+The plan was derived from the netlists (``make eco-plan``) and from the patch stage's log on run
+N's database, before the closure of the second attempt. The first attempt, which placed the marks
+at the register file, is described further down.
 
 Registers. The patched synthesis has 18 new flops (``u_core.u_regfile.fill_max_core[8:0]`` and
 ``fill_max_enh[8:0]``) and their two clock gates. The read snapshot's bits 8:0
@@ -31,50 +34,70 @@ conversion and the subtraction). The other 401 are the comparators, the write de
 read multiplexer. Once ``snapshot[8:0]`` take their new cones, 290 gates of the old cones drive
 nothing and are removed.
 
-Places. Each new gate goes to the mean of its nets' other pins, over 200 sweeps. The FIFOs' own
-gates are drawn to their FIFO's read pointer and write-pointer synchronizer, and the new
-registers and gates to the read snapshot's flops, since the north branch's leaves lie there.
-Legalization runs with every start cell locked. The 11 nets that leave the FIFOs' own logic for
-the register file are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - from
-     - nets of the patched synthesis
-   * - ``u_core.u_fifo_core``
-     - ``u_core.core_fill[0]``, ``u_core.core_fill[1]``, ``_09357_``, ``_09369_``, ``_09371_``
-   * - ``u_core.u_fifo_enh``
-     - ``u_core.enh_fill[0]``, ``u_core.enh_fill[1]``, ``u_core.enh_fill[3]``, ``_03024_``,
-       ``_03026_``, ``_22437_``
-
-The FIFOs lie about 1.6 mm west of the register file, so these nets and the mark flops' outputs
-span the north band.
+Places. Each new gate goes to the mean of its nets' other pins, over 200 sweeps, and
+legalization runs with every start cell locked. The FIFOs' own gates are drawn to their FIFO's
+read pointer and write-pointer synchronizer, and so are each FIFO's nine mark flops and their
+gates, so that the fill, the comparison and the gate's enable stay on the FIFO's side. What
+crosses the 1.0 to 1.8 mm from the FIFOs to the register file is then the 18 mark outputs, which
+feed the read multiplexer, and the write decode and the input-path reset, which feed the gates'
+enables.
 
 Clock. Each bank of nine flops is split between two gates of 5 and 4 flops, because the kit's
-Liberty sets a fanout limit of 8. The four gates tap ``clknet_leaf_9_clk_core_north_branch_net``,
-which had 4 loads and is 86 um from the gates' centre, so it ends with 8. A gate on a leaf alone
-clocks its flops about 1.2 ns before the rest of clk_core, so each gate drives its flops through
-two ``sg13g2_dlygate4sd3_1`` cells, as the tree stage's gated banks do. The patch stage's
-estimate at slow puts the new flops at 3.231 to 3.248 ns against 3.289 to 3.555 ns for the
-other clk_core flops (spread 0.323 ns, limit 0.6 ns).
+Liberty sets a fanout limit of 8. The four gates tap ``clknet_leaf_0_clk_core_north_branch_net``,
+a north branch leaf near the enhanced-layer FIFO that the tree left without loads, 279 um from
+the gates' centre. A gate on a leaf alone clocks its flops about 1.2 ns before the rest of
+clk_core, so each gate drives its flops through two ``sg13g2_dlygate4sd3_1`` cells, as the tree
+stage's gated banks do. The patch stage's estimate at slow puts the new flops at 3.381 to 3.398 ns,
+inside the 3.289 to 3.555 ns of the other clk_core flops (spread 0.265 ns, limit 0.6 ns).
 
 Scan. The 18 flops join the chains so that every chain ends within one flop of the others
 (498 seven times and 499 before, 501 three times and 500 five times after). Each chain takes its
 share at the link between two clk_core flops nearest to them, so no lockup latch is added. The
-splices lie 77 to 830 um from the new flops.
+splices of chains 0 and 1 lie within 380 um, those of chains 2 to 7 1.3 to 1.8 mm away, since the
+chains are strips from west to east.
 
 Buffers at the boundary. The repairs can neither insert a cell in front of a start cell's pin
 nor split a start net whose loads are start cells (``repair_design`` stopped on RSZ-3006 at
 ``net4607``, a reset net with 8 start loads that the patch had given a ninth). The patch therefore
 joins new pins to a start net behind one ``sg13g2_buf_2`` beside the start net's pin nearest to
 them, unless they lie within 150 um and within the fanout limit, and gives each start pin on a
-new net a buffer of its own. A scan pin's buffer is a ``sg13g2_dlygate4sd3_1``, because a new
-flop clocks up to 0.3 ns before the next flop of its chain. The patch adds 68 such cells.
+new net a buffer of its own. A start net on a path with under 1.0 ns of setup slack (31 of the
+616 nets in the leaves' buffer trees, from 0.160 ns) takes its new loads behind a buffer beside
+its driver, so that they add one buffer's input to it. A scan pin's buffer is a
+``sg13g2_dlygate4sd3_1``, because a new flop can clock up to 0.3 ns before the next flop of its
+chain. The patch adds 91 such cells, 9 of them beside the driver of a critical net.
 
-Counts. The patch adds 606 cells (508 cone gates, 18 flops, 4 gates, 8 delay cells and 68
-boundary buffers) and removes 290. For the closure, 102 touched nets reach over 200 um, with
-31,024 um beyond that, which at one buffer per 200 um gives about 156 repair buffers, and each
+Counts. The patch adds 629 cells (508 cone gates, 18 flops, 4 gates, 8 delay cells and 91
+boundary buffers) and removes 290. For the closure, 140 touched nets reach over 200 um, with
+45,122 um beyond that, which at one buffer per 200 um gives about 226 repair buffers, and each
 new flop may take a hold cell at its data and scan pins (36). The goals in
-``signoff/kholm_ti_eco.toml`` are therefore at most 798 cells added, at most 290 removed and
+``signoff/kholm_ti_eco.toml`` are therefore at most 891 cells added, at most 290 removed and
 none moved.
+
+First attempt
+-------------
+
+The first attempt drew the mark flops and their gates to the read snapshot's flops, on
+``clknet_leaf_9_clk_core_north_branch_net`` beside the register file, and joined new pins to
+start nets directly within 150 um whatever their slack. Its patch added 606 cells (68 boundary
+buffers) and the closure about 120 more. The functional pass stopped twice before it ran
+through: on RSZ-3006 (a ninth load on a start reset net, fixed by the boundary buffers) and on
+RSZ-3009, where ``repair_timing -hold`` tried to buffer release 1.0's own endpoint
+``u_core.u_regfile.g_channel[1].seed[2]/SCD`` at 0.031 ns behind do-not-touch cells, with the
+1.0 margin of 0.05 ns. The closure's hold margin is 0.02 ns since.
+
+Once routed and extracted, the last functional pass read setup at slow of +0.05 ns, against
++0.16 ns in release 1.0's last pass:
+
+.. code-block:: text
+
+   eco_fill_gate_3/GATE            +0.052 ns  from u_core.u_fifo_enh.u_sync_write_gray.stage2[8]
+   u_core.u_regfile.u_gate_fill_max_enh.u_cell/GATE   +0.054 ns
+   ...addrgen.read_word[10]/D      +0.070 ns  from u_core.u_regfile.g_channel[0].nr[3] (1.0: +0.160)
+
+Two causes were read from the paths. The gates' enables ran from the FIFOs' synchronizers
+through the conversion, the subtraction and the comparison, then 1.6 mm to the gates at the
+register file, which are clocked at their leaf 1.6 ns before the launching flops. And the new
+read multiplexer's loads on ``nr[3]`` slowed release 1.0's critical path by 0.09 ns. The second
+attempt keeps the marks at their FIFOs and taps critical start nets at their drivers. The first
+attempt's database was carried to its GDS but not signed off.

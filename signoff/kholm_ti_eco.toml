@@ -157,7 +157,7 @@ max = 290
 
 [[goal]]
 figure = "cells_added"
-max = 798
+max = 891
 
 [[goal]]
 figure = "nets_rerouted"
