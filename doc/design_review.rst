@@ -285,9 +285,9 @@ layout.
        fanout limit of 8, and a gate on a late ``clk_core`` leaf would push the bank's clock
        arrival out of the 0.6 ns skew window.
      - medium
-     - Two gates per bank in the ECO, each driving at most 8 flops, tap an early leaf of the north
-       branch that has room.
-     - the ECO's run record (Release 1.1 ECO: fill high-water marks, section Clock) and the own
+     - Two gates per bank in the ECO, each driving at most 8 flops through a buffer, take a north
+       branch leaf that has room through two delay cells, which bring the banks into the window.
+     - the ECO's run record (Release 1.1 ECO: fill high-water marks, section Plan) and the own
        clock-tree check on the ECO's database
    * - R33
      - The change as first written bounded the difference between the write side's count and the

@@ -578,6 +578,8 @@ In the RTL each mark is a bank of nine registers behind its own clock gate (``kh
 every other register bank. A mark loads the fill when it is written or when the fill exceeds it,
 and never while the input-path reset register is set. In the layout the gate of each bank is split
 into two gates of at most eight registers, because the kit's Liberty sets a fanout limit of 8.
-Both tap an early leaf of the north branch of ``clk_core`` that has room, so that the banks are
-clocked within the skew limit of the frozen tree. The ECO adds no crossing, because the fill is
+The four gates take their clock from a leaf of the north branch of ``clk_core`` that has room,
+through two delay cells each, and drive their registers through a buffer, so that the banks are
+clocked within the skew limit of the frozen tree and each gate's enable is timed against a clock
+near that of the registers that launch it. The ECO adds no crossing, because the fill is
 computed in the core domain from the write pointer after its synchronizer.

@@ -43,7 +43,7 @@ ECO_LEAF    ?= ^clknet_leaf_[0-9]+_clk_core_north_branch_net$$
 
 INPUTS_eco_synth   = $(FLOW_COMMON) design.json flow/design_files.tcl $(RTL_FILES) eco/rtl.patch eco/design_json.py
 INPUTS_eco_patch   = $(FLOW_COMMON) $(STAMP_DIR)/gds $(ECO_STAMPS)/eco_synth eco/fill_marks_patch.py \
-	flow/wire_rc.tcl
+	flow/wire_rc.tcl flow/spef_drop.py
 INPUTS_eco_closure = $(FLOW_COMMON) $(ECO_DIR)/5_0_patch.odb $(ECO_DIR)/5_0_patch_nets.txt flow/eco.tcl \
 	flow/eco_extract.tcl flow/eco_limits.tcl flow/port_pins.tcl flow/supplies.tcl flow/scan.tcl flow/route_pre.tcl \
 	flow/fastroute.tcl flow/channel_buffers.tcl flow/route_post.tcl flow/clock_procs.tcl flow/flow_test.sdc \
@@ -63,6 +63,7 @@ stage-eco_synth: eco-source
 ECO_PATCH_RUN = $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/fill_marks_patch.py) \
 	ECO_START=$(BUILD_DIR)/final.odb ECO_SYNTH=$(ECO_DIR)/1_synth.odb 'ECO_CHANGED=$(ECO_CHANGED)' \
 	'ECO_LEAF=$(ECO_LEAF)' ECO_SDC=$(abspath flow/flow.sdc) ECO_WIRE_RC=$(abspath flow/wire_rc.tcl) \
+	ECO_SPEF_DROP=$(abspath flow/spef_drop.py) \
 	ECO_SPEF_STEM=$(ECO_START_SPEF)
 
 # the plan's figures, from the netlists alone; it writes nothing
@@ -147,3 +148,13 @@ eco-signoff: eco-gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_ODB=$(ECO_DIR)/final.odb \
 	  RUN_LOG_NAME_STEM=check_floorplan_final || status=1; \
 	exit $$status
+
+# Release 1.1's hand-off views, opened and checked as release 1.0's against the ECO's sign-off
+# run, and its pad list, which must equal release 1.0's, since the ECO keeps every port and pin.
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) HANDOFF_SIGNOFF=$(abspath build/signoff/kholm_ti_eco)
+	$(MAKE) --no-print-directory pad-list BUILD=$(ECO_BUILD)
+	test -s $(BUILD_DIR)/kholm_ti_pads.csv || $(MAKE) --no-print-directory pad-list
+	cmp $(ECO_DIR)/kholm_ti_pads.csv $(BUILD_DIR)/kholm_ti_pads.csv
+	@echo "eco-handoff: the pad list equals release 1.0's"

@@ -565,12 +565,16 @@ for inst in new_cells:
         touched.add(best.getName())
 print(f"ECO patch: {rebound} pins moved to nearer nets of their buffered trees")
 
-# Clock gates. A bank over the Liberty fanout limit gets a second gate on the same enable, and
-# every gate drives its flops through one delay cell, as the gated banks of the tree stage do,
-# since a gate on a leaf alone clocks its flops about a nanosecond before the rest of clk_core.
+# Clock gates. A bank over the Liberty fanout limit gets a second gate on the same enable. A
+# gate on a leaf alone clocks its flops about 1.2 ns before the rest of clk_core, so each gate
+# takes its clock from the leaf through one or two delay cells, and drives its flops through a
+# buffer, as the gated banks of the tree stage end. The delay goes ahead of the gate, so that the
+# gate's enable, which runs through the fill and the comparison, is checked against a clock near
+# that of the flops that launch it.
+CLOCK_BUFFER = db.findMaster("sg13g2_buf_8")
 gates = [inst for inst in created.values() if "lgcp" in master_name(inst)]
 clock_cells = []
-delay_of = {}
+clock_buffers = []
 for gate in gates:
     net = gate.findITerm("GCLK").getNet()
     flops = sorted([pin.getInst() for pin in loads(net)], key=lambda inst: centre(inst)[0])
@@ -580,30 +584,35 @@ for gate in gates:
     size = -(-len(flops) // count)
     for index in range(count):
         group = flops[index * size:(index + 1) * size]
+        number = len(clock_cells)
         if index == 0:
             group_gate = gate
         else:
-            group_gate = odb.dbInst.create(block, gate.getMaster(), f"{CELL_STEM}gate_{len(clock_cells)}")
+            group_gate = odb.dbInst.create(block, gate.getMaster(), f"{CELL_STEM}gate_{number}")
             for pin_name in ("GATE", "SCE"):
                 group_gate.findITerm(pin_name).connect(gate.findITerm(pin_name).getNet())
-            group_gate.findITerm("GCLK").connect(new_net(f"{NET_STEM}gclk_{len(clock_cells)}"))
+            group_gate.findITerm("GCLK").connect(new_net(f"{NET_STEM}gclk_{number}"))
             new_cells.append(group_gate)
             new_names.add(group_gate.getName())
-        delay = odb.dbInst.create(block, db.findMaster(DELAY_CELLS[0]), f"{CELL_STEM}clock_delay_{len(clock_cells)}")
-        delay.findITerm("A").connect(group_gate.findITerm("GCLK").getNet())
-        delayed = new_net(f"{NET_STEM}clock_{len(clock_cells)}")
-        delay.findITerm("X").connect(delayed)
+        buffer = odb.dbInst.create(block, CLOCK_BUFFER, f"{CELL_STEM}clock_buffer_{number}")
+        buffer.findITerm("A").connect(group_gate.findITerm("GCLK").getNet())
+        clocked = new_net(f"{NET_STEM}clock_{number}")
+        buffer.findITerm("X").connect(clocked)
         for flop in group:
-            flop.findITerm("CLK").connect(delayed)
+            flop.findITerm("CLK").connect(clocked)
+        delay = odb.dbInst.create(block, db.findMaster(DELAY_CELLS[0]), f"{CELL_STEM}clock_delay_{number}")
+        delay.findITerm("X").connect(new_net(f"{NET_STEM}gate_clock_{number}"))
+        group_gate.findITerm("CLK").connect(delay.findITerm("X").getNet())
         points = [centre(flop) for flop in group]
         middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        for inst in (group_gate, delay):
+        for inst in (group_gate, delay, buffer):
             position[inst.getName()] = middle
-        new_cells.append(delay)
-        new_names.add(delay.getName())
+            if inst.getName() not in new_names:
+                new_cells.append(inst)
+                new_names.add(inst.getName())
         clock_cells.append((group_gate, delay, group))
-        delay_of[delay.getName()] = group
-legalise([cell for entry in clock_cells for cell in entry[:2]])
+        clock_buffers.append(buffer)
+legalise([cell for entry in clock_cells for cell in entry[:2]] + clock_buffers)
 
 # the leaf: a north branch leaf with room for every new gate, nearest to them
 leaf_pattern = re.compile(env["ECO_LEAF"])
@@ -624,7 +633,7 @@ leaf = candidates[0][2]
 print(f"ECO patch: {len(clock_cells)} gates on {leaf.getName()} ({len(loads(leaf))} loads before), "
       f"{um(candidates[0][0]):.1f} um from the gates' centre")
 for gate, delay, group in clock_cells:
-    gate.findITerm("CLK").connect(leaf)
+    delay.findITerm("A").connect(leaf)
 
 
 # scan chains, walked from their scan-in pads through buffers and lockup latches
@@ -771,10 +780,22 @@ with open(env["ECO_CHAINS_OUT"], "w") as stream:
     for chain in sorted(length):
         stream.write(f"chain {chain} length {length[chain]}\n")
 
-# timing with the start nets' extraction and the new nets estimated
+# Timing with the extraction of the start nets that the patch left alone; the nets that it made or
+# joined, the leaf among them, are estimated.
+stale = set()
+for inst in new_cells:
+    for pin in inst.getITerms():
+        net = pin.getNet()
+        if net is not None and not net.isSpecial() and not net.getName().startswith(NET_STEM):
+            stale.add(net.getName())
+listing = os.path.join(env["RESULTS_DIR"], "5_0_patch_estimated.txt")
+with open(listing, "w") as stream:
+    stream.write("\n".join(sorted(stale)) + "\n")
 tcl("estimate_parasitics -placement")
 for corner in ("slow", "fast"):
-    tcl(f"read_spef -corner {corner} {env['ECO_SPEF_STEM']}_{corner}.spef")
+    kept = os.path.join(env["RESULTS_DIR"], f"5_0_patch_kept_{corner}.spef")
+    tcl(f"exec python3 {env['ECO_SPEF_DROP']} {env['ECO_SPEF_STEM']}_{corner}.spef {listing} {kept}")
+    tcl(f"read_spef -corner {corner} {kept}")
 tcl("report_worst_slack -max")
 
 # The repairs can neither buffer in front of a start cell's pin nor split a start net whose
@@ -883,16 +904,18 @@ def arrivals(names):
 
 spread = arrivals(existing)
 low, high = min(spread), max(spread)
-target = (low + high) / 2
+# the second attempt's new flops came 0.25 to 0.29 ns later once routed than this estimate
+ROUTE_ALLOWANCE = 0.15
+target = (low + high) / 2 - ROUTE_ALLOWANCE
 print(f"ECO patch: clk_core registers at slow {low:.3f} to {high:.3f} ns, the new banks aimed at {target:.3f} ns")
 
 
 def set_chain(index, cells):
-    """One or two delay cells between a gate and its flops."""
+    """One or two delay cells between the leaf and a gate."""
     gate, delay, group = clock_cells[index]
     delay.swapMaster(db.findMaster(cells[0]))
     second = block.findInst(f"{delay.getName()}_1")
-    flop_net = group[0].findITerm("CLK").getNet()
+    flop_net = gate.findITerm("CLK").getNet()
     if len(cells) == 2 and second is None:
         second = odb.dbInst.create(block, db.findMaster(cells[1]), f"{delay.getName()}_1")
         second.setLocation(*delay.getLocation())
@@ -955,7 +978,7 @@ for chain in chains:
         if pin.getInst().getName() in new_names:
             touched.add(pin.getNet().getName())
 for gate, delay, group in clock_cells:
-    touched.add(gate.findITerm("CLK").getNet().getName())
+    touched.add(delay.findITerm("A").getNet().getName())
 
 # start cells and the nets that the patch left alone are out of the repairs' reach; the SRAMs
 # and pads stay free, since the routing steps swap the SRAMs' views
@@ -970,7 +993,8 @@ with open(env["ECO_NETS_OUT"], "w") as stream:
     stream.write("\n".join(sorted(touched)) + "\n")
 open(env["ECO_DRC_OUT"], "w").close()
 print(f"ECO patch: cells added {len(new_cells)} ({len(copies)} cone cells, {len(created)} registers and gates, "
-      f"{len(clock_cells) - len(gates)} more gates, {len(delays)} delay cells), removed {len(removed)}, "
+      f"{len(clock_cells) - len(gates)} more gates, {len(delays)} delay cells, {len(clock_buffers)} clock "
+      f"buffers), removed {len(removed)}, "
       f"nets touched {len(touched)}")
 
 # The closure's share, for the plan: a buffer for every 200 um of wire past the first 200 um,

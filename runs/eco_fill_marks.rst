@@ -14,8 +14,8 @@ Plan
 ----
 
 The plan was derived from the netlists (``make eco-plan``) and from the patch stage's log on run
-N's database, before the closure of the second attempt. The first attempt, which placed the marks
-at the register file, is described further down.
+N's database, before the closure of the third attempt. The two earlier attempts are described
+further down.
 
 Registers. The patched synthesis has 18 new flops (``u_core.u_regfile.fill_max_core[8:0]`` and
 ``fill_max_enh[8:0]``) and their two clock gates. The read snapshot's bits 8:0
@@ -43,12 +43,18 @@ feed the read multiplexer, and the write decode and the input-path reset, which 
 enables.
 
 Clock. Each bank of nine flops is split between two gates of 5 and 4 flops, because the kit's
-Liberty sets a fanout limit of 8. The four gates tap ``clknet_leaf_0_clk_core_north_branch_net``,
-a north branch leaf near the enhanced-layer FIFO that the tree left without loads, 279 um from
-the gates' centre. A gate on a leaf alone clocks its flops about 1.2 ns before the rest of
-clk_core, so each gate drives its flops through two ``sg13g2_dlygate4sd3_1`` cells, as the tree
-stage's gated banks do. The patch stage's estimate at slow puts the new flops at 3.381 to 3.398 ns,
-inside the 3.289 to 3.555 ns of the other clk_core flops (spread 0.265 ns, limit 0.6 ns).
+Liberty sets a fanout limit of 8. The four gates take their clock from
+``clknet_leaf_0_clk_core_north_branch_net``, a north branch leaf near the enhanced-layer FIFO that
+the tree left without loads, 279 um from the gates' centre. A gate on a leaf alone clocks its flops
+about 1.2 ns before the rest of clk_core, so each gate takes the leaf through a
+``sg13g2_dlygate4sd3_1`` and a ``sg13g2_dlygate4sd2_1`` and drives its flops through a
+``sg13g2_buf_8``, as the tree stage's gated banks end in a buffer. With the delay ahead of the
+gate, the gate's enable, which runs from the synchronized write pointer through the conversion,
+the subtraction and the comparison, is checked against a clock near that of the flops that launch
+it. The patch stage's estimate at slow puts the new flops at 3.206 to 3.208 ns against 3.289 to
+3.555 ns for the other clk_core flops (spread 0.348 ns, limit 0.6 ns). It aims 0.15 ns below the
+middle of that spread, because the second attempt's flops came 0.25 to 0.29 ns later once routed
+than its estimate.
 
 Scan. The 18 flops join the chains so that every chain ends within one flop of the others
 (498 seven times and 499 before, 501 three times and 500 five times after). Each chain takes its
@@ -67,15 +73,15 @@ its driver, so that they add one buffer's input to it. A scan pin's buffer is a
 ``sg13g2_dlygate4sd3_1``, because a new flop can clock up to 0.3 ns before the next flop of its
 chain. The patch adds 91 such cells, 9 of them beside the driver of a critical net.
 
-Counts. The patch adds 629 cells (508 cone gates, 18 flops, 4 gates, 8 delay cells and 91
-boundary buffers) and removes 290. For the closure, 140 touched nets reach over 200 um, with
-45,122 um beyond that, which at one buffer per 200 um gives about 226 repair buffers, and each
-new flop may take a hold cell at its data and scan pins (36). The goals in
-``signoff/kholm_ti_eco.toml`` are therefore at most 891 cells added, at most 290 removed and
+Counts. The patch adds 633 cells (508 cone gates, 18 flops, 4 gates, 8 delay cells, 4 clock
+buffers and 91 boundary buffers) and removes 290. For the closure, 140 touched nets reach over
+200 um, with 45,122 um beyond that, which at one buffer per 200 um gives about 226 repair
+buffers, and each new flop may take a hold cell at its data and scan pins (36). The goals in
+``signoff/kholm_ti_eco.toml`` are therefore at most 895 cells added, at most 290 removed and
 none moved.
 
-First attempt
--------------
+Earlier attempts
+----------------
 
 The first attempt drew the mark flops and their gates to the read snapshot's flops, on
 ``clknet_leaf_9_clk_core_north_branch_net`` beside the register file, and joined new pins to
@@ -99,5 +105,14 @@ Two causes were read from the paths. The gates' enables ran from the FIFOs' sync
 through the conversion, the subtraction and the comparison, then 1.6 mm to the gates at the
 register file, which are clocked at their leaf 1.6 ns before the launching flops. And the new
 read multiplexer's loads on ``nr[3]`` slowed release 1.0's critical path by 0.09 ns. The second
-attempt keeps the marks at their FIFOs and taps critical start nets at their drivers. The first
+attempt kept the marks at their FIFOs and tapped critical start nets at their drivers. The first
 attempt's database was carried to its GDS but not signed off.
+
+The second attempt placed the gates on leaf 0 directly, with two delay cells behind each gate
+driving its flops. Its first functional pass, once routed, read setup at slow of -0.57 ns on the
+same enable path (``u_core.u_regfile.u_gate_fill_max_enh.u_cell/GATE``), whose gate was clocked
+at 1.91 ns against 3.42 ns at the launching synchronizer, and the new flops' clock pins showed
+0.14 to 0.22 ns of slew at slow behind the delay cells, against 0.03 ns at the snapshot's flops
+behind the tree stage's ``buf_16``. The new flops arrived at 3.64 to 3.69 ns, 0.25 to 0.29 ns
+later than the patch had estimated. It was stopped in its last functional pass. The third attempt
+puts the delay ahead of the gates, drives the flops through a buffer, and aims the arrival lower.

@@ -157,7 +157,7 @@ max = 290
 
 [[goal]]
 figure = "cells_added"
-max = 891
+max = 895
 
 [[goal]]
 figure = "nets_rerouted"
