@@ -526,6 +526,11 @@ a chain passes between clock trees. The SRAMs' BIST pins are tied inactive.
      - ``txd_i[7]``
      - 499
 
+Release 1.1 adds the 18 flops of the fill marks to the chains without a new lockup latch, 4,003
+scan flops in all: chains 0 to 2 hold 501 flops and chains 3 to 7 hold 500
+(``build/kholm_eco/scan_chains.txt``, from the ECO's patch stage at commit 30546c2). Release 1.1
+is not signed off yet, and the other figures of these notes are release 1.0's.
+
 The tester drives every input between 8 and 12 ns after the rising edge of ``core_clk`` and strobes
 every output 10 ns before the next rising edge. A bit driven before rising edge m enters every chain
 at that edge, and chain k shows it on ``txd_i[k]`` from edge m + L - 1, where L is the chain's

@@ -76,7 +76,7 @@ eco-patch: gds eco-synth
 stage-eco_patch:
 	$(ECO_PATCH_RUN) ECO_OUT=$(ECO_DIR)/5_0_patch.odb ECO_NETS_OUT=$(ECO_DIR)/5_0_patch_nets.txt \
 	  ECO_CHAINS_OUT=$(ECO_DIR)/scan_chains.txt ECO_DRC_OUT=$(ECO_DIR)/reports/5_0_patch_drc.rpt \
-	  ECO_REMOVED_OUT=$(ECO_DIR)/5_0_patch_removed.txt \
+	  ECO_REMOVED_OUT=$(ECO_DIR)/5_0_patch_removed.txt ECO_CLOCK_OUT=$(ECO_DIR)/5_0_patch_clock.txt \
 	  RUN_LOG_NAME_STEM=5_0_eco_patch
 
 # The closure passes of release 1.0 on the patched database: a functional pass, the test pass,
@@ -128,7 +128,8 @@ stage-eco_gds:
 # the [frozen] table of the ECO's sign-off, from the patch stage's list of removed cells
 .PHONY: eco-frozen
 eco-frozen: eco-patch
-	python3 eco/frozen_table.py $(ECO_DIR)/5_0_patch_removed.txt signoff/kholm_ti_eco.frozen.toml
+	python3 eco/frozen_table.py $(ECO_DIR)/5_0_patch_removed.txt $(ECO_DIR)/5_0_patch_clock.txt \
+	  signoff/kholm_ti_eco.frozen.toml
 
 # Sign-off of the ECO, its figures recorded in runs/signoff.csv, then the project's own checks
 # and the floorplan check on its final database. The committed [frozen] table must be the one
@@ -140,7 +141,8 @@ ECO_CHECKS = CHECKS_ODB=$(ECO_BUILD)/final.odb CHECKS_GDS=$(ECO_BUILD)/final.gds
 
 eco-signoff: eco-gds
 	status=0; \
-	python3 eco/frozen_table.py $(ECO_DIR)/5_0_patch_removed.txt $(ECO_DIR)/frozen.toml && \
+	python3 eco/frozen_table.py $(ECO_DIR)/5_0_patch_removed.txt $(ECO_DIR)/5_0_patch_clock.txt \
+	  $(ECO_DIR)/frozen.toml && \
 	  cmp -s $(ECO_DIR)/frozen.toml signoff/kholm_ti_eco.frozen.toml || \
 	  { echo "eco-signoff: signoff/kholm_ti_eco.frozen.toml differs from the patch stage's list"; status=1; }; \
 	signoff run $(ECO_SIGNOFF) -j $(NUM_CORES) --record || status=1; \

@@ -630,6 +630,20 @@ if not candidates:
     raise RuntimeError(f"no leaf matching {env['ECO_LEAF']} has room for {len(clock_cells)} gates")
 candidates.sort(key=lambda item: item[:2])
 leaf = candidates[0][2]
+
+# A leaf that clocked nothing in the start database hangs on buffers that clocked nothing either;
+# with the new gates they join the clock tree, which the sign-off's frozen table must allow.
+dead_branch = []
+branch_net = leaf
+while not [pin for pin in loads(branch_net) if pin.getInst().getName() not in dead_branch]:
+    source = driver(branch_net)
+    if source is None or not is_buffer(source.getInst()):
+        break
+    dead_branch.append(source.getInst().getName())
+    branch_net = source.getInst().findITerm("A").getNet()
+with open(env["ECO_CLOCK_OUT"], "w") as stream:
+    stream.write("".join(f"{name}\n" for name in dead_branch))
+print(f"ECO patch: the leaf's branch clocked nothing before: {' '.join(dead_branch) or 'none'}")
 print(f"ECO patch: {len(clock_cells)} gates on {leaf.getName()} ({len(loads(leaf))} loads before), "
       f"{um(candidates[0][0]):.1f} um from the gates' centre")
 for gate, delay, group in clock_cells:

@@ -80,6 +80,131 @@ buffers, and each new flop may take a hold cell at its data and scan pins (36). 
 ``signoff/kholm_ti_eco.toml`` are therefore at most 895 cells added, at most 290 removed and
 none moved.
 
+Third attempt: the run
+----------------------
+
+``make eco-gds`` ran the third attempt at commit 30546c2 on run N's final database in 76 min on
+8 threads: the patched synthesis was kept on its checksum, the patch took 2 min, the closure 40
+and the GDS 21. ``make signoff`` at the same commit then ran release 1.0's and the ECO's sign-off
+side by side in 67 min.
+
+The closure's passes, from their logs (slow corner, the passes' own estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - setup before / after (ns)
+     - hold before / after (ns)
+     - what it did
+   * - functional
+     - +0.16 / -0.52
+     - +0.03 / +0.04
+     - 59 buffers and 14 resized cells for the electrical limits, 3 buffers for setup, 41
+       antenna diodes, 1,056 nets routed again. Once routed, the gate enable of
+       ``u_core.u_regfile.u_gate_fill_max_enh.u_cell`` missed by 0.52 ns, two of its cells
+       driving 0.10 pF with 1.4 ns slews
+   * - test
+     - not timed
+     - +0.04
+     - no change
+   * - last functional
+     - -0.52 / +0.02
+     - +0.04 / +0.04
+     - 5 buffers and 6 resized cells, 1 buffer and 1 upsized cell for setup, 34 nets routed
+       again
+   * - limits
+     - +0.02
+     - +0.04
+     - 3 buffers at load pins over 1.5 ns (``eco_fill_275/A1``, ``eco_fill_481/A``,
+       ``fill_max_core[8]/SCD`` at 1.74 ns)
+
+Sign-off of the ECO (``signoff run signoff/kholm_ti_eco.toml -j 8 --record``) ended in
+**SIGNOFF FAIL**, with 27 checks passing and three failing:
+
+.. code-block:: text
+
+    FAIL  crossings    12 of 13 items passed, 155 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_core.u_fifo_core.read_pointer[8] (clk_core) to u_core.u_fifo_core.u_sync_read_gray.stage1[8] (clk_rx), ...
+    FAIL  clocks       18 of 21 items passed, 385 s
+            fail slew/func/typ_1p20V_25C: 162.82 ps (at most 150), scan_lockup_0_82/GATE_N; 5 of 4013 pins over
+    FAIL  frozen       10 of 11 items passed, 428 s
+            fail clock_tree: 2 changes: clkbuf_leaf_0_clk_core_north_branch_net (added), wire7930 (added)
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL kholm_ti_eco (not signed off): 27 passed; failed: crossings, frozen, clocks
+
+The crossing is the register that release 1.0's entry names ``read_gray[8]``: the Gray code's
+top bit equals the binary pointer's, synthesis keeps one register for both, and the patched
+synthesis names it after the read pointer, which the fill reads. The ECO's configuration lists it
+since. The two clock-tree changes are start cells: leaf 0's buffer and ``wire7930`` above it
+clocked nothing in release 1.0 and take the new gates as their first sinks. The patch stage now
+lists such a branch, and the [frozen] table excepts it. A run of ``--only crossings,frozen`` on the
+same database then passed both (13 of 13 and 11 of 11).
+
+The clock-pin slew is open (signoff/pending). Ten start clock nets came out of the closure with
+over 15% more capacitance than in release 1.0, because the detailed router rips up and reroutes
+neighbours of the nets that it lays, and the passes route clock nets on Metal2 to Metal4 only:
+
+.. code-block:: text
+
+    clknet_leaf_9_clk_core_north_branch_net      0.0451 -> 0.1166 pF
+    clknet_4_10__leaf_u_core.clk_rx_regs          0.1288 -> 0.1940 pF   (the 5 pins over 150 ps)
+    clknet_4_8__leaf_u_core.clk_rx_regs           0.1402 -> 0.2000 pF
+    clknet_0_clk_core_north_branch_net_regs       0.1995 -> 0.2486 pF
+
+Figures of the ECO's sign-off against release 1.0's (run N), both from the sign-off runs of this
+``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 ECO
+   * - setup slack, func (ns)
+     - +0.160 slow, +0.815 typical, +0.891 fast
+     - +0.016 slow, +0.803 typical, +0.879 fast
+   * - hold slack, func (ns)
+     - +0.068 slow, +0.073 typical, +0.044 fast
+     - +0.093 slow, +0.087 typical, +0.036 fast
+   * - clk_core skew, own check (ns)
+     - 0.408 slow, 0.273 typical, 0.233 fast
+     - 0.499 slow, 0.307 typical, 0.223 fast
+   * - clock-pin slew at typical (ps)
+     - 132.0
+     - 162.8 (limit 150)
+   * - cells added, removed, moved
+     -
+     - 704 (goal at most 895), 290 (at most 290), 0
+   * - nets rerouted
+     -
+     - 2,150
+   * - placed cells, cell area
+     - 40,039, 683,338 um2
+     - 40,495, 688,657 um2
+   * - hold buffers, own check
+     - 1,665, 3.97%
+     - 1,673, 3.94%
+   * - wire length
+     - 2.931 m
+     - 3.037 m
+   * - power at typical, static IR drop
+     - 80.9 mW, 0.224%
+     - 80.9 mW, 0.243%
+
+Setup at slow is 0.144 ns worse than release 1.0's, on release 1.0's own critical path
+(``u_core.u_regfile.g_channel[0].nr[3]`` to ``g_chan[0].u_ti_addrgen.read_word[10]``). The patch
+joins the read multiplexer's new loads to ``nr[3]``'s buffered copy behind a buffer beside its
+driver (``fanout5805``), and the closure routes that net again, which then carries 0.148 pF.
+Hold at fast is 0.008 ns worse, at +0.036 ns. The own checks pass on the ECO's database: clock
+insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, the
+four-state reset simulation of the patched RTL and of the final netlist, scan shift through the
+eight chains of 500 and 501 flops, the keep-out, and the floorplan check (53.5%).
+
+The kit's extra DRC rules were not run, as for release 1.0. What would come next: keep the new
+loads off start nets on paths under 1 ns of slack by taking another copy of the signal, and hold
+the start clock nets' routes, which the closure's detailed routes move.
+
 Earlier attempts
 ----------------
 

@@ -15,6 +15,39 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - ``make signoff`` at 30546c2: release 1.0's sign-off and the release 1.1 ECO's side by
+       side, every stage kept on its checksum (``signoff``, ``eco_fill_marks``)
+     - release 1.0 SIGNOFF PASS, 29 checks, run N's figures; ECO SIGNOFF FAIL, 27 checks pass,
+       crossings and frozen fail on the configuration (mended, then passed alone), clocks on the
+       clock-pin slew (162.8 ps at typical); every own check passes on both; 67 min
+     - ECO +0.016 at sign-off
+     - ECO +0.093 (slow), +0.036 (fast) at sign-off
+     - 0
+     - sign-off DRC 0
+     - ECO 688,657, 53.5%, 704 cells added, 290 removed, 0 moved
+   * - release 1.1 ECO, third attempt: delay cells ahead of the split gates, a buffer behind
+       each (``eco_fill_marks``)
+     - ``make eco-gds`` from run N's final database, 76 min
+     - +0.02 in the last pass's estimate
+     - +0.04
+     - 0
+     - 0 router violations
+     - as the sign-off run above
+   * - release 1.1 ECO, second attempt: marks beside their FIFOs, gates on leaf 0 with the delay
+       behind them (``eco_fill_marks``)
+     - stopped in the last functional pass
+     - -0.57 after the first pass's route (gate enable)
+     - +0.04
+     - 0
+     - 0 router violations after the first pass
+     - not measured
+   * - release 1.1 ECO, first attempt: marks at the register file (``eco_fill_marks``)
+     - ``make eco-gds``, GDS written, not signed off
+     - +0.05 in the last pass's estimate (gate enable +0.052, 1.0's critical path +0.070)
+     - +0.03
+     - 0
+     - 0 router violations
+     - not measured
    * - release 1.0: ``signoff run --release`` at 73cffb0 on run N's database, every stage kept
        on its checksum at that commit (``signoff``)
      - sign-off under the release bars, SIGNOFF PASS, 30 checks, record compared 14 figures,

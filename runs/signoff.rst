@@ -1,6 +1,39 @@
 Sign-off runs
 =============
 
+Sign-off of releases 1.0 and 1.1 at commit 30546c2
+---------------------------------------------------
+
+``make signoff`` at commit 30546c2, in the checkout that holds run N's build folder, kept every
+stage of release 1.0 and of the release 1.1 ECO on its checksum and ran both sign-off runs side by
+side, each with ``-j 8 --record``, then each release's own checks and floorplan check. It took
+67 min and exited 1, because the ECO's run failed.
+
+Release 1.0's run ended in **SIGNOFF PASS** with 29 checks and wrote the same 14 figures to
+``runs/signoff.csv`` as run N. Its own checks and the floorplan check pass, with the same figures.
+
+The ECO's run (``signoff/kholm_ti_eco.toml``) ended in **SIGNOFF FAIL**: 27 checks pass, equiv
+against the patched synthesis, rtl against the patched RTL, gatesim, coverage, mutants, slack
+(63 of 63), electrical, DRC, LVS and the goals among them.
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 150 s
+    FAIL  crossings    12 of 13 items passed, 155 s
+    PASS  slack        63 of 63 items passed, 340 s
+    FAIL  clocks       18 of 21 items passed, 385 s
+    FAIL  frozen       10 of 11 items passed, 428 s
+    PASS  lvs          26 of 26 items passed, 2913 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF FAIL kholm_ti_eco (not signed off): 27 passed; failed: crossings, frozen, clocks
+
+The crossing and the frozen clock tree failed on the configuration. The merged top bit of the
+read pointer and its Gray code is named after the read pointer in the patched synthesis, and leaf
+0's two buffers clocked nothing before the new gates. Both are listed since, and
+``signoff run signoff/kholm_ti_eco.toml --only crossings,frozen`` on the same database passed
+them. The clock-pin slew, 162.8 ps at typical against 150 ps on five clk_rx pins, stands in
+signoff/pending, with its cause in ``runs/eco_fill_marks.rst``. Release 1.1 is not signed off.
+
 Sign-off of run N and the release run: SIGNOFF PASS
 ---------------------------------------------------
 

@@ -78,8 +78,9 @@ reason = "the board loads every output with 10 pF, over the pad's Liberty max_ca
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_fifo_core.write_gray", "u_core.u_fifo_enh.write_gray", "u_core.u_fifo_core.read_gray", "u_core.u_fifo_enh.read_gray",
-        "u_core.u_fifo_core.write_pointer[8]", "u_core.u_fifo_enh.write_pointer[8]"]
-reason = "FIFO pointers in Gray code, of which one bit changes per write or read; the Gray code's top bit equals the binary pointer's, and synthesis keeps one register for both"
+        "u_core.u_fifo_core.write_pointer[8]", "u_core.u_fifo_enh.write_pointer[8]",
+        "u_core.u_fifo_core.read_pointer[8]", "u_core.u_fifo_enh.read_pointer[8]"]
+reason = "FIFO pointers in Gray code, of which one bit changes per write or read; the Gray code's top bit equals the binary pointer's, and synthesis keeps one register for both, which the patched synthesis names after the read pointer, since the fill reads it"
 
 [[crossing]]
 scheme = "synchroniser"

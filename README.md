@@ -6,7 +6,8 @@ enhanced-layer (8-bit) constellation labels of up to four RF channels from the B
 maps and combines them into 14-bit I/Q cells, and time-interleaves each channel through a
 ping-pong pair of SRAM banks on its way to the OFDM modulator, at one cell per core cycle
 (87.5 Mcells/s). It is a complete chip in IHP SG13G2 with an 88-site pad ring, a 3.33 x 2.77 mm
-core with 11 SRAMs and 40,039 standard cells after routing, seal ring and fill.
+core with 11 SRAMs and 40,039 standard cells after routing, seal ring and fill. Release 1.1 adds
+two registers, the fill high-water marks of the input FIFOs, as an ECO on release 1.0's layout.
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring, from the GDS of run N, the release database">
 
@@ -20,9 +21,21 @@ database. In run N's checkout at 73cffb0, `make gds` kept every stage on its che
 `signoff run --release` on that database ended in SIGNOFF PASS with 30 checks under the release
 bars, with nothing open (runs/signoff.rst). Run N repeats run M, an earlier build of the same
 flow, in every sign-off figure, own check and hand-off view, and in the GDS (runs/rebuild.rst).
-The commits after 73cffb0 change only README.md and runs/.
+
+**Release 1.1 is not signed off yet.** It adds `FILL_MAX_CORE` (0x07) and `FILL_MAX_ENH` (0x0B),
+the largest fill of each input FIFO since the chip reset or the last write (doc/interface.rst,
+section Fill marks), as a functional ECO on run N's final database: the RTL, testbench and model
+changes are patches in eco/, the frozen rtl/, tb/ and model/ stay as release 1.0 has them, and
+`make` still rebuilds release 1.0's database. `make signoff` at commit 30546c2 ran both
+sign-offs. Release 1.0's ended in SIGNOFF PASS with run N's figures. The ECO's ended in SIGNOFF
+FAIL with 27 checks passing. Its crossing and frozen failures were in the configuration and pass
+since on the same database, and the clock-pin slew is open: the ECO's routes moved start clock
+nets, and five clk_rx pins reach 162.8 ps at typical against 150 (signoff/pending,
+runs/eco_fill_marks.rst).
 
 ## Results
+
+### Release 1.0 (signed off)
 
 The figures are from run N (commit a10af42) at the slow corner (1.08 V, 125 C) unless stated, with
 N_CH = 4. "Sign-off" is the `signoff run -j 8 --record` of its `make signoff`, and "own check" is
@@ -60,16 +73,36 @@ least hold margin is `rxe_label[7]` (+0.287 ns, slow). More margin would come fi
 ECO's hold margin (0.05 ns), then from keeping the address generators' settings on one side of
 the top row, which removes the channel crossing from the setup path.
 
+### Release 1.1 (ECO, not signed off)
+
+The figures are from the ECO's sign-off run and own checks in `make signoff` at commit 30546c2,
+on the database of the ECO's third attempt (runs/eco_fill_marks.rst), at the slow corner unless
+stated. Targets not listed here are met as for release 1.0.
+
+| target | specification | result | from |
+|---|---|---|---|
+| throughput | 1000 cells per 1000 core cycles | 1000 | sign-off bench (patched testbench) |
+| core clock `clk_core` | 87.5 MHz, setup slack >= 0, no worse than release 1.0 | +0.016 ns (slow), +0.803 (typical), +0.879 (fast), 0.144 ns worse than 1.0 at slow on 1.0's own critical path | sign-off slack |
+| hold | >= 0, no worse than release 1.0 | +0.093 ns (slow), +0.036 (fast), 0.008 ns worse than 1.0 at fast | sign-off slack |
+| skew over flops and SRAM clock pins | <= 0.6 ns | clk_core 0.499 ns (slow), 0.307 (typical), 0.223 (fast) | own check |
+| clock-pin slew | 150 ps at typical | **162.8 ps**, 5 clk_rx pins of 4,013 over (open) | sign-off clocks |
+| frozen start (ports, pins, pin order, outline, placement, clock tree, TopMetal1/2) | unchanged but for the listed exceptions | pass (run alone after the configuration was mended) | sign-off frozen |
+| cells moved, removed, added | 0, at most 290, at most 895 (the ECO's plan) | 0, 290 and 704, with 2,150 nets rerouted | sign-off goals |
+| function | equiv with the patched synthesis, rtl with the patched RTL, 12 runs, coverage and mutants | pass, with 100% of lines and branches and 29 of 30 and 18 of 20 mutants | sign-off |
+| routing, DRC, LVS, antennas | clean | 0 router violations, 0 DRC violations, LVS 26 of 26, no antenna violation | sign-off |
+| scan | 8 chains within one flop, no new lockup latch | 500 and 501 flops, shift passes | own check, floorplan check |
+| hold buffers, IR drop, power | < 10%, <= 3% | 3.94%, 0.243%, 80.9 mW | own check, sign-off |
+
 ## Status
 
 The RTL in rtl/ is frozen as of commit 320b368. The outline was computed from the clock-tree cell
 area of the frozen RTL (doc/plan.rst, section Pads and floorplan) and is held at 4003 x 3453 um.
 An RTL change after freeze needs a reason from a report, a review or a failing test, and no run has
-called for one. signoff/pending is empty.
+called for one. Release 1.1 changes the RTL only through eco/rtl.patch. signoff/pending holds one row, release 1.1's clock-pin slew.
 
 | closed | record |
 |---|---|
-| Specification, interface, design review (R1 to R30) | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
+| Specification, interface, design review (R1 to R34), with release 1.1's registers | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Bit-exact model and vectors. 12 testbench runs pass on the RTL and on the synthesized and final netlists, line and branch coverage is 100%, and mutants are caught 29 of 30 and 18 of 20 | doc/verification.rst |
 | N_CH = 4, with 25,842 logic cells (run N) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
@@ -79,10 +112,15 @@ called for one. signoff/pending is empty.
 | `make signoff` from an empty build folder at one commit with SIGNOFF PASS and every own check passing (run N at a10af42) | runs/rebuild.rst, runs/signoff.rst |
 | Release 1.0 at 73cffb0, `signoff run --release` on run N's database with SIGNOFF PASS (30 checks, 78 min 6 s, and 70 min 46 s at a10af42) | runs/signoff.rst |
 | Hand-off views opened by `make handoff` on run N, with the clock and hold reports. Pad table and integration notes with the SDC exceptions, on run N | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
+| Release 1.1 as patches (eco/) applied to a copy by `make eco-source`, its testbench checks of both marks seen to fail on faulty copies of the RTL, 12 runs passing with 100% coverage and 29 of 30 and 18 of 20 mutants | doc/verification.rst, section Release 1.1 |
+| The ECO as scripted stages on run N's final database (patch, closure with release 1.0's passes, GDS), its plan written before its run, its own sign-off configuration with the [frozen] table and goals, with 0 cells moved, 290 removed and 704 added | eco/eco.mk, runs/eco_fill_marks.rst |
+| Release 1.0 signs off again at 30546c2 in the same `make signoff` as the ECO, with run N's figures | runs/signoff.rst |
 | Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
+| Release 1.1 clock-pin slew | 162.8 ps at typical on five clk_rx pins against 150, because the ECO's detailed routes moved start clock nets. Release 1.1 is not signed off, and its release run and hand-off record wait on this | signoff/pending, runs/eco_fill_marks.rst |
+| Release 1.1 setup margin | +0.016 ns at slow, 0.144 ns less than release 1.0, on 1.0's critical path, whose net the ECO routes again | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | the tree stage keeps `dlygate4sd3`. Chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught, above the bars | doc/verification.rst |
@@ -99,9 +137,12 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command, which runs `make ci` with an empty HOME |
-| `make ci` | model self-test, signoff lock, design, bench, coverage and mutants, flow to placement, `--early`, floorplan check, four-state reset simulation |
+| `make ci` | model self-test, signoff lock, design, bench, coverage and mutants, the same for release 1.1 through lock, design and bench, flow to placement, `--early`, floorplan check, four-state reset simulation |
 | `make synth floorplan place cts route eco limits gds` | the flow, stage by stage, into build/kholm_ti; a stage runs only when the checksum of its inputs changed |
-| `make signoff` | the flow to GDS, the full sign-off run with its figures recorded in runs/signoff.csv, the own checks and the floorplan check |
+| `make signoff` | the flow to GDS and the release 1.1 ECO, then both sign-off runs side by side with their figures recorded in runs/signoff.csv, each with the own checks and the floorplan check |
+| `make eco-source` | the patched copy of rtl/, tb/ and model/ for release 1.1, in build/kholm_eco/src |
+| `make eco-plan`, `make eco-synth eco-patch eco-closure eco-gds` | the ECO's plan figures, and its stages on release 1.0's final database into build/kholm_eco |
+| `make eco-signoff`, `make eco-handoff` | the ECO's sign-off with its own checks, and its hand-off views with the pad list compared to release 1.0's |
 | `make handoff` | the hand-off views, each opened by its integration tool, and the clock and hold reports, into build/kholm_ti/handoff |
 | `make pad-list`, `make pad-table` | the pad list with bond order from the final database, and its table in doc/pads.rst |
 | `make picture-units` | the placed cells coloured by unit |
@@ -113,7 +154,8 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 
 | folder | contents |
 |---|---|
-| rtl/ | Verilog, one module per file |
+| rtl/ | Verilog, one module per file (release 1.0) |
+| eco/ | release 1.1: RTL, testbench and model patches, the ECO's patch script and its make stages |
 | tb/ | the testbench |
 | model/ | reference model and vector generator |
 | tests/cases/ | generated vectors |
