@@ -157,6 +157,6 @@ eco-signoff: eco-gds
 eco-handoff:
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) HANDOFF_SIGNOFF=$(abspath build/signoff/kholm_ti_eco)
 	$(MAKE) --no-print-directory pad-list BUILD=$(ECO_BUILD)
-	test -s $(BUILD_DIR)/kholm_ti_pads.csv || $(MAKE) --no-print-directory pad-list
-	cmp $(ECO_DIR)/kholm_ti_pads.csv $(BUILD_DIR)/kholm_ti_pads.csv
-	@echo "eco-handoff: the pad list equals release 1.0's"
+	$(MAKE) --no-print-directory pad-list
+	cmp <(grep -v '^#' $(ECO_DIR)/kholm_ti_pads.csv) <(grep -v '^#' $(BUILD_DIR)/kholm_ti_pads.csv)
+	@echo "eco-handoff: the pad list equals release 1.0's, row for row"

@@ -1,6 +1,31 @@
 Hand-off views
 ==============
 
+Release 1.1 ECO, not signed off
+-------------------------------
+
+``make eco-handoff`` on the ECO's final database (the third attempt at commit 30546c2) wrote
+every view and opened it as for release 1.0, against the ECO's sign-off run, in 4 min 20 s. Every view check passed:
+
+.. code-block:: text
+
+    netlist .../kholm_eco/handoff/kholm_ti.v: 63 ports, 40589 instances
+    func setup worst 0.0162 ns, sign-off 0.0162 ns, difference +0.0000 ns
+    func hold  worst 0.0360 ns, sign-off 0.0360 ns, difference +0.0000 ns
+    handoff spef slow: PASS
+    handoff liberty slow: PASS
+    handoff spef fast: PASS
+    handoff liberty fast: PASS
+    handoff netlist: PASS
+    labels: 69 texts in the top cell, 67 of 67 LEF pins among them
+    handoff gds: PASS
+
+Its last step then failed: the pad list of the ECO's final database differed from release 1.0's
+in its first line, which names the database that it was read from (``final.odb`` against the
+``3_place.odb`` of an older list). The target now writes release 1.0's list from its final
+database too and compares the rows alone. The 88 rows are equal. The views of release 1.1 stand
+for a database that is not signed off (the clock-pin slew in signoff/pending).
+
 Run N, the release database
 ---------------------------
 

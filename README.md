@@ -113,13 +113,14 @@ called for one. Release 1.1 changes the RTL only through eco/rtl.patch. signoff/
 | Release 1.0 at 73cffb0, `signoff run --release` on run N's database with SIGNOFF PASS (30 checks, 78 min 6 s, and 70 min 46 s at a10af42) | runs/signoff.rst |
 | Hand-off views opened by `make handoff` on run N, with the clock and hold reports. Pad table and integration notes with the SDC exceptions, on run N | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
 | Release 1.1 as patches (eco/) applied to a copy by `make eco-source`, its testbench checks of both marks seen to fail on faulty copies of the RTL, 12 runs passing with 100% coverage and 29 of 30 and 18 of 20 mutants | doc/verification.rst, section Release 1.1 |
+| Hand-off views of release 1.1 opened by `make eco-handoff`, every view check passing, pad list equal to release 1.0's row for row | runs/handoff.rst |
 | The ECO as scripted stages on run N's final database (patch, closure with release 1.0's passes, GDS), its plan written before its run, its own sign-off configuration with the [frozen] table and goals, with 0 cells moved, 290 removed and 704 added | eco/eco.mk, runs/eco_fill_marks.rst |
 | Release 1.0 signs off again at 30546c2 in the same `make signoff` as the ECO, with run N's figures | runs/signoff.rst |
 | Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
-| Release 1.1 clock-pin slew | 162.8 ps at typical on five clk_rx pins against 150, because the ECO's detailed routes moved start clock nets. Release 1.1 is not signed off, and its release run and hand-off record wait on this | signoff/pending, runs/eco_fill_marks.rst |
+| Release 1.1 clock-pin slew | 162.8 ps at typical on five clk_rx pins against 150, because the ECO's detailed routes moved start clock nets. Release 1.1 is not signed off, and its release run waits on this | signoff/pending, runs/eco_fill_marks.rst |
 | Release 1.1 setup margin | +0.016 ns at slow, 0.144 ns less than release 1.0, on 1.0's critical path, whose net the ECO routes again | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | the tree stage keeps `dlygate4sd3`. Chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
