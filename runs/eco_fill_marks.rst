@@ -201,6 +201,12 @@ insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spac
 four-state reset simulation of the patched RTL and of the final netlist, scan shift through the
 eight chains of 500 and 501 flops, the keep-out, and the floorplan check (53.5%).
 
+One trial to route the ten start clock nets again on the ECO's database, through release 1.0's
+test pass with the nets listed as changed, stopped twice: on ODB-0372 (the nets were do-not-touch,
+which the trial then cleared) and on RSZ-3017, where the pass's hold repair tried to insert a cell
+in front of a do-not-touch start pin (``u_core.u_datapath.u_align.out_enh_label[4]/D``). It wrote
+no database and was not taken further.
+
 The kit's extra DRC rules were not run, as for release 1.0. What would come next: keep the new
 loads off start nets on paths under 1 ns of slack by taking another copy of the signal, and hold
 the start clock nets' routes, which the closure's detailed routes move.

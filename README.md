@@ -11,7 +11,7 @@ two registers, the fill high-water marks of the input FIFOs, as an ECO on releas
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring, from the GDS of run N, the release database">
 
-The chip is **signed off**, and **release 1.0 is commit 73cffb0**. Run N, a `make signoff` in a
+**Release 1.0 is signed off and is commit 73cffb0**. Run N, a `make signoff` in a
 clean clone at commit a10af42 from an empty build folder, ended in SIGNOFF PASS with 29 checks
 passing in the modes func, shift and capture at the slow, typical and fast corners, the die-area
 goal on the frozen outline among them, and with every own check passing. The design, constraints,
@@ -24,13 +24,13 @@ flow, in every sign-off figure, own check and hand-off view, and in the GDS (run
 
 **Release 1.1 is not signed off yet.** It adds `FILL_MAX_CORE` (0x07) and `FILL_MAX_ENH` (0x0B),
 the largest fill of each input FIFO since the chip reset or the last write (doc/interface.rst,
-section Fill marks), as a functional ECO on run N's final database: the RTL, testbench and model
+section Fill marks), as a functional ECO on run N's final database. The RTL, testbench and model
 changes are patches in eco/, the frozen rtl/, tb/ and model/ stay as release 1.0 has them, and
 `make` still rebuilds release 1.0's database. `make signoff` at commit 30546c2 ran both
 sign-offs. Release 1.0's ended in SIGNOFF PASS with run N's figures. The ECO's ended in SIGNOFF
 FAIL with 27 checks passing. Its crossing and frozen failures were in the configuration and pass
-since on the same database, and the clock-pin slew is open: the ECO's routes moved start clock
-nets, and five clk_rx pins reach 162.8 ps at typical against 150 (signoff/pending,
+since on the same database. The clock-pin slew is open, because the ECO's routes moved start
+clock nets and five clk_rx pins reach 162.8 ps at typical against 150 (signoff/pending,
 runs/eco_fill_marks.rst).
 
 ## Results
@@ -149,7 +149,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 17 min 31 s on 8 threads from a clean clone at commit 73cffb0, beside the release run, and passed.
+`make ci` (`bash .ci/run`) took 13 min 37 s on 8 threads from a clean clone at commit 721f773, beside other runs, and passed, with release 1.1's function checks among its steps.
 
 ## Layout of the repository
 
