@@ -142,15 +142,22 @@ lists such a branch, and the [frozen] table excepts it. A run of ``--only crossi
 same database then passed both (13 of 13 and 11 of 11).
 
 The clock-pin slew is open (signoff/pending). Ten start clock nets came out of the closure with
-over 15% more capacitance than in release 1.0, because the detailed router rips up and reroutes
-neighbours of the nets that it lays, and the passes route clock nets on Metal2 to Metal4 only:
+over 15% more capacitance than in release 1.0, read from the two sign-off runs' typical SPEFs.
+Their wiring is that of release 1.0 (the same total resistance, but for one), and the increase is
+coupling to the ECO's new wires laid beside them:
 
 .. code-block:: text
 
-    clknet_leaf_9_clk_core_north_branch_net      0.0451 -> 0.1166 pF
-    clknet_4_10__leaf_u_core.clk_rx_regs          0.1288 -> 0.1940 pF   (the 5 pins over 150 ps)
-    clknet_4_8__leaf_u_core.clk_rx_regs           0.1402 -> 0.2000 pF
-    clknet_0_clk_core_north_branch_net_regs       0.1995 -> 0.2486 pF
+    net                                       total R (ohm)   ground C (pF)   coupling C (pF)
+                                              1.0 / 1.1       1.0 / 1.1       1.0 / 1.1
+    clknet_4_10__leaf_u_core.clk_rx_regs      816 / 816       0.090 / 0.082   0.039 / 0.112  (the 5 pins)
+    clknet_4_8__leaf_u_core.clk_rx_regs       838 / 878       0.071 / 0.066   0.070 / 0.134
+    clknet_leaf_9_clk_core_north_branch_net   648 / 648       0.045 / 0.032   0.000 / 0.084
+    clknet_0_clk_core_north_branch_net_regs  1339 / 1339      0.128 / 0.135   0.071 / 0.114
+
+A trial that routed the ten nets again alone, on the ECO's routed database with every other net
+in place, gave the same capacitance (0.195 pF for the clk_rx leaf against 0.194), so routing
+them again does not help while the new wires stand beside them.
 
 Figures of the ECO's sign-off against release 1.0's (run N), both from the sign-off runs of this
 ``make signoff``:
@@ -201,15 +208,16 @@ insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spac
 four-state reset simulation of the patched RTL and of the final netlist, scan shift through the
 eight chains of 500 and 501 flops, the keep-out, and the floorplan check (53.5%).
 
-One trial to route the ten start clock nets again on the ECO's database, through release 1.0's
-test pass with the nets listed as changed, stopped twice: on ODB-0372 (the nets were do-not-touch,
+An earlier trial to route the ten start clock nets again, through release 1.0's test pass with
+the nets listed as changed, stopped twice: on ODB-0372 (the nets were do-not-touch,
 which the trial then cleared) and on RSZ-3017, where the pass's hold repair tried to insert a cell
 in front of a do-not-touch start pin (``u_core.u_datapath.u_align.out_enh_label[4]/D``). It wrote
 no database and was not taken further.
 
 The kit's extra DRC rules were not run, as for release 1.0. What would come next: keep the new
-loads off start nets on paths under 1 ns of slack by taking another copy of the signal, and hold
-the start clock nets' routes, which the closure's detailed routes move.
+loads off start nets on paths under 1 ns of slack by taking another copy of the signal, and keep
+the ECO's new wires off the tracks beside start clock wires, for instance with a spacing rule on
+the start clock nets during the ECO's routes.
 
 Earlier attempts
 ----------------

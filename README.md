@@ -29,9 +29,9 @@ changes are patches in eco/, the frozen rtl/, tb/ and model/ stay as release 1.0
 `make` still rebuilds release 1.0's database. `make signoff` at commit 30546c2 ran both
 sign-offs. Release 1.0's ended in SIGNOFF PASS with run N's figures. The ECO's ended in SIGNOFF
 FAIL with 27 checks passing. Its crossing and frozen failures were in the configuration and pass
-since on the same database. The clock-pin slew is open, because the ECO's routes moved start
-clock nets and five clk_rx pins reach 162.8 ps at typical against 150 (signoff/pending,
-runs/eco_fill_marks.rst).
+since on the same database. The clock-pin slew is open. The ECO's new wires run beside start
+clock wires, whose coupling capacitance rises, and five clk_rx pins reach 162.8 ps at typical
+against 150 (signoff/pending, runs/eco_fill_marks.rst).
 
 ## Results
 
@@ -120,7 +120,7 @@ called for one. Release 1.1 changes the RTL only through eco/rtl.patch. signoff/
 
 | open | reason | record |
 |---|---|---|
-| Release 1.1 clock-pin slew | 162.8 ps at typical on five clk_rx pins against 150, because the ECO's detailed routes moved start clock nets. Release 1.1 is not signed off, and its release run waits on this | signoff/pending, runs/eco_fill_marks.rst |
+| Release 1.1 clock-pin slew | 162.8 ps at typical on five clk_rx pins against 150, because the ECO's new wires beside start clock wires nearly triple their coupling capacitance. Release 1.1 is not signed off, and its release run waits on this | signoff/pending, runs/eco_fill_marks.rst |
 | Release 1.1 setup margin | +0.016 ns at slow, 0.144 ns less than release 1.0, on 1.0's critical path, whose net the ECO routes again | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | the tree stage keeps `dlygate4sd3`. Chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
