@@ -528,8 +528,15 @@ a chain passes between clock trees. The SRAMs' BIST pins are tied inactive.
 
 Release 1.1 adds the 18 flops of the fill marks to the chains without a new lockup latch, 4,003
 scan flops in all: chains 0 to 2 hold 501 flops and chains 3 to 7 hold 500
-(``build/kholm_eco/scan_chains.txt``, from the ECO's patch stage at commit 30546c2). Release 1.1
-is not signed off yet, and the other figures of these notes are release 1.0's.
+(``build/kholm_eco/scan_chains.txt``, from the ECO's patch stage, the same at the third attempt's
+commit 30546c2 and the fourth attempt's 86af61c). Release 1.1 is signed off at commit 5521af1. The
+other figures of these notes are release 1.0's. Those of release 1.1 that differ are in the
+README's results for release 1.1 and in the run record of the ECO (fourth attempt), among them
+setup +0.147 ns and hold +0.081 ns at slow, hold +0.046 ns at fast, and clk_core skew 0.435 ns at
+slow. Its pins and pads are those of release 1.0, and so are the output bus's margins in func.
+The ``spi_mosi`` setup margin of release 1.1 is +0.703 ns at slow, +0.802 at typical and +0.882
+at fast, against release 1.0's +0.722, +0.815 and +0.891 in the table of section SPI (the
+ECO's sign-off run of ``make signoff`` at 5521af1).
 
 The tester drives every input between 8 and 12 ns after the rising edge of ``core_clk`` and strobes
 every output 10 ns before the next rising edge. A bit driven before rising edge m enters every chain

@@ -569,7 +569,7 @@ floorplan).
 Releases
 --------
 
-Release 1.0 is the signed-off chip. Release 1.1 adds ``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` as a
+Releases 1.0 and 1.1 are both signed off (runs/signoff.rst). Release 1.1 adds ``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` as a
 functional ECO on the release 1.0 layout. Nothing else differs. The pins, the other registers and
 the interface timing are those of release 1.0. A release 1.0 part lacks both registers and reads 0
 at their addresses.

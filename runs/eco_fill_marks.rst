@@ -184,18 +184,41 @@ Sign-off at the release commit 5521af1, on this database:
 
 - ``signoff run signoff/kholm_ti_eco.toml --release -j 5 --out build/signoff/release_eco``:
   **SIGNOFF PASS**, 31 checks under the release bars, nothing open. Setup +0.147 ns slow,
-  +0.802 typical, +0.882 fast (release 1.0 +0.160, +0.815, +0.891: 0.013 ns worse at slow, on
-  release 1.0's critical path ``g_channel[0].nr[3]`` to ``read_word[10]``, third attempt 0.144
-  worse); hold +0.081 slow, +0.081 typical, +0.046 fast (1.0 +0.068, +0.073, +0.044, so no worse);
-  clock-pin slew 131.96 ps at typical (limit 150, third attempt 162.8); cells added 703, removed
-  290, moved 0, resized 0; nets rerouted 2,641; 688,706 um2; IR drop 0.226%; 80.9 mW.
-- ``make signoff`` at the same commit, beside the release run and a CI run: release 1.0's sign-off
-  ended in SIGNOFF PASS (29 checks). The ECO's recording run was ended by the kernel's
+  +0.802 typical, +0.882 fast (release 1.0 +0.160, +0.815, +0.891, so 0.013 ns worse at slow,
+  third attempt 0.144 worse); hold +0.081 slow, +0.081 typical, +0.046 fast (1.0 +0.068, +0.073,
+  +0.044, so no worse); clock-pin slew 131.96 ps at typical (limit 150, third attempt 162.8);
+  cells added 703, removed 290, moved 0, resized 0; nets rerouted 2,641; 688,706 um2; IR drop
+  0.226%; 80.9 mW.
+- A first ``make signoff`` at the same commit, beside the release run and a CI run: release 1.0's
+  sign-off ended in SIGNOFF PASS (29 checks). The ECO's recording run was ended by the kernel's
   out-of-memory killer (a 18.5 GB python3 process of the sign-off) with three sign-off runs and
   the CI run on the machine, so it wrote no verdict and no record. The ECO's own checks in the same
-  target all pass on the fourth attempt's database (scan shift through 501 x 3 and 500 x 5
-  chains, xprop, keep-out, floorplan 53.5% with 40,504 cells). One ``make signoff`` with both
-  verdicts at the release commit is still to be run, alone on the machine.
+  target passed.
+- ``make signoff`` at the same commit again, alone on the machine, in the checkout that holds the
+  build folder (section Sign-off of releases 1.0 and 1.1 at commit 5521af1 in ``signoff.rst``):
+  **SIGNOFF PASS** for both configurations, release 1.0 with 29 checks and run N's figures, the
+  ECO with 30 checks (the 31 of the release run but record, which ``--record`` writes instead of
+  comparing). Every own check and the floorplan check pass on both databases. The ECO's figures
+  are those of the release run above, and ``--record`` wrote them to ``runs/signoff.csv`` in place
+  of the third attempt's.
+
+The worst setup path at slow is ``u_core.u_regfile.g_channel[0].nr[5]`` to
+``g_chan[0].u_ti_addrgen.read_word[10]`` at +0.147 ns, which has +0.164 ns in release 1.0. Release
+1.0's worst path, from ``nr[3]`` to the same flop (+0.160 ns there), has +0.198 ns in the ECO,
+since the patch takes the new loads off its buffer tree (section Plan, Buffers at the boundary).
+Both paths were timed again from the two sign-off runs' databases, slow SPEFs and effective
+constraints in OpenSTA (a scratch run, not part of the flow). On the ``nr[5]`` path the data part
+is within 0.003 ns of release 1.0's; the launch clock reaches ``nr[5]`` 0.022 ns later and the
+capture clock 0.003 ns later, so the slack is 0.017 ns less. The launch clock runs through the
+north branch of clk_core and the register file's gate ``g_channel[0].g_gate[3]``, whose wiring
+is that of release 1.0 (the same total resistance in both SPEFs). Their capacitance is not: the
+branch net ``clknet_1_1_0_clk_core_north_branch_net`` has 0.042 pF to ground against 0.035, and
+the gate's output 0.0027 pF of coupling to ``u_core.ch_nr[4]``, a critical start net whose new
+loads the patch moved and which the closure routed again, against none. Three of the branch's
+buffers are 0.002 to 0.003 ns slower, the gate 0.009 ns, and the slews that they pass on add the
+rest. The clearance blockages cover Metal3 to Metal5
+beside clock wires, so this is what remains of the ECO's wiring near start clock nets (section
+above, 1,755 um of parallel run).
 
 Third attempt: the run
 ----------------------

@@ -1,30 +1,41 @@
 Hand-off views
 ==============
 
-Release 1.1 ECO, not signed off
--------------------------------
+Release 1.1
+-----------
 
-``make eco-handoff`` on the ECO's final database (the third attempt at commit 30546c2) wrote
-every view and opened it as for release 1.0, against the ECO's sign-off run, in 4 min 20 s. Every view check passed:
+``make eco-handoff`` on the fourth attempt's final database, at commit 56ae318 (flow and ECO as
+at the release commit 5521af1), against the ECO's sign-off run of ``make signoff`` at 5521af1,
+took 4 min 39 s and ended with exit status 0. It wrote every view and opened it as for release
+1.0, with the clock and hold reports. Every view check passed, and the worst slacks of the views'
+SPEFs equal sign-off's:
 
 .. code-block:: text
 
-    netlist .../kholm_eco/handoff/kholm_ti.v: 63 ports, 40589 instances
-    func setup worst 0.0162 ns, sign-off 0.0162 ns, difference +0.0000 ns
-    func hold  worst 0.0360 ns, sign-off 0.0360 ns, difference +0.0000 ns
+    netlist .../kholm_eco/handoff/kholm_ti.v: 63 ports, 40598 instances
+    func setup worst 0.1466 ns, sign-off 0.1466 ns, difference -0.0000 ns
+    func hold  worst 0.0811 ns, sign-off 0.0811 ns, difference -0.0000 ns
     handoff spef slow: PASS
+      input setup   sign-off    0.703 (spi_mosi), model    0.980 (spi_mosi), difference +0.278
+      output setup  sign-off    0.311 (txd_i[13]), model    0.143 (txd_i[13]), difference -0.168
     handoff liberty slow: PASS
+    func setup worst 0.8820 ns, sign-off 0.8820 ns, difference -0.0000 ns
+    func hold  worst 0.0461 ns, sign-off 0.0461 ns, difference +0.0000 ns
     handoff spef fast: PASS
+      output hold   sign-off    0.105 (txd_q[6]), model    0.002 (txd_q[6]), difference -0.103
     handoff liberty fast: PASS
     handoff netlist: PASS
     labels: 69 texts in the top cell, 67 of 67 LEF pins among them
     handoff gds: PASS
+    hold buffers: PASS
+    eco-handoff: the pad list equals release 1.0's, row for row
 
-Its last step then failed: the pad list of the ECO's final database differed from release 1.0's
-in its first line, which names the database that it was read from (``final.odb`` against the
-``3_place.odb`` of an older list). The target now writes release 1.0's list from its final
-database too and compares the rows alone. The 88 rows are equal. The views of release 1.1 stand
-for a database that is not signed off (the clock-pin slew in signoff/pending).
+The clock report, read with the sign-off run's SPEFs and timed from the pad pin of each clock's
+input pad, gives clk_core 2.748 to 3.184 ns at slow in func (skew 0.436 ns), and the hold-buffer report 1,673 cells, 3.96% of cell area. The pad list of the ECO's
+final database equals release 1.0's, 88 rows, as the frozen ports call for. The views of the
+third attempt, written before, were replaced. An earlier run of the target on the third attempt
+failed only in its last step, the pad lists' first line, which names the database that a list
+was read from. The target compares the rows alone since.
 
 Run N, the release database
 ---------------------------

@@ -15,6 +15,39 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - ``make signoff`` at 5521af1 alone on the machine: release 1.0's sign-off and the release
+       1.1 ECO's side by side, every stage kept on its checksum (``signoff``, ``eco_fill_marks``)
+     - release 1.0 SIGNOFF PASS, 29 checks, run N's figures; ECO SIGNOFF PASS, 30 checks, figures
+       recorded in ``signoff.csv``; every own check passes on both; 91 min
+     - ECO +0.147 (slow) at sign-off
+     - ECO +0.081 (slow), +0.046 (fast) at sign-off
+     - 0
+     - sign-off DRC 0
+     - ECO 688,706, 53.5%, 703 cells added, 290 removed, 0 moved
+   * - release 1.1: ``signoff run --release`` on the ECO configuration at 5521af1 on the fourth
+       attempt's database (``signoff``, ``eco_fill_marks``)
+     - SIGNOFF PASS, 31 checks under the release bars
+     - +0.147 (slow), +0.802 (typical), +0.882 (fast)
+     - +0.081 (slow), +0.046 (fast)
+     - 0
+     - sign-off DRC 0
+     - as above
+   * - ``make signoff`` at 5521af1 beside the release run and a CI run (``eco_fill_marks``)
+     - release 1.0 SIGNOFF PASS, 29 checks; the ECO's sign-off run ended by the out-of-memory
+       killer, no verdict; the ECO's own checks pass
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - as above
+   * - release 1.1 ECO, fourth attempt: new loads of critical start nets on a copy with slack,
+       routing blockages beside the start clock wires during the closure (``eco_fill_marks``)
+     - ``make eco-gds`` from run N's final database, 78 min
+     - +0.15 extracted after the last pass
+     - +0.05
+     - 0
+     - 0 router violations
+     - as above
    * - ``make signoff`` at 30546c2: release 1.0's sign-off and the release 1.1 ECO's side by
        side, every stage kept on its checksum (``signoff``, ``eco_fill_marks``)
      - release 1.0 SIGNOFF PASS, 29 checks, run N's figures; ECO SIGNOFF FAIL, 27 checks pass,

@@ -14,16 +14,16 @@ kholm_ti,synth_cells,31781
 kholm_ti,timed_endpoints,35618
 kholm_ti,wire_length_um,2.93053e+06
 kholm_ti_eco,bench_cells_per_kcycle,1000
-kholm_ti_eco,cell_area_um2,688657
+kholm_ti_eco,cell_area_um2,688706
 kholm_ti_eco,core_area_um2,9.2305e+06
 kholm_ti_eco,die_area_um2,1.38224e+07
 kholm_ti_eco,excepted_endpoints,329
 kholm_ti_eco,exceptions,27
-kholm_ti_eco,hold_slack_ns,0.036022
+kholm_ti_eco,hold_slack_ns,0.046124
 kholm_ti_eco,max_delays_ns,21.428
 kholm_ti_eco,period_ns,11.428
-kholm_ti_eco,power_mw,80.9104
-kholm_ti_eco,setup_slack_ns,0.016179
+kholm_ti_eco,power_mw,80.8554
+kholm_ti_eco,setup_slack_ns,0.146593
 kholm_ti_eco,synth_cells,31813
 kholm_ti_eco,timed_endpoints,35792
-kholm_ti_eco,wire_length_um,3.03725e+06
+kholm_ti_eco,wire_length_um,3.04247e+06

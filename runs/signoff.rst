@@ -1,6 +1,68 @@
 Sign-off runs
 =============
 
+Sign-off of releases 1.0 and 1.1 at commit 5521af1
+---------------------------------------------------
+
+``make signoff`` at commit 5521af1, the code of release 1.1, in the checkout that holds run N's
+build folder, with no other run on the machine. It kept every stage of release 1.0 (synth to gds)
+and of the ECO (eco_synth, eco_patch, eco_closure, eco_gds) on its checksum, as the fourth
+attempt had left them, and ran both sign-off runs side by side, each with ``-j 8 --record``, then
+each release's own checks and floorplan check. It took 91 minutes (the ECO's sign-off run 83 of
+them) and exited 0.
+
+Both runs ended in **SIGNOFF PASS**. Release 1.0's run passed 29 checks and wrote the same 14
+figures to ``runs/signoff.csv`` as run N. The ECO's run passed 30 checks, with equiv against the
+patched synthesis, rtl against the patched RTL, coverage and mutants on the patched RTL, slack
+(63 of 63) in func, shift and capture at the three corners, the [frozen] table and the goals:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 166 s
+    PASS  crossings    13 of 13 items passed, 444 s
+    PASS  electrical   28 of 28 items passed, 456 s
+    PASS  slack        63 of 63 items passed, 465 s
+    PASS  coverage     3 of 3 items passed, 493 s
+    PASS  frozen       11 of 11 items passed, 561 s
+    PASS  clocks       21 of 21 items passed, 580 s
+    PASS  mutants      2 of 2 items passed, 2570 s
+    PASS  rtl          7 of 7 items passed, 2796 s
+    PASS  lvs          26 of 26 items passed, 4000 s
+    PASS  drc          3 of 3 items passed, 4985 s
+    PASS  goals        6 of 6 items passed, 0 s
+            note: nets_rerouted = 2641, with no bound
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kholm_ti_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures equal those of the release run on the same database (below): setup +0.147 ns slow,
++0.802 typical, +0.882 fast; hold +0.081 slow, +0.081 typical, +0.046 fast (the same within
+0.0001 ns in shift and capture); clock-pin slew 131.96 ps at typical; 703 cells added, 290
+removed, 0 moved; 2,641 nets rerouted. ``--record`` replaced the third attempt's ECO rows of
+``runs/signoff.csv`` with them (cell area 688,706 um2, hold 0.046124 ns, power 80.86 mW, setup
+0.146593 ns, wire 3.042 m). The own checks pass on the ECO's database: clk_core insertion 2.773
+to 3.209 ns at slow, skew 0.435 (slow), 0.263 (typical), 0.225 (fast), against release 1.0's
+0.408, 0.273 and 0.233; clk_rx 0.264 and clk_spi 0.160 at slow; hold buffers 1,673, 3.96%;
+TopMetal2 spacing; the four-state reset simulation of the patched RTL and of the final netlist;
+scan shift through eight chains of 500 and 501 flops; the keep-out; and the floorplan check
+(53.5%, 40,504 cells).
+
+Memory. The two sign-off runs' python processes reached 14 to 15 GB each, with four DRC
+processes of 2 to 3 GB beside them, and the machine's 47 GB stood at 45 GB in use 55 minutes in.
+A 16 GB swap file was then added for the rest of the run and removed after it. The kernel's
+count of swap in use read 0 at every 20-second sample, and the peak in memory was 47.3 GB. The
+first ``make signoff`` at this commit, beside the release run and a CI run, had lost the ECO's
+run to the out-of-memory killer.
+
+Release run of release 1.1
+--------------------------
+
+``signoff run signoff/kholm_ti_eco.toml --release -j 5 --out build/signoff/release_eco`` at
+commit 5521af1 on the fourth attempt's database ended in **SIGNOFF PASS** with 31 checks under the
+release bars, nothing open. Its record check compared the 14 figures with ``runs/signoff.csv``
+as it then stood, with the third attempt's ECO rows, and each was within its bound (slack within
+2% of the period, 0.229 ns: setup 0.147 against 0.016 recorded, hold 0.046 against 0.036). The
+file now holds this database's figures, written by the run above. Its figures are listed in ``eco_fill_marks.rst``, section Fourth attempt: the run.
+
 Sign-off of releases 1.0 and 1.1 at commit 30546c2
 ---------------------------------------------------
 

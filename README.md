@@ -22,15 +22,16 @@ database. In run N's checkout at 73cffb0, `make gds` kept every stage on its che
 bars, with nothing open (runs/signoff.rst). Run N repeats run M, an earlier build of the same
 flow, in every sign-off figure, own check and hand-off view, and in the GDS (runs/rebuild.rst).
 
-**Release 1.1 (commit 5521af1) passes `signoff run --release`, but its `make signoff` is not
-complete.** It adds `FILL_MAX_CORE` (0x07) and `FILL_MAX_ENH` (0x0B), the largest fill of each
-input FIFO since the chip reset or the last write (doc/interface.rst, section Fill marks), as a
-functional ECO on run N's final database, with patches in eco/; rtl/, tb/ and model/ stay as
-release 1.0 has them. The ECO's fourth attempt (runs/eco_fill_marks.rst) keeps the closure's
-routes off the tracks beside the start clock wires, and `signoff run signoff/kholm_ti_eco.toml
---release` at 5521af1 ended in SIGNOFF PASS with 31 checks, nothing open. In the `make signoff`
-at the same commit, release 1.0's sign-off passed, but the ECO's recording run was killed by the
-out-of-memory killer (three sign-off runs and CI side by side), so that run is still owed.
+**Release 1.1 is signed off and is commit 5521af1.** It adds `FILL_MAX_CORE` (0x07) and
+`FILL_MAX_ENH` (0x0B), the largest fill of each input FIFO since the chip reset or the last write
+(doc/interface.rst, section Fill marks), as a functional ECO on run N's final database, with
+patches in eco/; rtl/, tb/ and model/ stay as release 1.0 has them. The ECO's fourth attempt
+(runs/eco_fill_marks.rst) keeps the closure's routes off the tracks beside the start clock wires.
+`make signoff` at 5521af1, alone on the machine and with every stage kept on its checksum, ended
+in SIGNOFF PASS for both configurations (release 1.0 29 checks, the ECO 30) with every own check
+passing, and `signoff run signoff/kholm_ti_eco.toml --release` at the same commit ended in SIGNOFF
+PASS with 31 checks under the release bars, nothing open (runs/signoff.rst). The commits after
+5521af1 change README.md, doc/ and runs/ only.
 
 ## Results
 
@@ -75,17 +76,21 @@ the top row, which removes the channel crossing from the setup path.
 ### Release 1.1 (ECO)
 
 The figures are from `signoff run signoff/kholm_ti_eco.toml --release` at commit 5521af1 on the
-database of the ECO's fourth attempt (runs/eco_fill_marks.rst), slow corner unless stated.
-Targets not listed here are met as for release 1.0.
+database of the ECO's fourth attempt (runs/eco_fill_marks.rst), slow corner unless stated. The
+ECO's recording run in `make signoff` at the same commit gave the same figures, and the own checks
+are from that target. Targets not listed here are met as for release 1.0.
 
 | target | specification | result | from |
 |---|---|---|---|
-| core clock `clk_core` | setup slack >= 0, no worse than release 1.0 | +0.147 ns (slow), +0.802 (typical), +0.882 (fast), 0.013 ns worse than 1.0 at slow on 1.0's critical path | release run, slack |
+| core clock `clk_core` | setup slack >= 0, no worse than release 1.0 | +0.147 ns (slow), +0.802 (typical), +0.882 (fast), 0.013 ns below 1.0's +0.160 at slow. The worst path, `nr[5]` to `read_word[10]`, has +0.164 in 1.0 and its launch clock comes 0.022 ns later | release run, slack |
 | hold | >= 0, no worse than release 1.0 | +0.081 ns (slow), +0.081 (typical), +0.046 (fast) | release run, slack |
+| `spi_mosi` input setup | >= 0 | +0.703 ns (slow), +0.802 (typical), +0.882 (fast), release 1.0 +0.722, +0.815, +0.891 | release run, slack |
 | clock-pin slew | 150 ps at typical | 131.96 ps | release run, clocks |
 | frozen start | unchanged but for the listed exceptions | pass | release run, frozen |
 | cells moved, removed, added | 0, at most 290, at most 906 (the plan) | 0, 290, 703, with 2,641 nets rerouted | release run, goals |
 | IR drop, power | <= 3% | 0.226%, 80.9 mW | release run |
+| skew over flops and SRAM clock pins | <= 0.6 ns | clk_core 0.435 ns (slow), 0.263 (typical), 0.225 (fast), clk_rx 0.264, clk_spi 0.160 (slow) | own check, make signoff at 5521af1 |
+| hold buffers | < 10% of cell area | 1,673 cells, 3.96% | own check, make signoff at 5521af1 |
 | own checks | scan, xprop, keep-out, floorplan | pass (8 chains of 500 and 501 flops, 53.5%) | make signoff at 5521af1 |
 
 ## Status
@@ -97,7 +102,7 @@ called for one. Release 1.1 changes the RTL only through eco/rtl.patch. signoff/
 
 | closed | record |
 |---|---|
-| Specification, interface, design review (R1 to R34), with release 1.1's registers | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
+| Specification, interface, design review (R1 to R36), with release 1.1's registers | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Bit-exact model and vectors. 12 testbench runs pass on the RTL and on the synthesized and final netlists, line and branch coverage is 100%, and mutants are caught 29 of 30 and 18 of 20 | doc/verification.rst |
 | N_CH = 4, with 25,842 logic cells (run N) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
@@ -108,14 +113,15 @@ called for one. Release 1.1 changes the RTL only through eco/rtl.patch. signoff/
 | Release 1.0 at 73cffb0, `signoff run --release` on run N's database with SIGNOFF PASS (30 checks, 78 min 6 s, and 70 min 46 s at a10af42) | runs/signoff.rst |
 | Hand-off views opened by `make handoff` on run N, with the clock and hold reports. Pad table and integration notes with the SDC exceptions, on run N | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
 | Release 1.1 as patches (eco/) applied to a copy by `make eco-source`, its testbench checks of both marks seen to fail on faulty copies of the RTL, 12 runs passing with 100% coverage and 29 of 30 and 18 of 20 mutants | doc/verification.rst, section Release 1.1 |
-| Hand-off views of release 1.1 opened by `make eco-handoff`, every view check passing, pad list equal to release 1.0's row for row | runs/handoff.rst |
-| The ECO as scripted stages on run N's final database (patch, closure with release 1.0's passes, GDS), its plan written before its run, its own sign-off configuration with the [frozen] table and goals, with 0 cells moved, 290 removed and 704 added | eco/eco.mk, runs/eco_fill_marks.rst |
-| Release 1.0 signs off again at 30546c2 in the same `make signoff` as the ECO, with run N's figures | runs/signoff.rst |
+| Hand-off views of release 1.1 opened by `make eco-handoff` on the fourth attempt's database, every view check passing, the views' SPEF slacks equal to sign-off's, pad list equal to release 1.0's row for row | runs/handoff.rst |
+| The ECO as scripted stages on run N's final database (patch, closure with release 1.0's passes, GDS), its plan written before its run, its own sign-off configuration with the [frozen] table and goals, with 0 cells moved, 290 removed and 703 added | eco/eco.mk, runs/eco_fill_marks.rst |
+| Release 1.1 at 5521af1: `make signoff` with SIGNOFF PASS for both configurations (91 min) and every own check passing, and `signoff run --release` on the ECO configuration with SIGNOFF PASS (31 checks) | runs/signoff.rst, runs/eco_fill_marks.rst |
 | Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
-| Release 1.1 `make signoff` | the ECO's recording run at 5521af1 was killed for memory; one `make signoff` with both verdicts at the release commit is owed, alone on the machine | runs/eco_fill_marks.rst |
+| Memory of `make signoff` | its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. A swap file was added during the run at 5521af1 and was not used, and an earlier run beside other runs lost the ECO's sign-off to the out-of-memory killer | runs/signoff.rst |
+| Release 1.1 setup | +0.147 ns at slow, 0.013 ns below release 1.0, from the ECO's wiring near the north clk_core branch | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | the tree stage keeps `dlygate4sd3`. Chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught, above the bars | doc/verification.rst |
