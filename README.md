@@ -149,7 +149,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 13 min 37 s on 8 threads from a clean clone at commit 721f773, beside other runs, and passed, with release 1.1's function checks among its steps.
+`make ci` (`bash .ci/run`) took 14 min 3 s on 8 threads from a clean clone at commit 2669b7f, with an empty HOME and no other run on the machine, and passed, with release 1.1's function checks (lock, design, bench) among its steps.
 
 ## Layout of the repository
 
