@@ -8,9 +8,11 @@ CH_EN = 0x03
 STATUS = 0x04
 IRQ_STATUS = 0x05
 IRQ_ENABLE = 0x06
+FILL_MAX_CORE = 0x07
 QPSK_LEVEL = 0x08
 QAM_INNER = 0x09
 QAM_OUTER = 0x0A
+FILL_MAX_ENH = 0x0B
 TBL_ADDR = 0x0C
 TBL_I = 0x0D
 TBL_Q = 0x0E
@@ -40,6 +42,11 @@ TABLE_SIZE = 256
 POINTS_PER_CHANNEL = 64
 OUT_MIN = -8192
 OUT_MAX = 8191
+FIFO_WORDS = 256
+SOFT_RESET_CYCLES = 16
+
+# the write side's fill runs ahead of the core side's mark by at most this many words
+FILL_LAG = 6
 
 
 def channel_register(channel, offset):
@@ -210,6 +217,10 @@ class Geometry:
             raise ValueError("; ".join(problems))
 
 
+def write_fill_limit(mark):
+    return min(FIFO_WORDS, mark + FILL_LAG)
+
+
 def gcd(a, b):
     while b:
         a, b = b, a % b
@@ -222,6 +233,8 @@ class RegisterFile:
         self.values = {}
         self.table = [None] * TABLE_SIZE
         self.irq_status = 0
+        self.fills = {FILL_MAX_CORE: 0, FILL_MAX_ENH: 0}
+        self.input_reset_left = 0
 
     def read(self, address):
         if address == ID:
@@ -246,13 +259,27 @@ class RegisterFile:
             stride=self.channel(channel, CH_STRIDE),
         )
 
+    def cycle(self, core_fill, enh_fill):
+        self.fills = {FILL_MAX_CORE: core_fill, FILL_MAX_ENH: enh_fill}
+        if self.input_reset_left:
+            self.input_reset_left -= 1
+            return
+        for address, fill in self.fills.items():
+            self.values[address] = max(self.values.get(address, 0), fill)
+
     def write(self, address, data):
         data &= 0xFFFF
         if address == IRQ_STATUS:
             self.irq_status &= ~data
             return
         if address == CTRL:
-            # soft resets have no effect on an idle model
+            # in the idle model the input-path reset only holds the fill marks
+            if data & 1:
+                self.input_reset_left = SOFT_RESET_CYCLES
+            return
+        if address in self.fills:
+            if not self.input_reset_left:
+                self.values[address] = self.fills[address]
             return
         if address == CH_EN:
             self.values[address] = data & ((1 << self.n_ch) - 1)

@@ -132,6 +132,49 @@ def test_geometry_write_rejected_while_enabled():
     assert registers.irq_status == 0
 
 
+def fill_marks(registers):
+    return registers.read(km.FILL_MAX_CORE), registers.read(km.FILL_MAX_ENH)
+
+
+def test_fill_marks():
+    registers = km.RegisterFile()
+    assert fill_marks(registers) == (0, 0)
+    for core_fill, enh_fill in ((3, 0), (40, 2), (12, 9), (256, 1)):
+        registers.cycle(core_fill, enh_fill)
+    assert fill_marks(registers) == (256, 9)
+
+    # a write of any data loads the fill of the latest cycle
+    registers.cycle(5, 1)
+    registers.write(km.FILL_MAX_CORE, 0xFFFF)
+    assert fill_marks(registers) == (5, 9)
+    registers.write(km.FILL_MAX_ENH, 0)
+    assert fill_marks(registers) == (5, 1)
+
+    # the input-path reset clears the read pointer a cycle before the synchronized write pointer follows
+    registers.write(km.CTRL, 1)
+    registers.cycle(464, 464)
+    registers.write(km.FILL_MAX_ENH, 0)
+    for _ in range(km.SOFT_RESET_CYCLES - 1):
+        registers.cycle(0, 0)
+    assert fill_marks(registers) == (5, 1)
+    registers.cycle(7, 0)
+    assert fill_marks(registers) == (7, 1)
+
+    # the datapath reset leaves the FIFOs and the marks alone
+    registers.write(km.CTRL, 2)
+    registers.cycle(8, 2)
+    assert fill_marks(registers) == (8, 2)
+    assert km.RegisterFile().read(km.FILL_MAX_ENH) == 0
+
+
+def test_fill_lag():
+    assert km.write_fill_limit(0) == 6
+    assert km.write_fill_limit(97) == 103
+    assert km.write_fill_limit(249) == 255
+    assert km.write_fill_limit(250) == 256
+    assert km.write_fill_limit(256) == 256
+
+
 def small_setup(model, channel, rows, columns, pi, stride, seed, enable=True):
     model.write(km.QPSK_LEVEL, 5793)
     model.write(km.channel_register(channel, km.CH_GAIN), 36840)

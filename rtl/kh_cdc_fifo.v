@@ -12,7 +12,8 @@ module kh_cdc_fifo (
   input         read_clear,
   output [15:0] head,
   output        ready,
-  input         pop
+  input         pop,
+  output [8:0]  fill
 );
 
   reg  [8:0]  write_pointer;
@@ -169,5 +170,18 @@ module kh_cdc_fifo (
 
   assign head  = head_data;
   assign ready = head_valid;
+
+  // fill as the read side sees it: the synchronized write pointer less the read pointer
+  reg     [8:0] write_pointer_sync;
+  integer       bit_index;
+
+  always @(*) begin
+    write_pointer_sync[8] = write_gray_sync[8];
+    for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
+      write_pointer_sync[bit_index] = write_pointer_sync[bit_index + 1] ^ write_gray_sync[bit_index];
+    end
+  end
+
+  assign fill = write_pointer_sync - read_pointer;
 
 endmodule

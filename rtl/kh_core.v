@@ -124,6 +124,9 @@ module kh_core #(
     .overflow_ack     (ovf_enh_ack)
   );
 
+  wire [8:0]  core_fill;
+  wire [8:0]  enh_fill;
+
   kh_cdc_fifo u_fifo_core (
     .scan_en     (scan_en),
     .write_clk   (clk_rx),
@@ -136,7 +139,8 @@ module kh_core #(
     .read_clear  (srst_in),
     .head        (core_head),
     .ready       (core_ready),
-    .pop         (core_pop)
+    .pop         (core_pop),
+    .fill        (core_fill)
   );
 
   kh_cdc_fifo u_fifo_enh (
@@ -151,7 +155,8 @@ module kh_core #(
     .read_clear  (srst_in),
     .head        (enh_head),
     .ready       (enh_ready),
-    .pop         (enh_pop)
+    .pop         (enh_pop),
+    .fill        (enh_fill)
   );
 
   // registers
@@ -213,6 +218,8 @@ module kh_core #(
     .ovf_core_ack     (ovf_core_ack),
     .ovf_enh_request  (ovf_enh_request),
     .ovf_enh_ack      (ovf_enh_ack),
+    .core_fill        (core_fill),
+    .enh_fill         (enh_fill),
     .locked           (locked),
     .align_err        (align_err),
     .busy             (busy),
