@@ -37,9 +37,9 @@ INPUTS_floorplan = $(FLOW_COMMON) $(BUILD_DIR)/1_synth.odb flow/floorplan.tcl fl
 	flow/pdn_pads.tcl flow/supplies.tcl
 INPUTS_place     = $(FLOW_COMMON) $(BUILD_DIR)/2_floorplan.odb flow/pad_registers.tcl flow/combiner_region.tcl \
 	flow/place_regions.tcl flow/global_place_post.tcl flow/channel_buffers.tcl flow/scan_stitch.tcl \
-	flow/place_repair.tcl
+	flow/place_repair.tcl flow/spare_cells.tcl
 INPUTS_cts       = $(FLOW_COMMON) $(BUILD_DIR)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl \
-	flow/clock_procs.tcl flow/tx_balance.tcl
+	flow/clock_procs.tcl flow/clock_core_tree.tcl flow/tx_balance.tcl
 INPUTS_route     = $(FLOW_COMMON) $(BUILD_DIR)/4_cts.odb flow/route_pre.tcl flow/fastroute.tcl \
 	flow/route_post.tcl flow/fill_pre.tcl
 INPUTS_eco       = $(FLOW_COMMON) $(BUILD_DIR)/5_3_fillcell.odb $(BUILD_DIR)/reports/5_route_drc.rpt \
@@ -118,7 +118,8 @@ ECO_ANTENNA_ROUNDS ?= 3
 ECO_ROUTE_ROUNDS ?= 30
 ECO_CLOCK_WINDOW ?= 0.45
 ECO_CLOCK_TRIM ?= 0.5
-ECO_CLOCK_SLEW ?= 0.17
+# 150 ps at the typical corner is about 0.23 ns at slow on a buf_2 leaf
+ECO_CLOCK_SLEW ?= 0.20
 ECO_SRAM_SPAN ?= 0.5
 ECO_MACRO_OUTPUT_CAP ?= 56
 ECO_TX_CELLS ?= 2
@@ -182,21 +183,10 @@ stage-gds:
 		klayout -n sg13g2 -zz -r flow/chip_gds.py -rd input=$(BUILD_DIR)/6_final.gds \
 		-rd keepout=$(BUILD_DIR)/keepout.txt -rd threads=$(NUM_CORES) -rd output=$(BUILD_DIR)/final.gds
 
-# Sign-off of both releases, side by side: release 1.0's routed chip and then release 1.1's ECO on
-# its database (eco/eco.mk). Each records its figures in runs/signoff.csv and runs the project's
-# own checks and the floorplan check on its final database. Both parts run, their logs follow,
-# and the target fails if either failed.
-.PHONY: signoff-1.0
+# Sign-off of release 1.2: the command, with its figures recorded in runs/signoff.csv, the
+# project's own checks and the floorplan check on the final database. Every part runs, and the
+# target fails if any failed.
 signoff: gds
-	status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 > $(BUILD_DIR)/signoff.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > $(BUILD_DIR)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD_DIR)/signoff.log $(BUILD_DIR)/signoff_eco.log; \
-	exit $$status
-
-signoff-1.0: gds
 	status=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) -k -f scripts/checks.mk checks || status=1; \
@@ -286,16 +276,13 @@ picture-routed:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# continuous integration: the model's self-test, the function checks, those of release 1.1 on
-# the patched copy, the flow through placement with the early sign-off run and the floorplan
-# check, and the four-state reset simulation
+# continuous integration: the model's self-test, the function checks, the flow through
+# placement with the early sign-off run and the floorplan check, and the four-state reset
+# simulation
 ci:
 	python3 model/test_model.py
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 		--out build/signoff/ci_function
-	$(MAKE) eco-source
-	python3 $(ECO_SRC)/model/test_model.py
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff/ci_eco_function
 	$(MAKE) place
 	$(MAKE) early flow-check
 	scripts/xprop_sim.sh

@@ -531,8 +531,9 @@ once.
 Test
 ----
 
-Every register except the SRAMs is on a scan chain. The eight chains are balanced and stitched by
-placement. A lockup latch joins a chain where it crosses between clock trees, and no chain ends on
+Every register of the design except the SRAMs is on a scan chain. The spare flops, which hold no
+function until a later change in metal uses them, are on none. The eight chains are balanced and
+stitched by placement. A lockup latch joins a chain where it crosses between clock trees, and no chain ends on
 the first stage of a synchronizer. Every register bank with an enable is clock-gated through
 ``kh_clkgate`` (``sg13g2_slgcp_1``, test enable ``scan_en``).
 

@@ -20,12 +20,28 @@ proc ::kh::mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
+# A register behind a test clock mux carries clk_core too while test_mode is free; it counts
+# with its functional clock.
+proc ::kh::functional_clock { pin } {
+  set clocks [lmap item [get_property $pin clocks] { get_name $item }]
+  if { [llength $clocks] > 1 } {
+    set clocks [lsearch -all -inline -not -exact $clocks clk_core]
+  }
+  return [lindex $clocks 0]
+}
+
+# Register arrivals by leaf net. At the clock-tree stage the output registers of clk_core count
+# CLOCK_SOUTH_OFFSET earlier than estimated, as they will come once routed (clock_core_tree.tcl).
 proc ::kh::leaf_nets { clock } {
   set leaves {}
   foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
     set net [[sta::sta_to_db_pin $pin] getNet]
-    if { $net ne "NULL" && [lmap item [get_property $pin clocks] { get_name $item }] eq $clock } {
-      dict lappend leaves [$net getName] [get_property $pin arrival_max_rise]
+    if { $net ne "NULL" && [::kh::functional_clock $pin] eq $clock } {
+      set arrival [get_property $pin arrival_max_rise]
+      if { [info exists ::kh::offset_registers] && [dict exists $::kh::offset_registers [get_full_name $pin]] } {
+        set arrival [expr { $arrival - $::kh::clock_offset }]
+      }
+      dict lappend leaves [$net getName] $arrival
     }
   }
   return $leaves
@@ -80,33 +96,12 @@ proc ::kh::delay_cells { delay } {
 }
 
 
-# Offset of a leaf's target: CLOCK_SOUTH_OFFSET for leaves below the clk_core south branch,
-# whose wiring the placement estimate takes for heavier than routed.
-proc ::kh::leaf_offset { net } {
-  set offset [::kh::env_or CLOCK_SOUTH_OFFSET 0.0]
-  if { $offset == 0.0 } {
-    return 0.0
-  }
-  set driver [::kh::driver $net]
-  for { set depth 0 } { $depth < 48 && $driver ne "NULL" } { incr depth } {
-    set inst [$driver getInst]
-    if { [$inst getName] eq "clk_core_south_branch" } {
-      return $offset
-    }
-    if { ![::kh::is_buffer $inst] } {
-      return 0.0
-    }
-    set driver [::kh::driver [[$inst findITerm A] getNet]]
-  }
-  return 0.0
-}
-
 # register clock pins of a clock by leaf net, as { net { { iterm arrival } ... } }
 proc ::kh::leaf_registers { clock } {
   set leaves {}
   foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
     set iterm [sta::sta_to_db_pin $pin]
-    if { [$iterm getNet] ne "NULL" && [lmap item [get_property $pin clocks] { get_name $item }] eq $clock } {
+    if { [$iterm getNet] ne "NULL" && [::kh::functional_clock $pin] eq $clock } {
       dict lappend leaves [[$iterm getNet] getName] [list $iterm [get_property $pin arrival_max_rise]]
     }
   }
@@ -125,7 +120,7 @@ proc ::kh::pad_leaves { clock target window rounds stem } {
       set times [lmap item $items { lindex $item 1 }]
       set first [tcl::mathfunc::min {*}$times]
       set last [tcl::mathfunc::max {*}$times]
-      set leaf_target [expr { $target + [::kh::leaf_offset [$block findNet $name]] }]
+      set leaf_target $target
       if { $first >= $leaf_target - $window } {
         continue
       }
@@ -180,7 +175,7 @@ proc ::kh::trim_leaves { clock target margin window } {
   set trimmed 0
   dict for { name items } [::kh::leaf_registers $clock] {
     set times [lmap item $items { lindex $item 1 }]
-    set leaf_target [expr { $target + [::kh::leaf_offset [$block findNet $name]] }]
+    set leaf_target $target
     set need [expr { [tcl::mathfunc::max {*}$times] - $leaf_target - $margin }]
     if { $need <= 0.0 } {
       continue

@@ -105,16 +105,32 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN    ?= 0.3
 export HOLD_SLACK_MARGIN     ?= 0.1
 export TX_HOLD_MARGIN        ?= 0.1
-# clk_core sinks beyond the bank rows on branch buffers at the channels' mouths (cts_pre.tcl)
-export CLOCK_BRANCHES        ?= 1
+# clk_core's own tree (clock_core_tree.tcl): leaves of at most 8 registers within this span
+# (um), leaf and upper output slews at the slow corner (ns), a gate's own load at most
+# CLOCK_GATE_LOAD (fF), nodes merged within CLOCK_CLASS_WIDTH of the earliest (ns) in regions
+# of CLOCK_REGION_SIZE, and feed repeaters at most CLOCK_FEED_STEP apart (um)
+export CLOCK_LEAF_SPAN       ?= 120
+export CLOCK_LEAF_SLEW       ?= 0.16
+export CLOCK_UPPER_SLEW      ?= 0.10
+export CLOCK_GATE_LOAD       ?= 25
+export CLOCK_CLASS_WIDTH     ?= 0.06
+export CLOCK_REGION_SIZE     ?= 24
+export CLOCK_FEED_STEP       ?= 700
+# SRAM clock pins join clk_core's tree to come this much before the registers, and the test
+# clock muxes' clk_core inputs (clk_rx, clk_spi) with this much of mux and tree below them, as
+# the tree builder's trees at slow came below the muxes in the first build of this tree
+export CLOCK_SRAM_LEAD       ?= 0.15
+export CLOCK_TEST_LATENCY    ?= 1.0 0.75
+# the builder's trees (clk_rx, clk_spi): leaves more than this early get delay cells
 export CLOCK_WINDOW          ?= 0.3
 # SRAM clock pins no more than this before their clock's latest register; with the registers'
 # window it leaves routing 0.3 ns of the 0.6 ns skew limit
 export CLOCK_SRAM_SPAN       ?= 0.3
-# Leaves below the clk_core south branch are balanced this much after the others. Their nets
-# run alone through the empty south band and the bottom row's channel, extract at 0.08 fF/um
-# against 0.10 to 0.19 for the clock nets through the logic, and came 0.50 ns early on average
-# once routed, which no single clock wire of the estimate can follow (runs/rebuild.rst).
+# The output registers' part of clk_core is balanced this much after the others. Its nets run
+# alone along the spine, down the bottom row's channel and through the empty south band,
+# extract at 0.08 fF/um against 0.10 to 0.19 for the clock nets through the logic, and came
+# 0.50 ns early on average once routed, which no single clock wire of the estimate can follow
+# (runs/rebuild.rst).
 export CLOCK_SOUTH_OFFSET    ?= 0.5
 # A test clock mux whose output net carries more than this (fF) gets a buffer beside it
 # (cts_post.tcl); the clk_spi mux's net stays under it

@@ -8,87 +8,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# The root of clk_core. The tree builder treats the three branch buffers of cts_pre.tcl as
-# the sinks of a tree of their own, which it built four buffers deep for three loads: the
-# branches came 2.1 to 2.5 ns after the pad, and every register at least 4.4 ns. That tree is
-# replaced by a buffer at the pad, which drives the spine and north branches, and by a chain
-# of repeaters along the spine and down the bottom row's channel to the south branch.
-if { [::kh::env_or CLOCK_BRANCHES 1] } {
-  set root [$block findNet $::kh::clock_root_net]
-  set branches {}
-  foreach name { clk_core_spine_branch clk_core_north_branch clk_core_south_branch } {
-    lappend branches [$block findInst $name]
-  }
-  set removed 0
-  set nets [list $root]
-  while { [llength $nets] > 0 } {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if { ![$iterm isInputSignal] || $inst in $branches } {
-          continue
-        }
-        if { ![::kh::is_buffer $inst] } {
-          utl::error FLW 973 "Clock root net [$net getName] drives [$inst getName], not a buffer."
-        }
-        set out [[$inst findITerm X] getNet]
-        lappend next $out
-        odb::dbInst_destroy $inst
-        incr removed
-      }
-      if { $net ne $root } {
-        odb::dbNet_destroy $net
-      }
-    }
-    set nets $next
-  }
-  # a buffer at the pad, so that the pad cell drives one input
-  set pad_net $root
-  set root_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_core_root_buffer]
-  set root [odb::dbNet_create $block clk_core_root]
-  $root setSigType CLOCK
-  foreach iterm [$pad_net getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm disconnect
-      $iterm connect $root
-    }
-  }
-  [$root_buffer findITerm A] connect $pad_net
-  [$root_buffer findITerm X] connect $root
-  set pad_driver [::kh::driver $pad_net]
-  set py [expr { ([[$pad_driver getBBox] yMin] + [[$pad_driver getBBox] yMax]) / 2 }]
-  $root_buffer setLocation [::kh::dbu [::kh::snap [expr { $::kh::core_urx - 20.0 }] $::kh::site_width]] \
-    [::kh::dbu [::kh::snap [::kh::um $py] $::kh::row_height]]
-  $root_buffer setPlacementStatus PLACED
-  # Repeaters every 800 um from the top row's channel along the spine, on Metal5; the last
-  # drives the south branch down the bottom row's channel, which has no rows.
-  set south [$block findInst clk_core_south_branch]
-  set channel_x [::kh::um [lindex [$south getLocation] 0]]
-  set spine_y [::kh::snap $::kh::anchor(spine) $::kh::row_height]
-  set previous $root
-  set index 0
-  for { set x [expr { $::kh::core_urx - 20.0 }] } { $x > $channel_x + 400.0 } { set x [expr { $x - 800.0 }] } {
-    set repeater [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clk_core_root_repeater_$index]
-    set net [odb::dbNet_create $block clk_core_root_$index]
-    $net setSigType CLOCK
-    [$repeater findITerm A] connect $previous
-    [$repeater findITerm X] connect $net
-    $repeater setLocation [::kh::dbu [::kh::snap $x $::kh::site_width]] [::kh::dbu $spine_y]
-    $repeater setPlacementStatus PLACED
-    set previous $net
-    incr index
-  }
-  foreach branch $branches {
-    set net [expr { [$branch getName] eq "clk_core_south_branch" ? $previous : $root }]
-    [$branch findITerm A] connect $net
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts "Clock tree: root tree of $removed buffers replaced by a pad buffer and $index repeaters\
-    to the south branch."
-}
-
 # test clock mux outputs
 # The tree builder leaves each mux (mux2_2) driving its tree's first buffers where it placed
 # them: run K's clk_rx mux drove 267 fF over 1.1 mm, 0.95 ns at the slow corner, which the
@@ -187,6 +106,7 @@ proc ::kh::tree_nets { clock } {
          ([string match clock_delay_* [[$driver getInst] getName]] &&
           [string match {sg13g2_buf_[12]} [[[$driver getInst] getMaster] getName]]) ||
          [string match clk_core_root* [[$driver getInst] getName]] ||
+         [string match clk_core_feed_* [[$driver getInst] getName]] ||
          [[[$driver getInst] getMaster] getType] eq "PAD" ||
          [string match PAD* [[[$driver getInst] getMaster] getType]] } {
       continue
@@ -195,8 +115,7 @@ proc ::kh::tree_nets { clock } {
     if { $loads >= 8 } {
       continue
     }
-    set clocks [get_property [get_pins [::kh::pin_name $driver]] clocks]
-    if { $clock ni [lmap item $clocks { get_name $item }] } {
+    if { [::kh::functional_clock [get_pins [::kh::pin_name $driver]]] ne $clock } {
       continue
     }
     set gated 0
@@ -283,112 +202,23 @@ proc ::kh::hang { pin tree_net name } {
   return $buffer
 }
 
-# Clock gates. The tree builder hangs the gates on its macro tree, whose leaves reach them at
-# the registers' depth, so a gated register comes a gate and a gated tree after the others
-# (0.9 ns), and the balancing below would pull every register up to it, past the 3.5 ns
-# insertion limit. Each gate whose registers come late takes its clock from an earlier net
-# of the tree, through a buffer at the gate, so that they come with the free registers.
-proc ::kh::gated_sinks { gate } {
-  set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  for { set depth 0 } { $depth < 12 && [llength $nets] > 0 } { incr depth } {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if { ![$iterm isInputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        if { [::kh::is_buffer $inst] } {
-          # the tree builder's dummy loads drive nothing
-          set out [[$inst findITerm X] getNet]
-          if { $out ne "NULL" } {
-            lappend next $out
-          }
-        } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
-          lappend sinks $iterm
-        }
-      }
-    }
-    set nets $next
-  }
-  return $sinks
-}
-
-set free {}
-set gates {}
-foreach inst [$block getInsts] {
-  if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
-    set clocks [get_property [get_pins [::kh::pin_name [$inst findITerm CLK]]] clocks]
-    if { [lmap item $clocks { get_name $item }] eq "clk_core" } {
-      lappend gates $inst
-    }
-  }
-}
-foreach pin [get_pins [all_registers -clock clk_core -clock_pins]] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if { [lmap item [get_property $pin clocks] { get_name $item }] ne "clk_core" } {
-    continue
-  }
-  set driver [::kh::driver [$iterm getNet]]
-  set gated 0
-  for { set depth 0 } { $depth < 12 && $driver ne "NULL" } { incr depth } {
-    set inst [$driver getInst]
-    if { [string match sg13g2_*lgcp_* [[$inst getMaster] getName]] } {
-      set gated 1
-      break
-    }
-    if { ![::kh::is_buffer $inst] } {
-      break
-    }
-    set driver [::kh::driver [[$inst findITerm A] getNet]]
-  }
-  if { !$gated } {
-    lappend free [get_property $pin arrival_max_rise]
-  }
-}
-set free [lsort -real $free]
-set reference [lindex $free [expr { int(0.9 * ([llength $free] - 1)) }]]
-set candidates [::kh::tree_nets clk_core]
-set moved 0
-foreach gate $gates {
-  set sinks [::kh::gated_sinks $gate]
-  if { [llength $sinks] == 0 } {
-    continue
-  }
-  set clock_pin [$gate findITerm CLK]
-  set down [expr { [tcl::mathfunc::max {*}[lmap sink $sinks { ::kh::late $sink }]] - [::kh::late $clock_pin] }]
-  set target [expr { $reference - $down }]
-  if { [::kh::late $clock_pin] <= $target + 0.1 } {
-    continue
-  }
-  set tree_net [::kh::pick_net $candidates $target $clock_pin 0.3]
-  $clock_pin disconnect
-  ::kh::hang $clock_pin $tree_net clock_gate_$moved
-  if { [llength [$tree_net getITerms]] > 8 } {
-    set candidates [lsearch -all -inline -not -index 0 $candidates $tree_net]
-  }
-  incr moved
-}
-estimate_parasitics -placement
-puts [format "Clock gates: %d of %d moved to earlier nets, free registers by %.3f ns" $moved \
-  [llength $gates] $reference]
-
 # The tree builder leaves some gated clocks at 16 registers on one buffer.
 if { [llength [::kh::split_clock_fanout clock_clone]] > 0 } {
   detailed_placement
   estimate_parasitics -placement
 }
 
-# Skew. The tree builder balances the clock gates' tree against the free registers' tree
-# only at the gates' inputs, which left 2.5 ns between registers. The latest registers set
-# the target; each leaf net that drives registers alone and comes more than CLOCK_WINDOW
-# early gets delay cells and a buffer in front of its loads, never past the target.
+# Skew of the builder's trees. It balances the clock gates' tree against the free registers'
+# tree only at the gates' inputs, so each leaf net of clk_rx and clk_spi that drives registers
+# alone and comes more than CLOCK_WINDOW early gets delay cells and a buffer in front of its
+# loads, never past the latest register. clk_core's own tree is balanced by its structure.
 set window $::env(CLOCK_WINDOW)
 set delayed 0
 foreach clock { clk_core clk_rx clk_spi } {
   set late [tcl::mathfunc::max {*}[concat {*}[dict values [::kh::leaf_nets $clock]]]]
-  incr delayed [::kh::pad_leaves $clock $late $window 3 clock_delay_${clock}]
+  if { $clock ne "clk_core" } {
+    incr delayed [::kh::pad_leaves $clock $late $window 3 clock_delay_${clock}]
+  }
   set arrivals [concat {*}[dict values [::kh::leaf_nets $clock]]]
   set ::kh::latest_register($clock) $late
   puts [format "Clock %s: registers from %.3f to %.3f ns, target %.3f" $clock \
@@ -423,8 +253,7 @@ foreach entry $::kh::sram_clocks {
   if { [llength $partners] == 0 } {
     utl::error FLW 970 "$inst_name/$pin_name has no registers on its data pins."
   }
-  set clocks [get_property [get_pins [::kh::pin_name [lindex $partners 0]]] clocks]
-  set clock [get_name [lindex $clocks 0]]
+  set clock [::kh::functional_clock [get_pins [::kh::pin_name [lindex $partners 0]]]]
   set target [expr { [::kh::mean [lmap partner $partners { ::kh::late $partner }]] - $sram_lead }]
   set target [expr { max($target, $::kh::latest_register($clock) - $sram_span) }]
   set pin [$inst findITerm $pin_name]
@@ -440,23 +269,31 @@ foreach entry $::kh::sram_clocks {
   incr count
 }
 
-# test clock muxes, so that in the test modes the registers behind them come with clk_core's
+# SRAM clock pins and test clock muxes that clk_core's tree took in (clock_core_tree.tcl)
+foreach iterm $::kh::merged_sram_pins {
+  set inst [$iterm getInst]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set outputs [lmap pin [$inst getITerms] {
+    expr { [string match ${port}_DOUT* [[$pin getMTerm] getName]] ? $pin : [continue] }
+  }]
+  set partners [::kh::partner_clocks $outputs 1]
+  if { [llength $partners] == 0 } {
+    set inputs [lmap pin [$inst getITerms] {
+      expr { [string match ${port}_ADDR* [[$pin getMTerm] getName]] ? $pin : [continue] }
+    }]
+    set partners [::kh::partner_clocks $inputs 0]
+  }
+  puts [format "Clock pin %s (clk_core tree): arrival %.3f ns, %d partner registers at %.3f ns on average" \
+    [::kh::pin_name $iterm] [::kh::late $iterm] [llength $partners] \
+    [::kh::mean [lmap partner $partners { ::kh::late $partner }]]]
+}
 foreach name $::kh::test_muxes {
   set mux [$block findInst $name]
-  set functional [$mux findITerm A0]
-  set output [$mux findITerm X]
-  set clock [get_name [lindex [get_property [get_pins [::kh::pin_name $output]] clocks] 0]]
-  set tree_delay [expr { $::kh::latest_register($clock) - [::kh::late $output] }]
-  set mux_delay [expr { [::kh::late $output] - [::kh::late $functional] }]
-  set target [expr { $::kh::latest_register(clk_core) - 0.5 * $window - $tree_delay - $mux_delay }]
-  set pin [$mux findITerm A1]
-  if { ![info exists tree(clk_core)] } {
-    set tree(clk_core) [::kh::tree_nets clk_core]
-  }
-  set tree_net [::kh::pick_net $tree(clk_core) $target $pin $stage_delay]
-  set buffer [::kh::hang $pin $tree_net test_clock_$count]
-  lappend hung [list $pin $buffer clk_core $target 0]
-  incr count
+  set clock [::kh::functional_clock [get_pins [::kh::pin_name [$mux findITerm X]]]]
+  puts [format "Clock pin %s (clk_core tree): arrival %.3f ns, %s registers %.3f to %.3f ns" \
+    [::kh::pin_name [$mux findITerm A1]] [::kh::late [$mux findITerm A1]] $clock \
+    [tcl::mathfunc::min {*}[concat {*}[dict values [::kh::leaf_nets $clock]]]] \
+    [tcl::mathfunc::max {*}[concat {*}[dict values [::kh::leaf_nets $clock]]]]]
 }
 
 # tx_clk from the tree net of the output registers' leaf
@@ -561,9 +398,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -s
 detailed_placement
 estimate_parasitics -placement
 
-# Repair and legalisation move cells of the tree too. Leaves that now come late step their
-# delay cells down, and leaves that come early take more.
-foreach clock { clk_core clk_rx clk_spi } {
+# Repair and legalisation move cells of the builder's trees too. Leaves that now come late step
+# their delay cells down, and leaves that come early take more.
+foreach clock { clk_rx clk_spi } {
   set target $::kh::latest_register($clock)
   set trimmed [::kh::trim_leaves $clock $target 0.05 $window]
   if { $trimmed > 0 } {
@@ -574,6 +411,9 @@ foreach clock { clk_core clk_rx clk_spi } {
   puts [format "Clock %s after repair: %d leaves trimmed, %d padded, registers from %.3f to %.3f ns" \
     $clock $trimmed $padded [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+set arrivals [concat {*}[dict values [::kh::leaf_nets clk_core]]]
+puts [format "Clock clk_core after repair: registers from %.3f to %.3f ns, output registers read %.2f ns earlier" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $::kh::clock_offset]
 detailed_placement
 utl::info FLW 971 "Placement violations after the clock tree: [check_placement -verbose]."
 estimate_parasitics -placement

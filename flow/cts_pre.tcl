@@ -40,61 +40,20 @@ set iterm [[$block findInst $::kh::tx_clock_pad] findITerm c2p]
 set ::kh::tx_clock_root [[$iterm getNet] getName]
 $iterm disconnect
 
-# Channel branches (CLOCK_BRANCHES): the clk_core sinks north of the top bank row hang on a
-# branch buffer at the north mouth of the top row's east channel, and those south of the bottom
-# row on one at the south mouth of the bottom row's west channel, and the rest on one at the
-# south mouth of the top row's channel, so that each branch starts a tree of its own one
-# buffer from the pad, which stands beside that channel. The output registers all take the
-# south branch, with the forwarded clock, those of the west pads beside the spine too. The tree builder places its
-# upper levels as if the banks were not there: on the floorplan with the north SRAMs facing
-# south, tree nets that joined the spine to the north band were routed round the row through
-# its channel (up to 5.3 mm against 1.4 mm estimated), and the global-route insertion spread to
-# 2.5-5.1 ns (runs/north_srams_south.rst). From a branch buffer at a channel's mouth every
-# path to the sinks beyond the row runs the way it will be routed, and so does the net that
-# feeds it from the root at the east pad, along the spine and through the channel.
-proc ::kh::clock_branch { block root name master x y keep } {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  set moved 0
-  foreach iterm [$root getITerms] {
-    if { ![$iterm isInputSignal] || [string match clk_core_*_branch [[$iterm getInst] getName]] } {
-      continue
-    }
-    set sink_y [::kh::um [lindex [[$iterm getInst] getLocation] 1]]
-    set sink_name [[$iterm getInst] getName]
-    if { ![expr $keep] } {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $net
-    incr moved
-  }
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm X] connect $net
-  $buffer setLocation [::kh::dbu [::kh::snap $x $::kh::site_width]] \
-    [::kh::dbu [::kh::snap $y $::kh::row_height]]
-  $buffer setPlacementStatus PLACED
-  puts "Clock tree: $moved clk_core sinks on [$buffer getName] (root net [$root getName])."
-}
+# clk_core's own tree; the tree builder then builds the other clocks
+source [file join [file dirname [info script]] clock_core_tree.tcl]
 
-if { [::kh::env_or CLOCK_BRANCHES 1] } {
-  set inst [$block findInst {u_core.u_reset_core.stage2$_DFF_PN0_}]
-  if { $inst eq "NULL" } {
-    utl::error FLW 972 "No reset synchroniser register to find the clk_core root from."
+# The tree builder builds the other clocks alone: the test clock muxes' nets and the gated nets
+# below them. Without the list it would buffer clk_core's tree again.
+set other_nets {}
+foreach name $::kh::test_muxes {
+  set net [[[$block findInst $name] findITerm X] getNet]
+  lappend other_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] } {
+      lappend other_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
   }
-  set root [[$inst findITerm CLK] getNet]
-  set ::kh::clock_root_net [$root getName]
-  ::kh::clock_branch $block $root clk_core_north_branch sg13g2_buf_16 \
-    [expr { ($::kh::bank_x(3) + $::kh::bank_width + $::kh::core_urx) / 2.0 }] \
-    [expr { $::kh::top_row_top + $::kh::macro_halo + $::kh::row_height }] \
-    { $sink_y >= $::kh::top_row_top }
-  ::kh::clock_branch $block $root clk_core_south_branch sg13g2_buf_16 \
-    [expr { ($::kh::core_llx + $::kh::bank_x(4) - $::kh::macro_halo) / 2.0 }] \
-    [expr { $::kh::bottom_row_y - $::kh::macro_halo - 2 * $::kh::row_height }] \
-    { $sink_y < $::kh::bottom_row_y || [string match u_core.u_interleaver.u_out_fmt.txd* $sink_name] }
-  # the rest of the sinks on a third branch at the pad, so that the root net carries the
-  # three branch buffers alone and each branch starts its own tree at the same depth
-  ::kh::clock_branch $block $root clk_core_spine_branch sg13g2_buf_16 \
-    [expr { $::kh::core_urx - 20.0 }] [expr { $::kh::top_row_y - $::kh::macro_halo - 2 * $::kh::row_height }] { 1 }
 }
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $other_nets]]
+puts "Clock tree: the tree builder takes [llength $other_nets] nets: $other_nets"

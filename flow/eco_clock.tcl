@@ -128,11 +128,14 @@ if { $clock_pass == 2 } {
 # Run H's sign-off read 152.2 ps at the typical corner (limit 150) at an output register: the
 # skew step's delay cells stood at the leaf's old driver, and their last buffer drove the
 # registers 600 um away. Each leaf with a sink over ECO_CLOCK_SLEW at the slow corner has the
-# delay cells that head its net moved to its sinks' centre; a leaf without them takes a
+# delay cells that head its net moved to its sinks' centre; a leaf without them takes the next
 # larger driver, or, on the largest, a clone of it for half of its sinks.
 set slewed 0
 if { $clock_pass == 2 } {
   set slew_limit $::env(ECO_CLOCK_SLEW)
+  # one size up at a time, since clk_core's leaves are the smallest buffer that meets the slew
+  set larger { sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+    sg13g2_buf_8 sg13g2_buf_16 }
   set nets {}
   foreach pin [concat [get_pins [all_registers -clock_pins]] [get_pins -quiet {*/A_CLK */B_CLK}]] {
     set slew [get_property $pin slew_max_rise]
@@ -172,9 +175,10 @@ if { $clock_pass == 2 } {
         set ::before([$inst getName]) [list moved {}]
       }
       puts "ECO slew: $name, [llength $heads] delay cells moved to its [llength $loads] sinks' centre"
-    } elseif { [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_16" } {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-      puts "ECO slew: $name, driver [[$driver getInst] getName] to sg13g2_buf_16"
+    } elseif { [dict exists $larger [[[$driver getInst] getMaster] getName]] } {
+      set next [dict get $larger [[[$driver getInst] getMaster] getName]]
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $next]
+      puts "ECO slew: $name, driver [[$driver getInst] getName] to $next"
     } else {
       set inst [$driver getInst]
       set ordered [lsort -integer -index 1 [lmap iterm $loads { list $iterm [lindex [::kh::centre $iterm] 0] }]]

@@ -52,3 +52,5 @@ if { [::kh::env_or CHANNEL_BUFFERS 1] } {
   }
   ::kh::channel_trim_rows
 }
+
+source [file join [file dirname [info script]] spare_cells.tcl]

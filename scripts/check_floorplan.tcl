@@ -291,8 +291,11 @@ note "signal layers up to $top_layer"
 # scan flops and chains
 set scan_en_net [[[::kh::pad_of_port $block scan_en] findITerm p2c] getNet]
 set scan_flops {}
+set spares {}
 foreach inst [$block getInsts] {
-  if { [::kh::is_plain_flop $inst] } {
+  if { [string match spare_* [$inst getName]] } {
+    lappend spares $inst
+  } elseif { [::kh::is_plain_flop $inst] } {
     fail "[$inst getName] ([[$inst getMaster] getName]) is not a scan flop"
   } elseif { [::kh::is_scan_flop $inst] } {
     lappend scan_flops $inst
@@ -310,6 +313,41 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# spare cells: every input tied or, for a flop, on clk_core, every output open, and no flop in
+# a chain
+set spare_flops 0
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] } {
+      set open [expr { $net eq "NULL" || [llength [$net getITerms]] == 1 }]
+      if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+        set open 1
+      }
+      if { !$open } {
+        fail "spare [$inst getName] drives [$net getName]"
+      }
+      continue
+    }
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set driver [::kh::driver $net]
+    set pin [[$iterm getMTerm] getName]
+    if { $pin eq "CLK" } {
+      if { [::kh::clock_root $iterm 1] ne "[[::kh::pad_of_port $block core_clk] getName]/p2c" } {
+        fail "spare flop [$inst getName] is not clocked from core_clk"
+      }
+    } elseif { $driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] } {
+      fail "spare input [$inst getName]/$pin is not tied"
+    }
+  }
+  if { [::kh::is_scan_flop $inst] } {
+    incr spare_flops
+  }
+}
+note "[llength $spares] spare cells, $spare_flops of them flops"
 
 set chain_count [::kh::env_or SCAN_CHAINS 8]
 set lengths {}

@@ -64,6 +64,14 @@ for { set step 0 } { $step < 10 } { incr step } {
 $iterm disconnect
 lappend expected "chain 3 breaks after"
 
+# spare gate with an input off its tie cell
+set spare [$block findInst spare_0_nand_0]
+$spare setDoNotTouch 0
+set iterm [$spare findITerm A]
+$iterm disconnect
+$iterm connect [[[::kh::pad_of_port $block scan_en] findITerm p2c] getNet]
+lappend expected "spare input spare_0_nand_0/A is not tied"
+
 # signal above Metal5
 set net [::kh::scan_in_net $block 0]
 set encoder [odb::dbWireEncoder]
