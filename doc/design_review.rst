@@ -10,7 +10,9 @@ bank rows in the channels and splits the core clock into branches (doc/floorplan
 come from a reading of the signed-off chip's records ahead of a rebuild from an empty folder, and
 R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-off views. R31 to
 R34 come from a reading of release 1.1, which adds the FIFO fill marks as an ECO on the release 1.0
-layout, and R35 and R36 from the sign-off and the closure of its ECO.
+layout, and R35 and R36 from the sign-off and the closure of its ECO. R37 to R44 come from a reading
+of release 1.2's plan of the clk_core tree and the spare cells, made on the first clock-tree run of
+the new layout.
 
 .. list-table::
    :header-rows: 1
@@ -332,8 +334,81 @@ layout, and R35 and R36 from the sign-off and the closure of its ECO.
      - the fourth attempt's closure log (one diode on that net) and the sign-off's antenna and
        DRC checks
 
+   * - R37
+     - The tree script measures each node through a probe buffer at its input. The first build
+       deleted the probes' nets but not the probes, so 852 ``sg13g2_buf_8`` with an open input
+       (20,096 um2, 3.3% of the cell area) would have reached the GDS, and no check flags an
+       unconnected cell.
+     - high
+     - Each probe is removed once measured. The floorplan check fails on any standard cell input
+       that is on no net, seen to fail on the planted ``fault_area_0/A``.
+     - the floorplan check on the placed and the final database, ``make flow-check-fail``
+   * - R38
+     - The SRAM taps and the test-mux taps aimed at the latest clk_core register, which was an
+       output register carrying the 0.5 ns offset. Every SRAM target became 3.292 ns, the banks
+       were clocked 0.37 to 0.63 ns after their read registers, hold at the table's ``B_ADDR[3]``
+       read -1.251 ns, and 312 hold cells went in front of SRAM inputs.
+     - high
+     - The output registers are read 0.5 ns earlier wherever the tree stage sets a target, and the
+       SRAM pins and the test muxes are now nodes of the tree's merge with their lead (R39).
+     - the tree stage's log (each SRAM pin against its partner registers) and the own clock check on
+       the main route
+   * - R39
+     - Taps hung after the balancing loaded its nets: ``test_clock_15`` put 128 fF on a net that a
+       ``buf_4`` sized for 18 fF drove, and moved the 515 registers below it 0.35 ns later.
+     - high
+     - The SRAM clock pins (through a ``buf_4`` each) and the test muxes' ``clk_core`` inputs join
+       the merge as nodes, counted later by their lead, so the balancing sees their load. Only
+       ``tx_clk`` is tapped afterwards, from the output part.
+     - the tree stage's log, register arrivals per part
+   * - R40
+     - The merge took nodes within 0.08 ns of the earliest and the next class as well, so one
+       buffer could join nodes 0.20 ns apart, and the spread grew towards the root (0.46 ns below the
+       north root, 0.53 ns over the non-output registers).
+     - medium
+     - Nodes within 0.06 ns only, each driver at the point of its group that brings the arrivals
+       closest, and a buffer that closes a gap sized to the gap.
+     - the tree stage's skew in the run record
+   * - R41
+     - The tree builder's ``clk_rx`` tree leaves 22 register clock pins over 150 ps at the typical
+       corner at the tree stage (worst 0.459 ns), from a leaf driver 600 um from its synchronizer
+       flops.
+     - medium
+     - None at the tree stage, as in releases 1.0 and 1.1. The closure ECO's slew step moves or
+       resizes such leaves on the routed database.
+     - sign-off clocks check (slew at typical) and the own clock check
+   * - R42
+     - The closure ECO's slew step swapped any leaf driver over 0.17 ns at the slow corner straight
+       to ``sg13g2_buf_16``. 18 clk_core leaves are over that bound while under 150 ps at typical,
+       and each swap costs about 11 uW.
+     - low
+     - One size up at a time, with the bound at 0.20 ns at the slow corner, which is about 130 ps
+       at typical on a ``buf_2`` leaf.
+     - the ECO log's count of mended leaves
+   * - R43
+     - 2,389 cells of the spine and north band lie more than 250 um from a spare group, up to
+       474 um beside the keep-out, and the input capture logic above the upper north row has none.
+     - low
+     - A third north row of three groups beside the north macros' east end. The plan states the
+       grid, not a reach.
+     - the floorplan check's spare count (585 cells, 78 flops)
+   * - R44
+     - The specification said that every register but the SRAMs is on a scan chain, and the spare
+       flops are on none.
+     - low
+     - The Test section of the specification says that the spare flops hold no function and are
+       on no chain.
+     - the floorplan check (4,003 flops in 8 chains, spares outside)
+
 The reading of release 1.1 also checked the following and found them to hold: the core-side fill
 never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not
 read gives a mark of 256, the conversion of the synchronized write pointer from Gray code to binary
 is exact, a write meeting a new largest fill gives the same value as either alone, and the change
 adds no crossing.
+
+The reading of release 1.2's plan also checked the power goals' arithmetic, the spare cells'
+count and area, the cell delays and slews of the plan against the slow Liberty, the fanout limit
+of 8 on every clock net, clk_core's clock-pin slew at typical (0.120 ns at most), the
+clock-gating setup of gates that take their clock early (+0.63 ns at worst), the insertion
+(3.14 ns at most), the keep-out and the macros against the tree's and the spares' cells, and
+tx_clk's tap.

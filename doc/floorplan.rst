@@ -584,110 +584,49 @@ Clock trees
 -----------
 
 ``clk_core`` enters at the east pad beside the top row's channel, and ``clk_rx`` and
-``clk_spi`` leave the test clock muxes. ``clk_core`` is split into three branches before the
-tree is built (``flow/cts_pre.tcl``). Each branch is an ``sg13g2_buf_16`` on which the tree
-builder starts a tree of its own.
+``clk_spi`` leave the test clock muxes. ``clk_core``'s tree is built as a fixed structure by
+``flow/clock_core_tree.tcl`` before the tree builder runs, and the builder then builds the
+other two clocks alone (``-clk_nets``). The script finds its sinks on the pad's net: the free
+registers, the spare flops and the clock gates. It sorts them into three parts by the bank rows,
+the north band, the spine with the top row's channel, and the output registers with everything
+south of the bottom row's top edge.
 
-.. list-table::
-   :header-rows: 1
+Registers are grouped in leaves of at most 8 within 120 um, which the kit's fanout limit of 8
+requires of clock nets too, each on the smallest of ``buf_2``, ``buf_4`` and ``buf_8`` whose
+output slew stays under 0.16 ns at the slow corner. A clock gate is placed at the centre of its
+registers. It drives up to six of them, or up to three leaves, or a buffer beside it over its
+leaves. The leaves of free registers and the gates are then merged in regions of at most 24, a
+round at a time. Each round measures the latency below every node on the flow's own placement
+estimate and gives the nodes within 0.06 ns of the earliest a buffer for each group of up to 8,
+at the point that brings their arrivals closest. A gate, whose delay is about that of two
+buffers, thus joins higher in the tree than the free leaves around it, and the tree is balanced
+by its structure, cell sizes and wire lengths, with no delay cells. The regions' roots are merged
+the same way into one root for each part. A ``buf_16`` at the pad drives three feeds of
+``buf_16`` repeaters at most 700 um apart: through the top row's channel to the north root, down
+the channel to the spine root, and along the spine and down the bottom row's channel to the output
+root. Each feed takes the repeater count that brings its part's latest register to the latest of
+all.
 
-   * - branch
-     - place
-     - sinks
-   * - north
-     - north mouth of the top row's channel
-     - everything north of the top row
-   * - spine
-     - south mouth of the top row's channel
-     - the spine and the channels
-   * - south
-     - south mouth of the bottom row's channel
-     - everything south of the bottom row, and the output registers of the west pads
+The output part is balanced 0.5 ns (``CLOCK_SOUTH_OFFSET``) after the others. Its nets run alone
+along the spine, the bottom row's channel and the empty south band. There they extract at about
+0.08 fF/um, against 0.10 to 0.19 for the clock nets through the logic, and without the offset the
+output registers came 0.5 ns early once routed. The placement estimate has one clock wire for
+every net, so the offset cannot be put into the estimate. The clock-tree stage reads the output
+registers that much earlier when it sets the SRAM and test-mux targets.
 
-From a branch at a channel's mouth, every path to its sinks runs the way it will be routed. The
-tree builder places ``sg13g2_buf_16`` every 300 um along the trunks and groups registers in
-clusters of at most 8, which the kit's fanout limit of 8 requires of clock nets too. No spacing
-rule is given to the clock nets. After the build, ``flow/cts_post.tcl`` replaces the builder's
-own tree over the three branch buffers, which was four buffers deep for three loads. In its place
-a buffer at the pad drives the north and spine branches, and a chain of four ``sg13g2_buf_16``
-about 800 um apart runs along the spine to the south branch.
+The SRAM clock pins on ``clk_core`` are kept off the pad's net until the merge, which takes each
+as a node of its own through a ``sg13g2_buf_4`` at the pin, counted 0.15 ns
+(``CLOCK_SRAM_LEAD``) later than it is. An SRAM is therefore clocked about 0.15 ns before its read
+registers, which lengthens the read path's budget and the input pins' hold margin within the skew
+limit of 0.6 ns. The test muxes' ``clk_core`` inputs join the merge counted 1.0 ns (``clk_rx``)
+and 0.75 ns (``clk_spi``) later (``CLOCK_TEST_LATENCY``), the delay of the mux and of the builder's
+tree below it, so that in the test modes those registers come with ``clk_core``'s. The FIFOs'
+write ports stay on ``clk_rx``. After the build, ``flow/cts_post.tcl`` hangs them on its tree
+with a ``buf_4`` at the pin, and balances the builder's ``clk_rx`` and ``clk_spi`` trees with
+delay cells on early leaves, as release 1.0 did.
 
-The global router puts the tree's upper nets on Metal4 and Metal5, whose resistance is a quarter
-of Metal2's, but keeps the leaf nets, which reach registers, on the signal layers. As a result
-46% of the clock wire lies on Metal2 and Metal3. The clock wire of the flow's wire model
-(``flow/wire_rc.tcl``) is therefore fitted to the clock nets of a routed chip of this floorplan,
-extracted against their placement estimates. The fit gives 0.134 fF/um across and 0.113 fF/um
-along (``runs/rebuild.rst``). The earlier model took the Metal5 and Metal4 figures of all nets. It
-made the tree 14% heavier than routed and the south branch's long nets up to twice as heavy, so
-that on run I's main route the output registers came 0.51 to 0.71 ns early.
-
-The builder balances the tree to the clock gates' inputs against the tree to the free registers,
-but not the gates and the trees below them. A gate whose registers come late therefore takes its
-clock from an earlier ungated net of the tree, through a buffer beside it. The nets that a pad or
-the root chain drives are left out, because on the pad's own net seven such buffers slowed the
-whole tree's root by 0.1 ns (``runs/rc_model.rst``).
-
-Before the balancing, clock buffers that the tree builder left with more than 8 loads (six gated
-clocks with 16) are split. Each further group of 8 loads goes on a clone of the buffer on the same
-input net. ``flow/cts_post.tcl`` then balances the built tree at the slow corner. The latest
-register of each clock sets its target. The registers of every leaf net that arrive more than
-0.3 ns (``CLOCK_WINDOW``) before it are moved behind delay cells and a copy of the leaf's driver,
-so that none passes the target. Each of the three rounds is legalised before it is measured,
-because the delay cells are stacked on their driver's site and legalising moves them.
-
-Timing repair and the last legalisation move cells of the tree too, so the stage ends with one
-more round. Leaves that now come more than 0.05 ns after the target step their delay cells down
-(``dlygate4sd3`` to ``sd2`` to ``sd1`` to ``buf_2``), and leaves that come early take more. No
-tap is hung on a net inside a delay chain, because a tap there slowed the delay cell and kept its
-leaf from the trim.
-
-The leaves below the south branch are balanced 0.5 ns (``CLOCK_SOUTH_OFFSET``) after the others.
-Every net on their way, from the root repeaters to the south band's tree, runs alone through the
-spine's Metal5, the bottom row's channel and the empty south band. There it extracts at about
-0.08 fF/um, against 0.10 to 0.19 for the clock nets through the logic. No single clock wire of the
-estimate fits both, and without the offset the south branch came 0.5 ns early once routed.
-
-The SRAM clock pins are kept off the tree while it is built, because the builder would balance
-them on a tree of their own. Each pin is then driven by a ``sg13g2_buf_4`` beside it. The buffer
-is fed from the ungated tree net whose arrival best matches the mean arrival of the registers that
-read the port, less 0.15 ns. For a write-only port the registers that drive its address are used.
-The tap is never more than 0.3 ns (``CLOCK_SRAM_SPAN``) before the clock's latest register. An
-SRAM is therefore clocked up to 0.3 ns before its read registers. This lengthens the read path's
-budget and the input pins' hold margin, within the skew limit of 0.6 ns.
-
-.. list-table:: clock insertion from the pad and skew over registers and SRAM clock pins after the
-   tree, run L, placement parasitics, no derate (``make timing-report TIMING_STAGE=cts``)
-   :header-rows: 1
-
-   * - clock
-     - sinks
-     - slow corner (ns)
-     - skew, slow (ns)
-     - fast corner (ns)
-     - skew, fast (ns)
-   * - ``clk_core``
-     - 3,861
-     - 2.795 to 3.599
-     - 0.804
-     - 1.212 to 1.815
-     - 0.603
-   * - ``clk_rx``
-     - 111
-     - 1.464 to 1.734
-     - 0.270
-     - 0.614 to 0.784
-     - 0.170
-   * - ``clk_spi``
-     - 51
-     - 1.405 to 1.583
-     - 0.178
-     - 0.599 to 0.682
-     - 0.083
-
-The ``clk_core`` skew on placement parasitics includes the south branch's offset of 0.5 ns
-(``CLOCK_SOUTH_OFFSET``, see the run record Rebuild from an empty folder, section South branch
-offset), which the route takes back. On run L's main
-route, before any ECO, the own check read 0.538 ns at the slow corner.
+The plan of the tree, the spare cells and their expected figures is the run record *Release 1.2:
+plan of the clk_core tree and the spare cells*.
 
 The flow reads its constraints again once the tree is built, with ``::clock_tree_built`` set,
 so that the port budgets follow the tree, and then repairs setup with a margin of 0.3 ns

@@ -339,13 +339,16 @@ proc ::kh::tree::lead_of { pin } {
 
 # One round of a region's merge: the nodes within class_width of the earliest get a buffer for
 # each group of up to eight, so that a node with a short path below it gains levels until it
-# comes with the others. Returns the region's nodes after the round.
+# comes with the others. Where the region's latest node lies further ahead, each buffer is the
+# size whose delay comes closest to the gap, so that a level does not overshoot it. Returns the
+# region's nodes after the round.
 proc ::kh::tree::merge_round { nodes stem } {
   variable class_width
   variable upper_slew
   variable rounds
   set order [lsort -real -index 1 [lmap node $nodes { list $node [dict get $node late] }]]
   set first [lindex $order 0 1]
+  set last [lindex $order end 1]
   set taken {}
   set left {}
   foreach item $order {
@@ -359,9 +362,28 @@ proc ::kh::tree::merge_round { nodes stem } {
   foreach group [split $taken 8 100000] {
     lassign [balance_point $group] x y
     set master [size_for $x $y $group $upper_slew { sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 }]
+    if { [llength $left] > 0 } {
+      set master [size_for_gap $x $y $group $upper_slew [expr { $last - $first }]]
+    }
     lappend made [drive $master ${stem}_[incr rounds] $x $y $group]
   }
   return [concat $made [lmap item $left { lindex $item 0 }]]
+}
+
+# the buffer meeting the slew bound whose delay at this load comes closest to gap
+proc ::kh::tree::size_for_gap { x y children bound gap } {
+  lassign [net_load $x $y $children] load
+  set best ""
+  foreach master { sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 } {
+    if { [lookup slew $master $load] > $bound } {
+      continue
+    }
+    set miss [expr { abs([lookup delay $master $load] - $gap) }]
+    if { $best eq "" || $miss < [lindex $best 0] } {
+      set best [list $miss $master]
+    }
+  }
+  return [expr { $best eq "" ? "sg13g2_buf_16" : [lindex $best 1] }]
 }
 
 # The driver's place among its children that brings them closest together: the point of a 9 by 9
@@ -404,7 +426,7 @@ proc ::kh::tree::balance_point { children } {
 # Each part's nodes merged into one root: in regions of at most region_size, all regions a
 # round at a time with the latencies measured again before each, then the regions' roots in
 # regions of their own, until one node is left in each part.
-proc ::kh::tree::merge_parts { part_nodes } {
+proc ::kh::tree::merge_parts { part_nodes upper_nodes } {
   variable region_size
   set level 0
   set regions {}
@@ -441,12 +463,16 @@ proc ::kh::tree::merge_parts { part_nodes } {
     foreach region $regions {
       dict lappend roots [lindex $region 0] [lindex $region 2 0]
     }
-    if { [tcl::mathfunc::max {*}[lmap { part nodes } $roots { llength $nodes }]] == 1 } {
+    if { [tcl::mathfunc::max {*}[lmap { part nodes } $roots { llength $nodes }]] == 1 &&
+         ($level > 0 || [dict size $upper_nodes] == 0) } {
       return $roots
     }
     incr level
     set regions {}
     dict for { part nodes } $roots {
+      if { $level == 1 && [dict exists $upper_nodes $part] } {
+        lappend nodes {*}[dict get $upper_nodes $part]
+      }
       foreach group [split $nodes $region_size 100000] {
         lappend regions [list $part clk_core_${part}_${level}_[llength $regions] $group]
       }
@@ -555,7 +581,8 @@ foreach iterm [$pad_net getITerms] {
 # CLOCK_SRAM_LEAD later than they are, so that each comes that much before the registers. The
 # test clock muxes' clk_core inputs join counted CLOCK_TEST_LATENCY later, the delay of the mux
 # and of the tree that the tree builder will hang below it, so that in the test modes the
-# registers of clk_rx and clk_spi come with clk_core's.
+# registers of clk_rx and clk_spi come with clk_core's. They join above the regions, whose roots
+# come about that late, rather than stretch the region they stand in.
 set sram_lead [::kh::env_or CLOCK_SRAM_LEAD 0.15]
 set kept {}
 set ::kh::merged_sram_pins {}
@@ -576,12 +603,13 @@ foreach entry $::kh::sram_clocks {
   dict incr census "$part SRAM clock pins"
 }
 set ::kh::sram_clocks $kept
+set upper [dict create]
 foreach name $::kh::test_muxes latency $::env(CLOCK_TEST_LATENCY) {
   set sink [::kh::tree::register_node [[$block findInst $name] findITerm A1]]
   dict set sink cap 4.0
   dict set ::kh::tree::leads [get_full_name [lindex [dict get $sink pins] 0]] $latency
   set part [expr { [dict get $sink y] >= $::kh::top_row_top ? "north" : "spine" }]
-  lappend extra($part) $sink
+  dict lappend upper $part $sink
   dict incr census "$part test clock muxes"
 }
 
@@ -606,7 +634,7 @@ foreach part $parts {
   }
   dict set part_nodes $part [concat $nodes $extra($part)]
 }
-set part_roots [::kh::tree::merge_parts $part_nodes]
+set part_roots [::kh::tree::merge_parts $part_nodes $upper]
 foreach part $parts {
   set root($part) [lindex [::kh::tree::measure [dict get $part_roots $part]] 0]
   puts [format "Clock tree: %s root at %.0f %.0f, %.3f to %.3f ns below it" $part \

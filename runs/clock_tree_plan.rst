@@ -36,8 +36,8 @@ Liberty). The register clock pins themselves, 2.75 fF each, take 1.3 mW at the f
 tree is therefore built from the smallest buffer that meets its slew, with no delay cells.
 
 Release 1.2's goals in ``signoff/kholm_ti.toml``: ``clock_power_mw`` at most 8.894 (two thirds of
-13.342), and ``power_mw - clock_power_mw`` at most 67.797, release 1.1's 67.513 with the spare
-flops' own 0.284 mW (72 flops at 3.944 uW each, clocked with their inputs tied). The spare cells'
+13.342), and ``power_mw - clock_power_mw`` at most 67.821, release 1.1's 67.513 with the spare
+flops' own 0.308 mW (78 flops at 3.944 uW each, clocked with their inputs tied). The spare cells'
 leakage, 0.1 uW in all, is left out.
 
 Sinks
@@ -60,7 +60,7 @@ registers with everything south of the bottom row's top edge.
      - 253
      - 95
      - 1,558
-     - 32
+     - 38
    * - spine
      - 361
      - 68
@@ -73,9 +73,14 @@ registers with everything south of the bottom row's top edge.
      - 0
 
 A gate's registers number 1 to 105 (median 14) and spread over up to 1,383 um, since the placer
-draws them to their data. The 12 SRAM clock pins on clk_core, the test muxes' clk_core inputs and
-tx_clk are tapped from the finished tree in ``flow/cts_post.tcl`` as in release 1.0, each at the
-arrival that its partner registers need. The FIFOs' write ports stay on clk_rx.
+draws them to their data. The 12 SRAM clock pins on clk_core join the tree as nodes of their own,
+each through a ``buf_4`` at the pin, counted 0.15 ns (``CLOCK_SRAM_LEAD``) later than they are, so
+that the merge brings them that much before the registers. The test clock muxes' clk_core inputs
+join counted 1.0 ns (clk_rx) and 0.75 ns (clk_spi) later (``CLOCK_TEST_LATENCY``), the delay of
+the mux and of the tree that the tree builder hangs below it, so that in the test modes those
+registers come with clk_core's. tx_clk is tapped from the output part's finished tree at the
+output registers' mean arrival (``flow/cts_post.tcl``). The FIFOs' write ports stay on clk_rx,
+tapped from its tree as before.
 
 Structure
 ---------
@@ -148,10 +153,10 @@ Spare cells
 -----------
 
 ``flow/spare_cells.tcl`` makes them at the end of global placement, after the chains are
-stitched, in 36 groups: two rows of ten over the spine (333 um apart, 110 um either side of its
-centre line) and two rows of eight in the north band between the top row and the north macros,
-east of the keep-out (360 um apart). No logic cell of those parts is more than about 250 um from a
-group.
+stitched, in 39 groups: two rows of ten over the spine (333 um apart, 110 um either side of its
+centre line), two rows of eight in the north band between the top row and the north macros, east
+of the keep-out (360 um apart), and a row of three beside the north macros' east end, where the
+input capture logic sits.
 
 .. list-table:: one group
    :header-rows: 1
@@ -172,8 +177,8 @@ group.
      - 3, 1
      - 29.0
 
-In all 396 spare cells (1.5% of the 25,842 logic cells of release 1.0's synthesis) and 144 tie
-cells, 8,557 um2 (1.3% of release 1.1's cell area). The gates and tie cells are do-not-touch. The
+In all 429 spare cells (1.7% of the 25,842 logic cells of release 1.0's synthesis) and 156 tie
+cells, 9,270 um2 (1.4% of release 1.1's cell area). The gates and tie cells are do-not-touch. The
 flops are left free and clocked from clk_core's pad net, so that the tree takes them as free
 registers in their own leaves. Their power is the goal's allowance above.
 

@@ -314,6 +314,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# every input of a standard cell on a net
+set floating 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] eq "NULL" } {
+      if { $floating < 10 } {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+      incr floating
+    }
+  }
+}
+if { $floating > 10 } {
+  fail "[expr { $floating - 10 }] more cell inputs are on no net"
+} elseif { $floating == 0 } {
+  note "every standard cell input is on a net"
+}
+
 # spare cells: every input tied or, for a flop, on clk_core, every output open, and no flop in
 # a chain
 set spare_flops 0

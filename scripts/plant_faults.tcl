@@ -91,6 +91,7 @@ for { set n 0 } { $n < $count } { incr n } {
   odb::dbInst_create $block $master fault_area_$n
 }
 lappend expected "the outline is sized for"
+lappend expected "fault_area_0/A is on no net"
 
 write_db $::env(FAULTY_ODB)
 set out [open $::env(FAULTS_OUT) w]

@@ -148,7 +148,7 @@ extra_rules = false
 # Power of release 1.2 against release 1.1's power check on its final database (typical corner,
 # workload): 13.342 mW in the clock network and 67.513 mW in the rest (runs/clock_tree_plan.rst).
 # The clock network may take at most two thirds of release 1.1's. The rest may take release
-# 1.1's and the spare flops' own power, 72 flops clocked at 3.944 uW each.
+# 1.1's and the spare flops' own power, 78 flops clocked at 3.944 uW each.
 [[goal]]
 figure = "clock_power_mw"
 max = 8.894
@@ -156,4 +156,4 @@ max = 8.894
 [[goal]]
 figure = "power_without_clock_mw"
 value = "power_mw - clock_power_mw"
-max = 67.797
+max = 67.821
