@@ -143,11 +143,11 @@ A loss of whole FEC blocks in one layer that keeps the tags in step cannot be de
 Release 1.1
 -----------
 
-Release 1.1 adds the fill marks ``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` as an ECO. The testbench
-and the model of release 1.1 are those of release 1.0 with ``eco/tb.patch`` and
-``eco/model.patch`` applied (``make eco-source`` writes the patched copy), and sign-off runs them
-through ``signoff/kholm_ti_eco.toml``. The mark checks sit in the existing runs, since the bench
-may have twelve:
+Release 1.1 adds the fill marks ``FILL_MAX_CORE`` and ``FILL_MAX_ENH`` as an ECO. Its testbench
+and model were those of release 1.0 with the ECO's testbench and model patches applied to a copy
+(commit 5521af1). Release 1.2 has the patches folded into tb/ and model/, and its testbench, which
+is release 1.1's, is locked beside the limits. The mark checks sit in the existing runs, since the
+bench may have twelve:
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,21 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_GDS)
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	rm -f $(HANDOFF_CHECKS)/*.clock; \
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-reports || status=1; \
+	$(MAKE) --no-print-directory handoff-pads || status=1; \
 	exit $$status
+
+# The pad list with bond order must equal release 1.1's, which equals release 1.0's row for row,
+# as doc/pads.rst gives it: the table written from this database must have the same body.
+.PHONY: handoff-pads
+handoff-pads:
+	$(MAKE) --no-print-directory pad-list PAD_ODB=$(HANDOFF_ODB)
+	python3 scripts/pad_table.py $(BUILD_DIR)/kholm_ti_pads.csv $(HANDOFF_DIR)/kholm_ti_pads.rst \
+		--source "the hand-off database"
+	diff <(sed -n '/^\.\. list-table::/,$$p' $(HANDOFF_DIR)/kholm_ti_pads.rst) \
+		<(sed -n '/^\.\. list-table::/,$$p' doc/pads.rst) || \
+		{ echo "handoff-pads: the pad list differs from release 1.1's (doc/pads.rst)"; exit 1; }
+	cp $(BUILD_DIR)/kholm_ti_pads.csv $(HANDOFF_DIR)/kholm_ti_pads.csv
+	@echo "handoff-pads: the pad list equals release 1.1's, row for row"
 
 # Integration checks: each view is opened by the tool an integrator would use, and the target
 # fails on a view that a tool cannot read or that disagrees with another view or with the

@@ -103,4 +103,27 @@ if { $::clock_tree_built } {
     puts [format "clock %-9s sinks %5d insertion %.3f to %.3f ns, skew %.3f ns" $clock [llength $arrivals] \
       $first $last [expr { $last - $first }]]
   }
+
+  # The output registers' clock nets run alone and come CLOCK_SOUTH_OFFSET earlier once routed
+  # than any estimate has them (doc/floorplan.rst, section Clock trees); on an estimate, the
+  # skew that the route will see reads them that much earlier.
+  set pad [get_pins [[::kh::pad_of_port $block core_clk] getName]/pad]
+  set start [get_property $pad arrival_max_rise]
+  set arrivals {}
+  foreach pin [concat [get_pins [all_registers -clock clk_core -clock_pins]] [get_pins -quiet {*/A_CLK */B_CLK}]] {
+    if { [lmap item [get_property $pin clocks] { get_name $item }] ne "clk_core" } {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set arrival [expr { [get_property $pin arrival_max_rise] - $start }]
+    if { ![$inst isBlock] && ([string match *u_out_fmt.txd* [$inst getName]] ||
+         [::kh::um [lindex [$inst getLocation] 1]] <= $::kh::bottom_row_top) } {
+      set arrival [expr { $arrival - $::env(CLOCK_SOUTH_OFFSET) }]
+    }
+    lappend arrivals $arrival
+  }
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  puts [format "clock clk_core  output registers read %.2f ns earlier: %.3f to %.3f ns, skew %.3f ns" \
+    $::env(CLOCK_SOUTH_OFFSET) $first $last [expr { $last - $first }]]
 }

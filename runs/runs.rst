@@ -15,6 +15,30 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run O, release 1.2 at df32c61: third tree stage of the designed clk_core tree with the spare
+       cells (``release_1_2``)
+     - global route, no overflow
+     - +0.209 / 0 at global route (slow); +0.31 after the tree stage's repair
+     - -0.063 at global route (``clk_rx`` to the FIFOs' write data), +0.10 after the tree stage
+     - 0
+     - not run
+     - 581,374 at the tree stage, 406 hold buffers; clk_core 1,034 buffers and no delay cells
+       but the ``tx_clk`` tap's, skew 0.409 ns at global route with the output registers read 0.5 ns
+       earlier
+   * - run O's second tree stage at 4aebcb8 (``release_1_2``)
+     - tree stage
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - north part spread 0.556 ns from the test muxes' region
+   * - run O's first tree stage, script state before 4aebcb8 (``release_1_2``)
+     - tree stage, read by the design review (R37 to R44)
+     - +0.30 after the stage's repair
+     - +0.10 after repair, 787 hold cells (312 at SRAM inputs)
+     - not run
+     - not run
+     - 852 probe buffers left in the database; SRAM taps 0.4 to 0.6 ns late
    * - ``make signoff`` at 5521af1 alone on the machine: release 1.0's sign-off and the release
        1.1 ECO's side by side, every stage kept on its checksum (``signoff``, ``eco_fill_marks``)
      - release 1.0 SIGNOFF PASS, 29 checks, run N's figures; ECO SIGNOFF PASS, 30 checks, figures

@@ -13,15 +13,19 @@ PYTHON_EXE     ?= python3
 CHECKS_CLOCK_TREE = CLOCK_ODB=$(CHECKS_ODB) CLOCK_SPEF_DIR=$(CHECKS_SPEF) CLOCK_MODES="$(CHECKS_MODES)" \
 	openroad -no_init -exit scripts/clock_tree_report.tcl
 
-.PHONY: checks check-clock-tree check-hold-buffers check-tm2 check-xprop check-xprop-netlist \
+.PHONY: checks check-clock-tree check-clock-cells check-hold-buffers check-tm2 check-xprop check-xprop-netlist \
 	check-scan-shift check-keepout check-faults fault-clock-tree fault-hold-buffers fault-tm2 fault-xprop \
-	fault-scan-shift fault-keepout
+	fault-scan-shift fault-keepout fault-clock-cells
 
-checks: check-clock-tree check-hold-buffers check-tm2 check-xprop check-xprop-netlist check-scan-shift \
+checks: check-clock-tree check-clock-cells check-hold-buffers check-tm2 check-xprop check-xprop-netlist check-scan-shift \
 	check-keepout
 
 check-clock-tree:
 	CLOCK_SDC_DIR=$(CHECKS_SDC) CLOCK_BUILD=$(CHECKS_BUILD)/clock_tree $(CHECKS_CLOCK_TREE)
+
+# clock cells by kind and levels from the pads, per clock
+check-clock-cells:
+	CLOCK_ODB=$(CHECKS_ODB) openroad -no_init -exit scripts/clock_cells.tcl
 
 check-hold-buffers:
 	HOLD_ODB=$(CHECKS_ODB) openroad -no_init -exit scripts/hold_buffer_area.tcl
@@ -45,7 +49,7 @@ check-keepout:
 # on it with the check's own FAIL line.
 CHECKS_FAULTS = $(CHECKS_BUILD)/faults
 
-check-faults: fault-clock-tree fault-hold-buffers fault-tm2 fault-xprop fault-scan-shift fault-keepout
+check-faults: fault-clock-tree fault-clock-cells fault-hold-buffers fault-tm2 fault-xprop fault-scan-shift fault-keepout
 
 # one leaf of every clock tree loaded with 10 pF, in every mode
 fault-clock-tree:
@@ -58,6 +62,15 @@ fault-clock-tree:
 	  > $(CHECKS_FAULTS)/clock_tree.log 2>&1
 	cat $(CHECKS_FAULTS)/clock_tree.log
 	grep -q '^clock tree: FAIL' $(CHECKS_FAULTS)/clock_tree.log && grep -q ' skew ' $(CHECKS_FAULTS)/clock_tree.log
+
+# a clk_core leaf driver with its input cut
+fault-clock-cells:
+	mkdir -p $(CHECKS_FAULTS)
+	CLOCK_ODB=$(CHECKS_ODB) FAULT_ODB=$(CHECKS_FAULTS)/clock_cut.odb openroad -no_init -exit scripts/plant_clock_cut.tcl
+	! CLOCK_ODB=$(CHECKS_FAULTS)/clock_cut.odb openroad -no_init -exit scripts/clock_cells.tcl \
+	  > $(CHECKS_FAULTS)/clock_cells.log 2>&1
+	cat $(CHECKS_FAULTS)/clock_cells.log
+	grep -q '^clock cells: FAIL (.* clock pins reached from no clock pad' $(CHECKS_FAULTS)/clock_cells.log
 
 fault-hold-buffers:
 	mkdir -p $(CHECKS_FAULTS)

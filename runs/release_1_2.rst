@@ -1,0 +1,153 @@
+Release 1.2: the clk_core tree and the spare cells on a new layout
+==================================================================
+
+Release 1.2 builds release 1.1's RTL from an empty folder with clk_core's tree built as a structure
+(``flow/clock_core_tree.tcl``) and 585 spare and tie cells placed after global placement
+(``flow/spare_cells.tcl``). The plan, with release 1.1's measured power and the expected figures,
+is the record *Release 1.2: plan of the clk_core tree and the spare cells*. This record follows run
+O, the build of the flow at 8 threads in ``build/kholm_ti``: synthesis to placement with the
+script state of commit 4aebcb8, three runs of the tree stage on that placement, and the stages
+after it at df32c61.
+
+Development of the tree script
+------------------------------
+
+The script was first run alone on this build's placed database before the spare cells, loading
+the flow's libraries and wire model (three runs). What they showed:
+
+- The wire delay of the model came out in ps where the cell delays are in ns (kohm times fF), so
+  every node looked 1000 times too slow on a long wire and the first merge did not end. The
+  factor 0.001 is in the model now.
+- A merge by the model alone left 0.45 to 0.49 ns within the north and spine parts at the
+  placement estimate. The merge now measures each node's latency on the flow's own estimate
+  before every round, with a probe buffer and a clock at the node's input.
+- A clock defined on an internal pin and deleted again left the timer blind to cells made after
+  it, and the registers below a new buffer came out unreached::
+
+      [ERROR FLW-0943] Clock tree: no arrival at clk_core_north_0_0_1/A from its probe (kh_probe_2_0_net, 2 pins).
+
+  ``sta::network_changed`` before each measure cures it, and each probe has a name of its own.
+- With nodes merged within 0.06 ns of the earliest and each driver at the grid point that brings
+  its group's arrivals closest, the third run gave the plan's figures: registers 2.60 to 2.88 ns
+  at slow, the output part 0.48 ns later by its offset, 951 cells.
+
+Spare cells
+-----------
+
+The place stage made 585 cells in 39 groups (the plan's 36 and, after the review, a row of three
+beside the north macros' east end), 78 of them flops. The floorplan check passes on the placed
+database: every spare input is on a tie cell or, for a flop, on clk_core, every output is open, and
+no spare flop is in a chain (8 chains of 500 and 501 flops, 4,003 scan flops). On that database
+half of the standard cells of the spine and the north band lie within 140 um of a group
+(Manhattan), 90% within 221 um, 99% within 435 um, and all within 565 um.
+
+First tree stage
+----------------
+
+The flow's first tree stage on the new placement (with the spare cells), from a script state
+before commit 4aebcb8, built the tree, and the design review read the plan against its database
+(``doc/design_review.rst``, R37 to R44). The stage's own lines::
+
+    Clock clk_core: registers from 2.518 to 3.592 ns, target 3.592
+    Clock pin u_core.u_interleaver.g_bank\[5\].u_ti_bank.u_ram.u_mem/A_CLK (clk_core): arrival 3.391 ns, target 3.292, 56 partner registers
+
+The latest register was an output register carrying the 0.5 ns offset, so every SRAM was aimed
+0.4 to 0.6 ns after its read registers, and 312 of 787 hold cells went in front of SRAM inputs.
+Taps hung after the balancing loaded small buffers of the upper tree (one moved 515 registers
+0.35 ns). The probes of the merge stayed in the database as 852 unconnected buffers. The merge's
+class width was 0.08 ns with the next class taken too, and the north part spread over 0.56 ns.
+
+Changes at 4aebcb8: probes removed once measured (and a floorplan check that fails on any cell
+input on no net), the output registers read 0.5 ns earlier wherever the stage sets a target, the
+SRAM clock pins and the test muxes' clk_core inputs made nodes of the merge with their lead, and
+classes of 0.06 ns only.
+
+Second tree stage
+-----------------
+
+At 4aebcb8 the north part still spread over 0.556 ns (2.618 to 3.174 ns at slow), the spine over
+0.351 ns. The latest north registers hung below a chain of four single ``buf_4`` levels in the
+region that held the test muxes: counted 1.0 and 0.75 ns later, they made the rest of their region
+climb in steps of about 0.17 ns and overshoot the other regions by 0.2 to 0.3 ns. At df32c61 the
+test muxes join the merge above the regions, whose roots come about that late, and a buffer that
+closes a gap in a region takes the size whose delay comes closest to the gap.
+
+Third tree stage
+----------------
+
+At df32c61, slow corner, the flow's placement estimate, no derate. The stage was run twice from the
+same placement with the same figures::
+
+    Clock tree: clk_core built with 1032 cells below the pad buffer.
+    Clock clk_core after repair: registers from 2.545 to 2.971 ns, output registers read 0.50 ns earlier
+    Clock pin u_core.u_interleaver.g_bank\[5\].u_ti_bank.u_ram.u_mem/A_CLK (clk_core tree): arrival 2.633 ns, 56 partner registers at 2.825 ns on average
+
+.. list-table:: tree stage, slow corner, placement estimate (ns)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run L)
+     - release 1.2
+   * - clk_core cells (own report ``scripts/clock_cells.tcl``)
+     - 2,051 buffers and 1,119 delay cells on run N's final database
+     - 1,034 buffers (693 ``buf_2``, 168 ``buf_4``, 75 ``buf_8``, 98 ``buf_16``), 163 gates, 1 delay
+       cell (the ``tx_clk`` tap)
+   * - cells from the pad to a clk_core sink
+     - 9 to 17 (run N, final)
+     - 8 to 16
+   * - clk_core registers and SRAM pins
+     - 2.795 to 3.599, the output registers as estimated
+     - 2.545 to 2.971, the output registers read 0.5 ns earlier
+   * - registers of the north part
+     - not recorded by part
+     - 2.610 to 2.886
+   * - registers of the spine part
+     - not recorded by part
+     - 2.658 to 2.971
+   * - registers of the output part, read 0.5 ns earlier
+     - not recorded by part
+     - 2.724 to 2.877 (3.224 to 3.377 as estimated)
+   * - skew over registers and SRAM pins, output part read 0.5 ns earlier
+     - 0.804 (0.5 ns offset included)
+     - 0.426 (SRAM pins 0.15 to 0.26 ns before their read registers, registers alone 0.361)
+   * - setup, hold after the stage's repair (flow constraints, margins 0.3 and 0.1)
+     - +0.30, +0.10
+     - +0.31, +0.10
+   * - hold buffers after the stage
+     - 1,216 (runs/clock_tree.rst)
+     - 406
+   * - standard-cell area after the stage (spare cells included)
+     - not recorded
+     - 581,374 um2
+
+The SRAM pins came 0.06 to 0.26 ns before the mean of their read registers, and ``tx_clk`` 0.02 ns
+after its target. The test muxes' clk_core inputs arrived at 1.655 ns (clk_rx) and 2.188 ns
+(clk_spi). The measured skew is above the plan's 0.28 ns: the plan's figure came from the
+development run, which had neither the SRAM pins, the test muxes nor the spare flops in the
+merge.
+
+The clock power estimated on this database (OpenSTA, typical, placement parasitics, release 1.1's
+workload activity on the pins that keep their names and each new tree cell at its gate's enable
+rate, the method that gave 13.6 mW for release 1.1's final database against sign-off's 13.342) is
+6.25 mW for the whole clock network. The same estimate puts the rest at 68.54 mW, above the goal's
+67.821: its combinational part reads 4.18 mW against 3.52 mW for release 1.1, but the new
+synthesis names its nets afresh, and the nets that release 1.1's activity does not name take the
+default activity. Sign-off's power check, which simulates the workload on the final netlist, is
+the measure.
+
+Global route
+------------
+
+The global route of the tree-stage database ended with no overflow (3,512,361 um of wire, 206 s).
+``make timing-report TIMING_STAGE=grt``, global-route parasitics, no derate on the clock figures,
+which now also print clk_core with the output registers read 0.5 ns earlier::
+
+    slack clk_core  setup    0.209 tns     0.000 hold    0.121
+    slack clk_rx    setup    4.147 tns     0.000 hold   -0.063
+    clock clk_core  sinks  3949 insertion 2.246 to 3.029 ns, skew 0.783 ns
+    clock clk_core  output registers read 0.50 ns earlier: 2.246 to 2.655 ns, skew 0.409 ns
+
+At the fast corner the same line reads 0.366 ns, with the slow corner's 0.5 ns taken off, which is
+more than the route takes back there. The clk_rx hold miss is at the input FIFOs' write data
+(``A_DIN``, -0.063 ns at slow, -0.051 ns at fast), whose write clock is tapped from the tree
+builder's clk_rx tree after the build, and is left to the closure ECO's hold repair.

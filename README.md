@@ -8,6 +8,8 @@ ping-pong pair of SRAM banks on its way to the OFDM modulator, at one cell per c
 (87.5 Mcells/s). It is a complete chip in IHP SG13G2 with an 88-site pad ring, a 3.33 x 2.77 mm
 core with 11 SRAMs and 40,039 standard cells after routing, seal ring and fill. Release 1.1 adds
 two registers, the fill high-water marks of the input FIFOs, as an ECO on release 1.0's layout.
+Release 1.2, in progress on main, builds release 1.1's RTL on a new layout with a designed
+`clk_core` tree and spare cells, for a third less clock power and a next change in metal alone.
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring, from the GDS of run N, the release database">
 
@@ -33,7 +35,26 @@ passing, and `signoff run signoff/kholm_ti_eco.toml --release` at the same commi
 PASS with 31 checks under the release bars, nothing open (runs/signoff.rst). The commits after
 5521af1 change README.md, doc/ and runs/ only.
 
+**Release 1.2 is not signed off yet.** Main holds its sources (release 1.1's patches folded into
+rtl/, model/ and tb/, the testbench now locked), its flow and its sign-off configuration, with
+power goals derived from release 1.1's measured power. Its build has reached the figures in the
+table below (runs/clock_tree_plan.rst, runs/release_1_2.rst). `make signoff` from an empty build
+folder and `signoff run --release` at one commit are still to run.
+
 ## Results
+
+### Release 1.2 (in progress)
+
+Figures from the build of main at the commit that the record names, slow corner unless stated.
+
+| target | specification | result | from |
+|---|---|---|---|
+| `clock_power_mw`, typical, workload | at most 8.894 mW (two thirds of release 1.1's 13.342) | not yet measured by sign-off. Estimate on the clock-tree database 6.25 mW | runs/release_1_2.rst |
+| `power_mw - clock_power_mw` | at most 67.821 mW (release 1.1's 67.513 and the 78 spare flops' 0.308) | not yet measured by sign-off | |
+| clk_core clock cells | the plan's structure | 1,032 cells below the pad buffer, no delay cells (release 1.0: 2,051 buffers and 1,119 delay cells) | tree stage log |
+| clk_core insertion and skew at the tree stage | at most 3.5 ns and 0.6 ns | registers 2.610 to 2.971 ns, SRAM pins from 2.545 ns, output registers read 0.5 ns earlier | tree stage log |
+| spare cells | about 1 to 2% of the logic cells | 429 spare cells and 156 tie cells in 39 groups, 78 of them flops, outside the chains | floorplan check |
+
 
 ### Release 1.0 (signed off)
 
@@ -97,12 +118,19 @@ are from that target. Targets not listed here are met as for release 1.0.
 
 The RTL in rtl/ is frozen as of commit 320b368. The outline was computed from the clock-tree cell
 area of the frozen RTL (doc/plan.rst, section Pads and floorplan) and is held at 4003 x 3453 um.
-An RTL change after freeze needs a reason from a report, a review or a failing test, and no run has
-called for one. Release 1.1 changes the RTL only through eco/rtl.patch. signoff/pending is empty.
+An RTL change after freeze needs a reason from a report, a review or a failing test. Release 1.1's
+patches, the fill marks of its signed-off ECO, are folded into rtl/, model/ and tb/ for release 1.2
+(commit df93de3), and the testbench is now locked beside the limits. The pending list is
+tb/pending, which is empty.
+
+Releases 1.0 and 1.1 stay buildable from their commits. `git checkout 73cffb0 && make gds` rebuilds
+release 1.0's database, and `git checkout 5521af1 && make signoff` rebuilds release 1.0 and release
+1.1's ECO on it with both sign-off runs. At both commits `signoff lock` now fails, because the
+locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv.
 
 | closed | record |
 |---|---|
-| Specification, interface, design review (R1 to R36), with release 1.1's registers | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
+| Specification, interface, design review (R1 to R44), with release 1.1's registers and release 1.2's tree and spare cells | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | Bit-exact model and vectors. 12 testbench runs pass on the RTL and on the synthesized and final netlists, line and branch coverage is 100%, and mutants are caught 29 of 30 and 18 of 20 | doc/verification.rst |
 | N_CH = 4, with 25,842 logic cells (run N) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
@@ -112,18 +140,22 @@ called for one. Release 1.1 changes the RTL only through eco/rtl.patch. signoff/
 | `make signoff` from an empty build folder at one commit with SIGNOFF PASS and every own check passing (run N at a10af42) | runs/rebuild.rst, runs/signoff.rst |
 | Release 1.0 at 73cffb0, `signoff run --release` on run N's database with SIGNOFF PASS (30 checks, 78 min 6 s, and 70 min 46 s at a10af42) | runs/signoff.rst |
 | Hand-off views opened by `make handoff` on run N, with the clock and hold reports. Pad table and integration notes with the SDC exceptions, on run N | runs/handoff.rst, doc/pads.rst, doc/integration.rst |
-| Release 1.1 as patches (eco/) applied to a copy by `make eco-source`, its testbench checks of both marks seen to fail on faulty copies of the RTL, 12 runs passing with 100% coverage and 29 of 30 and 18 of 20 mutants | doc/verification.rst, section Release 1.1 |
-| Hand-off views of release 1.1 opened by `make eco-handoff` on the fourth attempt's database, every view check passing, the views' SPEF slacks equal to sign-off's, pad list equal to release 1.0's row for row | runs/handoff.rst |
-| The ECO as scripted stages on run N's final database (patch, closure with release 1.0's passes, GDS), its plan written before its run, its own sign-off configuration with the [frozen] table and goals, with 0 cells moved, 290 removed and 703 added | eco/eco.mk, runs/eco_fill_marks.rst |
+| Release 1.1 as patches applied to a copy (at 5521af1), its testbench checks of both marks seen to fail on faulty copies of the RTL, 12 runs passing with 100% coverage and 29 of 30 and 18 of 20 mutants | doc/verification.rst, section Release 1.1 |
+| Hand-off views of release 1.1 opened by `make eco-handoff` (at 5521af1) on the fourth attempt's database, every view check passing, the views' SPEF slacks equal to sign-off's, pad list equal to release 1.0's row for row | runs/handoff.rst |
+| The ECO as scripted stages on run N's final database (at 5521af1: patch, closure with release 1.0's passes, GDS), its plan written before its run, its own sign-off configuration with the [frozen] table and goals, with 0 cells moved, 290 removed and 703 added | runs/eco_fill_marks.rst |
+| Release 1.1's power measured by sign-off's power check on its final database: 80.855 mW, 13.342 mW of it in the clock network | runs/clock_tree_plan.rst |
+| Release 1.2's plan of the clk_core tree and the spare cells, read by the design review (R37 to R44) | runs/clock_tree_plan.rst, doc/design_review.rst |
 | Release 1.1 at 5521af1: `make signoff` with SIGNOFF PASS for both configurations (91 min) and every own check passing, and `signoff run --release` on the ECO configuration with SIGNOFF PASS (31 checks) | runs/signoff.rst, runs/eco_fill_marks.rst |
 | Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
-| Memory of `make signoff` | its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. A swap file was added during the run at 5521af1 and was not used, and an earlier run beside other runs lost the ECO's sign-off to the out-of-memory killer | runs/signoff.rst |
+| Release 1.2 sign-off | `make signoff` from an empty build folder, `signoff run --release` and `make handoff` at one commit are still to run | runs/release_1_2.rst |
+| Release 1.2 power goals | not yet measured by sign-off. An estimate on placement parasitics with release 1.1's activity puts the clock network at 6.25 mW, and the rest above the goal, from nets of the new synthesis that the old activity does not name | runs/release_1_2.rst |
+| Memory of `make signoff` | at 5521af1 its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. Release 1.2's `make signoff` runs one | runs/signoff.rst |
 | Release 1.1 setup | +0.147 ns at slow, 0.013 ns below release 1.0, from the ECO's wiring near the north clk_core branch | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
-| Delay cells | the tree stage keeps `dlygate4sd3`. Chains of `buf_1`, which track the buffers across corners, took 5,347 cells and were spread by legalisation | runs/rebuild.rst |
+| Delay cells | clk_core's new tree has none. The builder's clk_rx and clk_spi trees keep delay cells on early leaves (10 leaves), and the closure ECO may add them on clk_core leaves that the route made early | runs/release_1_2.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught, above the bars | doc/verification.rst |
 | The kit's extra DRC rules | left out, as sign-off does at over 10,000 cells | doc/integration.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
@@ -138,12 +170,10 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command, which runs `make ci` with an empty HOME |
-| `make ci` | model self-test, signoff lock, design, bench, coverage and mutants, the same for release 1.1 through lock, design and bench, flow to placement, `--early`, floorplan check, four-state reset simulation |
+| `make ci` | model self-test, signoff lock, design, bench, coverage and mutants, flow to placement, `--early`, floorplan check, four-state reset simulation |
 | `make synth floorplan place cts route eco limits gds` | the flow, stage by stage, into build/kholm_ti; a stage runs only when the checksum of its inputs changed |
-| `make signoff` | the flow to GDS and the release 1.1 ECO, then both sign-off runs side by side with their figures recorded in runs/signoff.csv, each with the own checks and the floorplan check |
-| `make eco-source` | the patched copy of rtl/, tb/ and model/ for release 1.1, in build/kholm_eco/src |
-| `make eco-plan`, `make eco-synth eco-patch eco-closure eco-gds` | the ECO's plan figures, and its stages on release 1.0's final database into build/kholm_eco |
-| `make eco-signoff`, `make eco-handoff` | the ECO's sign-off with its own checks, and its hand-off views with the pad list compared to release 1.0's |
+| `make signoff` | the flow to GDS, then the sign-off run with its figures recorded in runs/signoff.csv, the own checks and the floorplan check |
+| `make spare-list` | the spare cells of the final database with place and tie nets, for a change in metal alone |
 | `make handoff` | the hand-off views, each opened by its integration tool, and the clock and hold reports, into build/kholm_ti/handoff |
 | `make pad-list`, `make pad-table` | the pad list with bond order from the final database, and its table in doc/pads.rst |
 | `make picture-units` | the placed cells coloured by unit |
@@ -155,14 +185,14 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 
 | folder | contents |
 |---|---|
-| rtl/ | Verilog, one module per file (release 1.0) |
-| eco/ | release 1.1: RTL, testbench and model patches, the ECO's patch script and its make stages |
+| rtl/ | Verilog, one module per file |
+| eco/ | the spare cell list for the next change in metal alone |
 | tb/ | the testbench |
 | model/ | reference model and vector generator |
 | tests/cases/ | generated vectors |
 | constraints/ | one SDC per mode |
 | flow/ | flow settings and Tcl hooks |
 | scripts/ | floorplan check, pad list and table, hand-off checks, own sign-off scripts |
-| signoff/ | sign-off configuration, locked limits, pending items |
+| signoff/ | sign-off configuration and locked limits (tb/ holds the locked testbench and the pending list) |
 | doc/ | specification, interface, floorplan, integration notes, pad table, verification, design review |
 | runs/ | run table, run records, pictures and report excerpts |
