@@ -615,8 +615,8 @@ every net, so the offset cannot be put into the estimate. The clock-tree stage r
 registers that much earlier when it sets the SRAM and test-mux targets.
 
 The SRAM clock pins on ``clk_core`` are kept off the pad's net until the merge, which takes each
-as a node of its own through a ``sg13g2_buf_4`` at the pin, counted 0.15 ns
-(``CLOCK_SRAM_LEAD``) later than it is. An SRAM is therefore clocked about 0.15 ns before its read
+as a node of its own through a ``sg13g2_buf_4`` at the pin, counted 0.10 ns
+(``CLOCK_SRAM_LEAD``) later than it is. An SRAM is therefore clocked about 0.1 ns before its read
 registers, which lengthens the read path's budget and the input pins' hold margin within the skew
 limit of 0.6 ns. The test muxes' ``clk_core`` inputs join the merge counted 1.0 ns (``clk_rx``)
 and 0.75 ns (``clk_spi``) later (``CLOCK_TEST_LATENCY``), the delay of the mux and of the builder's

@@ -583,7 +583,7 @@ foreach iterm [$pad_net getITerms] {
 # and of the tree that the tree builder will hang below it, so that in the test modes the
 # registers of clk_rx and clk_spi come with clk_core's. They join above the regions, whose roots
 # come about that late, rather than stretch the region they stand in.
-set sram_lead [::kh::env_or CLOCK_SRAM_LEAD 0.15]
+set sram_lead [::kh::env_or CLOCK_SRAM_LEAD 0.10]
 set kept {}
 set ::kh::merged_sram_pins {}
 foreach entry $::kh::sram_clocks {

@@ -118,8 +118,10 @@ export CLOCK_REGION_SIZE     ?= 24
 export CLOCK_FEED_STEP       ?= 700
 # SRAM clock pins join clk_core's tree to come this much before the registers, and the test
 # clock muxes' clk_core inputs (clk_rx, clk_spi) with this much of mux and tree below them, as
-# the tree builder's trees at slow came below the muxes in the first build of this tree
-export CLOCK_SRAM_LEAD       ?= 0.15
+# the tree builder's trees at slow came below the muxes in the first build of this tree. With a
+# lead of 0.15 ns two bank clocks came 0.127 ns before the earliest register on the main route,
+# and the skew read 0.602 ns at slow; with 0.10 it read 0.377 (runs/release_1_2.rst).
+export CLOCK_SRAM_LEAD       ?= 0.10
 export CLOCK_TEST_LATENCY    ?= 1.0 0.75
 # the builder's trees (clk_rx, clk_spi): leaves more than this early get delay cells
 export CLOCK_WINDOW          ?= 0.3

@@ -151,3 +151,68 @@ At the fast corner the same line reads 0.366 ns, with the slow corner's 0.5 ns t
 more than the route takes back there. The clk_rx hold miss is at the input FIFOs' write data
 (``A_DIN``, -0.063 ns at slow, -0.051 ns at fast), whose write clock is tapped from the tree
 builder's clk_rx tree after the build, and is left to the closure ECO's hold repair.
+
+Main route
+----------
+
+Detailed routing ended with no violation (2,863,101 um of wire). The own clock check
+(``scripts/clock_tree_report.tcl``, no derate) on the main route's extraction before the closure
+ECO (``5_3_fillcell.odb`` with ``5_4_eco_in``, the ECO stage's own extraction), func mode::
+
+    func, slow_1p08V_125C (ns, no derate)
+    clk_core   IO_BOND_u_pad_core_clk.u_cell/pad       3933     12     2.014     2.616  0.602 skew over 0.6
+                 earliest u_core.u_interleaver.g_bank[5].u_ti_bank.u_ram.u_mem/A_CLK, latest u_core.u_interleaver.g_chan[0].u_ti_ctrl.g_seed[0].value[3]$_DFF_PN0_/CLK
+    func, typ_1p20V_25C: 1.330 to 1.646 ns, skew 0.316, ok
+    func, fast_1p32V_m40C: 0.921 to 1.133 ns, skew 0.212, ok
+
+The check fails at the slow corner by 2 ps, in each of the three modes. The registers alone span
+0.475 ns (0.463 without the 78 spare flops, which come first). The SRAM clock pins of banks 5 and 1
+come 0.127 ns before the earliest register, as their 0.15 ns lead meant, and take the rest.
+Against the tree stage's estimate, sink by sink:
+
+.. list-table:: routed less estimated clock arrival, slow corner, no derate (ns)
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - median
+     - range
+   * - output registers
+     - 30
+     - -0.516
+     - -0.619 to -0.461
+   * - other registers
+     - 3,825
+     - +0.031
+     - -0.519 to +0.219 (-0.289 to +0.208 from the 1st to the 99th percentile over all sinks)
+   * - spare flops
+     - 78
+     - -0.036
+     - -0.282 to +0.211
+   * - SRAM clock pins
+     - 12
+     - -0.024
+     - -0.261 to +0.049
+
+The output part's offset of 0.5 ns holds for the new tree: its registers came 0.516 ns early at the
+median. The insertion from the pad is 2.01 to 2.62 ns at slow. Release 1.0's main route (run L,
+which run N repeats) had up to 3.21 ns of insertion and 0.538 ns of skew at slow, with its
+output registers balanced by delay cells.
+
+SRAM lead
+---------
+
+A copy of run O's placed database was taken through the tree stage and the main route again with
+the SRAM clock pins counted 0.10 ns later in the merge (``CLOCK_SRAM_LEAD``, 0.15 before), the rest
+of the flow as at df32c61. The tree stage built 1,028 cells and read clk_core's registers at 2.556
+to 2.928 ns at slow with the output registers read 0.5 ns earlier (setup +0.35, hold +0.10 after
+its repair). The own clock check on its main route's extraction, before any ECO::
+
+    func, slow_1p08V_125C: clk_core 3933 registers, 12 macros, 2.223 to 2.600 ns, skew 0.377, ok
+    func, typ_1p20V_25C:   clk_core 1.413 to 1.698 ns, skew 0.286, ok
+    func, fast_1p32V_m40C: clk_core 0.950 to 1.195 ns, skew 0.245, ok
+    clock tree: PASS
+
+The same in the shift and capture modes, and clk_rx and clk_spi pass too. The lead of 0.10 ns is
+the flow's setting from the commit after df32c61 on. Run O goes on with 0.15 ns through the closure
+ECO and the GDS, for the power and the closure figures that follow.

@@ -15,6 +15,14 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run O's main route at df32c61 (``release_1_2``)
+     - detailed route, 0 violations; own clock check before the ECO fails at slow by 2 ps
+       (clk_core skew 0.602 ns: registers 0.475, SRAM pins 0.127 ahead), typical 0.316, fast 0.212
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - as at the tree stage
    * - run O, release 1.2 at df32c61: third tree stage of the designed clk_core tree with the spare
        cells (``release_1_2``)
      - global route, no overflow
