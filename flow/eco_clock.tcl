@@ -333,7 +333,7 @@ puts "ECO clock: $split nets split, $delayed leaf nets and $padded SRAM clock pi
 # output net the repair and the route then take over.
 set limit $::env(ECO_MACRO_OUTPUT_CAP)
 set_cmd_units -capacitance fF
-set buffered 0
+set heavy {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -350,15 +350,24 @@ foreach inst [$block getInsts] {
          ![regexp {Total capacitance:\s*([0-9.]+)} $text -> cap] } {
       utl::error FLW 960 "No capacitance for [$net getName] in report_net."
     }
-    if { $cap <= $limit } {
-      continue
+    if { $cap > $limit } {
+      lappend heavy [list $inst $iterm $net $cap]
     }
-    lassign [::kh::centre $iterm] x y
-    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-      -location [list [::kh::um $x] [::kh::um $y]] -buffer_name ${tag}_output_buffer_$buffered
-    puts [format "ECO output: %s/%s at %.1f fF buffered" [$inst getName] [[$iterm getMTerm] getName] $cap]
-    incr buffered
   }
+}
+# The buffers split nets that the extraction holds. Where no step before has put any net on the
+# estimate, the estimator then refused the next estimate (EST-0104), so those nets go on it first.
+if { [llength $heavy] > 0 } {
+  ::kh::eco_parasitics [concat [dict keys [::kh::eco_touched $block]] [lmap item $heavy { [lindex $item 2] getName }]]
+}
+set buffered 0
+foreach item $heavy {
+  lassign $item inst iterm net cap
+  lassign [::kh::centre $iterm] x y
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [::kh::um $x] [::kh::um $y]] -buffer_name ${tag}_output_buffer_$buffered
+  puts [format "ECO output: %s/%s at %.1f fF buffered" [$inst getName] [[$iterm getMTerm] getName] $cap]
+  incr buffered
 }
 set_cmd_units -capacitance pF
 if { $buffered > 0 } {

@@ -216,3 +216,14 @@ its repair). The own clock check on its main route's extraction, before any ECO:
 The same in the shift and capture modes, and clk_rx and clk_spi pass too. The lead of 0.10 ns is
 the flow's setting from the commit after df32c61 on. Run O goes on with 0.15 ns through the closure
 ECO and the GDS, for the power and the closure figures that follow.
+
+The closure ECO on that route stopped in its first pass::
+
+    ECO clock: 0 nets split, 0 leaf nets and 0 SRAM clock pins delayed.
+    [ERROR EST-0104] inconsistent parasitics state
+
+With the tree balanced, the clock step changed nothing, so every net still took the extraction
+when the step after it buffered 31 SRAM outputs over their load limit, and the estimator refused
+the next estimate. Release 1.0's builds never met this, since their clock step always moved some
+leaves first. The SRAM output nets to be buffered now go on the estimate before the buffers are
+inserted (``flow/eco_clock.tcl``), and the ECO's first pass then ran on.

@@ -53,6 +53,7 @@ Figures from the build of main at the commit that the record names, slow corner 
 | `power_mw - clock_power_mw` | at most 67.821 mW (release 1.1's 67.513 and the 78 spare flops' 0.308) | not yet measured by sign-off | |
 | clk_core clock cells | the plan's structure | 1,032 cells below the pad buffer, no delay cells (release 1.0: 2,051 buffers and 1,119 delay cells) | tree stage log |
 | clk_core insertion and skew at the tree stage | at most 3.5 ns and 0.6 ns | registers 2.610 to 2.971 ns, SRAM pins from 2.545 ns, output registers read 0.5 ns earlier | tree stage log |
+| clk_core skew on the main route before the closure ECO | at most 0.6 ns | 0.602 ns at slow with the SRAM lead of 0.15 ns (run O, fails by 2 ps). With the lead of 0.10 ns that main now sets, 0.377 (slow), 0.286 (typical), 0.245 (fast), insertion 2.22 to 2.60 ns at slow | own clock check, runs/release_1_2.rst |
 | spare cells | about 1 to 2% of the logic cells | 429 spare cells and 156 tie cells in 39 groups, 78 of them flops, outside the chains | floorplan check |
 
 
@@ -179,7 +180,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 14 min 3 s on 8 threads from a clean clone at commit 2669b7f, with an empty HOME and no other run on the machine, and passed, with release 1.1's function checks (lock, design, bench) among its steps.
+`make ci` (`bash .ci/run`) took 12 min 39 s on 8 threads from a clean clone at commit f9d94e0, with an empty HOME and a closure ECO running beside it, and passed.
 
 ## Layout of the repository
 
