@@ -227,3 +227,50 @@ when the step after it buffered 31 SRAM outputs over their load limit, and the e
 the next estimate. Release 1.0's builds never met this, since their clock step always moved some
 leaves first. The SRAM output nets to be buffered now go on the estimate before the buffers are
 inserted (``flow/eco_clock.tcl``), and the ECO's first pass then ran on.
+
+Closure ECO and GDS of run O
+----------------------------
+
+Run O's closure ECO (SRAM lead 0.15 ns) delayed 23 clk_core leaves in its first pass, the
+``clk_core_leaf_spine_*`` leaves of one and two registers (the spare flops' own leaves among them),
+each by 0.25 to 0.27 ns with delay cells. These are the tree's delay cells, an exception whose
+reason is the early routed arrival of light leaves. The trim pass trimmed none and mended one
+``clk_rx`` leaf over the slew bound. The passes' own figures, flow constraints, ECO extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - router violations at its end
+   * - first functional
+     - +0.53
+     - +0.02
+     - 12
+   * - trim
+     - +0.52
+     - +0.05
+     - 0
+   * - test
+     - +16.35 (test clocking)
+     - +0.05
+     - 0
+   * - last functional
+     - +0.52
+     - +0.05
+     - 0
+
+The trim pass finished its work and wrote its database and extraction, and then stopped on a
+line of ``flow/eco.tcl`` that an edit made during the run had shifted under the running session.
+The passes after it were run by hand from its outputs with the stage's own commands, then the
+limits stage. The GDS stage then stopped::
+
+    Keep-out: 79 filler cells within 1.0 um of it removed.
+    [ERROR FLW-0970] Cells other than fillers within reach of the keep-out: hold8074 (sg13g2_dlygate4sd3_1)
+
+A hold cell of the ECO was legalised against the keep-out's edge, inside the 1 um that the GDS
+stage keeps free of cells whose wells would reach into it. Release 1.0's ECO never put a cell
+there. The ECO's legalisation needs the same margin as the placer. Run O has therefore no GDS
+and no sign-off. The trial with the 0.10 ns lead ran its closure ECO through the first
+functional pass and into the test pass, and was stopped at the end of the session.

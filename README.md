@@ -151,7 +151,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 
 | open | reason | record |
 |---|---|---|
-| Release 1.2 sign-off | `make signoff` from an empty build folder, `signoff run --release` and `make handoff` at one commit are still to run | runs/release_1_2.rst |
+| Release 1.2 sign-off | `make signoff` from an empty build folder, `signoff run --release` and `make handoff` at one commit are still to run. The flow at 0cbbd73 (SRAM lead 0.10 ns, the closure ECO's EST-0104 mended) has been run to the main route and into the closure ECO's first pass only | runs/release_1_2.rst |
 | Release 1.2 power goals | not yet measured by sign-off. An estimate on placement parasitics with release 1.1's activity puts the clock network at 6.25 mW, and the rest above the goal, from nets of the new synthesis that the old activity does not name | runs/release_1_2.rst |
 | Memory of `make signoff` | at 5521af1 its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. Release 1.2's `make signoff` runs one | runs/signoff.rst |
 | Release 1.1 setup | +0.147 ns at slow, 0.013 ns below release 1.0, from the ECO's wiring near the north clk_core branch | runs/eco_fill_marks.rst |
