@@ -274,3 +274,43 @@ stage keeps free of cells whose wells would reach into it. Release 1.0's ECO nev
 there. The ECO's legalisation needs the same margin as the placer. Run O has therefore no GDS
 and no sign-off. The trial with the 0.10 ns lead ran its closure ECO through the first
 functional pass and into the test pass, and was stopped at the end of the session.
+
+Power
+-----
+
+Sign-off's power check on run O's database after the limits stage (``signoff run
+signoff/kholm_ti.toml -D database=5_route --only power`` with its own ``--out``; the same netlist
+as the GDS stage would take, without its fill), typical corner, workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (mW)
+     - release 1.1
+     - run O
+     - goal
+   * - ``power_mw``
+     - 80.855
+     - 73.734
+     - no goal
+   * - ``clock_power_mw``
+     - 13.342
+     - 6.108
+     - at most 8.894
+   * - ``power_mw - clock_power_mw``
+     - 67.513
+     - 67.626
+     - at most 67.821
+   * - sequential, combinational
+     - 4.501, 3.350
+     - 4.746, 3.236
+     - no goal
+   * - macros, pads
+     - 5.892, 53.771
+     - 5.894, 53.751
+     - no goal
+
+The clock network takes 46% of release 1.1's, within the plan's estimate of about 5.6 mW for
+clk_core's tree and 1 mW for clk_rx's. The sequential power rose by 0.245 mW against the spare
+flops' 0.308 mW, and the combinational part fell by 0.114 mW, so the rest stands 0.195 mW under its
+goal. These figures are from a partial run on a database with no GDS, not from a signed-off one.

@@ -15,6 +15,15 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run O's closure ECO, limits stage and GDS stage, the passes after the trim pass by hand
+       (``release_1_2``)
+     - limits stage; GDS stage stopped (FLW-0970, ECO hold cell within 1 um of the keep-out);
+       sign-off power check on the limits database: clock 6.108 mW, the rest 67.626 mW, both goals met
+     - +0.52 (ECO estimate, slow)
+     - +0.05 (ECO estimate)
+     - 0
+     - 0 (router)
+     - 23 clk_core leaves delayed by the ECO's clock step
    * - run O's main route at df32c61 (``release_1_2``)
      - detailed route, 0 violations; own clock check before the ECO fails at slow by 2 ps
        (clk_core skew 0.602 ns: registers 0.475, SRAM pins 0.127 ahead), typical 0.316, fast 0.212

@@ -37,9 +37,11 @@ PASS with 31 checks under the release bars, nothing open (runs/signoff.rst). The
 
 **Release 1.2 is not signed off yet.** Main holds its sources (release 1.1's patches folded into
 rtl/, model/ and tb/, the testbench now locked), its flow and its sign-off configuration, with
-power goals derived from release 1.1's measured power. Its build has reached the figures in the
-table below (runs/clock_tree_plan.rst, runs/release_1_2.rst). `make signoff` from an empty build
-folder and `signoff run --release` at one commit are still to run.
+power goals derived from release 1.1's measured power. Its first build, run O, reached the limits
+stage after the closure ECO. There sign-off's power check put the clock network at 6.108 mW against
+release 1.1's 13.342, and the GDS stage stopped on an ECO cell beside the keep-out
+(runs/clock_tree_plan.rst, runs/release_1_2.rst). `make signoff` from an empty build folder and
+`signoff run --release` at one commit are still to run.
 
 ## Results
 
@@ -49,8 +51,8 @@ Figures from the build of main at the commit that the record names, slow corner 
 
 | target | specification | result | from |
 |---|---|---|---|
-| `clock_power_mw`, typical, workload | at most 8.894 mW (two thirds of release 1.1's 13.342) | not yet measured by sign-off. Estimate on the clock-tree database 6.25 mW | runs/release_1_2.rst |
-| `power_mw - clock_power_mw` | at most 67.821 mW (release 1.1's 67.513 and the 78 spare flops' 0.308) | not yet measured by sign-off | |
+| `clock_power_mw`, typical, workload | at most 8.894 mW (two thirds of release 1.1's 13.342) | 6.108 mW, 46% of release 1.1's, on run O's database after the closure ECO and the limits stage (no GDS) | sign-off power check, `-D database=5_route --only power`, runs/release_1_2.rst |
+| `power_mw - clock_power_mw` | at most 67.821 mW (release 1.1's 67.513 and the 78 spare flops' 0.308) | 67.626 mW (power 73.734, sequential 4.746, combinational 3.236, macros 5.894, pads 53.751) | the same run |
 | clk_core clock cells | the plan's structure | 1,032 cells below the pad buffer, no delay cells (release 1.0: 2,051 buffers and 1,119 delay cells) | tree stage log |
 | clk_core insertion and skew at the tree stage | at most 3.5 ns and 0.6 ns | registers 2.610 to 2.971 ns, SRAM pins from 2.545 ns, output registers read 0.5 ns earlier | tree stage log |
 | clk_core skew on the main route before the closure ECO | at most 0.6 ns | 0.602 ns at slow with the SRAM lead of 0.15 ns (run O, fails by 2 ps). With the lead of 0.10 ns that main now sets, 0.377 (slow), 0.286 (typical), 0.245 (fast), insertion 2.22 to 2.60 ns at slow | own clock check, runs/release_1_2.rst |
@@ -152,7 +154,8 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | open | reason | record |
 |---|---|---|
 | Release 1.2 sign-off | `make signoff` from an empty build folder, `signoff run --release` and `make handoff` at one commit are still to run. The flow at 0cbbd73 (SRAM lead 0.10 ns, the closure ECO's EST-0104 mended) has been run to the main route and into the closure ECO's first pass only | runs/release_1_2.rst |
-| Release 1.2 power goals | not yet measured by sign-off. An estimate on placement parasitics with release 1.1's activity puts the clock network at 6.25 mW, and the rest above the goal, from nets of the new synthesis that the old activity does not name | runs/release_1_2.rst |
+| Release 1.2 power goals | met by sign-off's power check on run O's database before the GDS (6.108 and 67.626 mW), not yet on a signed-off release database. The margin on the rest is 0.195 mW | runs/release_1_2.rst |
+| Closure ECO beside the keep-out | run O's ECO legalised a hold cell within 1 um of the keep-out, and the GDS stage stops on it. The ECO's legalisation needs the placer's margin there | runs/release_1_2.rst |
 | Memory of `make signoff` | at 5521af1 its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. Release 1.2's `make signoff` runs one | runs/signoff.rst |
 | Release 1.1 setup | +0.147 ns at slow, 0.013 ns below release 1.0, from the ECO's wiring near the north clk_core branch | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
