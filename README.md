@@ -183,7 +183,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 12 min 39 s on 8 threads from a clean clone at commit f9d94e0, with an empty HOME and a closure ECO running beside it, and passed.
+`make ci` (`bash .ci/run`) took 14 min 10 s on 8 threads from a clean clone at commit 6f229ce, with an empty HOME and a sign-off power check running beside it, and passed. Later commits change README.md and runs/ only.
 
 ## Layout of the repository
 
