@@ -6,7 +6,7 @@
 # would reach in too, and make the step fail.
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
-set reach [::kh::dbu [::kh::env_or KEEPOUT_FILL_REACH 1.0]]
+set reach [::kh::dbu $::kh::keepout_reach]
 lassign [lmap value $::kh::keepout { ::kh::dbu $value }] kx1 ky1 kx2 ky2
 set removed 0
 set others {}

@@ -2,8 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
 # keep-out
+# The placement blockage reaches keepout_reach past its east and south edges, so that the
+# legaliser puts no cell there in any stage, repair and ECO cells included.
 lassign [lmap value $::kh::keepout { ::kh::dbu $value }] x1 y1 x2 y2
-odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+set reach [::kh::dbu $::kh::keepout_reach]
+odb::dbBlockage_create $block $x1 [expr { $y1 - $reach }] [expr { $x2 + $reach }] $y2
 foreach layer [[ord::get_db_tech] getLayers] {
   if { [$layer getType] in { ROUTING CUT } } {
     odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2

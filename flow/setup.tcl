@@ -51,6 +51,8 @@ set ::kh::die_height [::kh::snap [expr { $::kh::core_ury + $::kh::ring_depth }] 
 
 # keep-out, grown to whole sites and rows
 set ::kh::keepout_size 450.0
+# the well and implant shapes of a cell reach up to 0.24 um past its outline
+set ::kh::keepout_reach [::kh::env_or KEEPOUT_FILL_REACH 1.0]
 set ::kh::keepout [list $::kh::core_llx \
   [expr { $::kh::core_ury - [::kh::snap $::kh::keepout_size $::kh::row_height up] }] \
   [expr { $::kh::core_llx + [::kh::snap $::kh::keepout_size $::kh::site_width up] }] \
