@@ -215,6 +215,11 @@ flow-check-fail: place
 		{ echo "flow-check-fail: the check missed '$$fault'"; exit 1; }; \
 	done < $(BUILD_DIR)/faults.txt
 	rm -f $(BUILD_DIR)/faulty.odb
+	if $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) CHECK_ODB=$(PLACED) \
+		SCAN_CHAINS=4 RUN_LOG_NAME_STEM=check_four_chains; then \
+		echo "flow-check-fail: the check passed a flow set to four chains"; exit 1; fi
+	grep -qF "the flow stitches '4' scan chains" $(BUILD_DIR)/logs/check_four_chains.log || \
+		{ echo "flow-check-fail: the check missed the flow's chain count"; exit 1; }
 	@echo "flow-check-fail: the check reported every planted fault"
 
 # hand-off pad list with bond order, from the placed database

@@ -370,7 +370,12 @@ foreach inst $spares {
 }
 note "[llength $spares] spare cells, $spare_flops of them flops"
 
-set chain_count [::kh::env_or SCAN_CHAINS 8]
+# the statement of work asks for eight chains, whatever the flow is set to
+set chain_count 8
+set flow_chains [::kh::env_or SCAN_CHAINS ""]
+if { $flow_chains ne $chain_count } {
+  fail "the flow stitches '$flow_chains' scan chains, the target is $chain_count"
+}
 set lengths {}
 array set chained {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
