@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
 	LOG_DIR=$(BUILD_DIR)/logs REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
 	$(if $(N_CH),VERILOG_TOP_PARAMS="N_CH $(N_CH)")
 
-.PHONY: all ci synth floorplan place early flow-check flow-check-fail pad-list supply-drop \
+.PHONY: all ci synth floorplan place early flow-check flow-check-fail full-rate pad-list supply-drop \
 	picture picture-units picture-routed cts route gds signoff timing-report clean
 
 all: place
@@ -221,6 +221,15 @@ flow-check-fail: place
 	grep -qF "the flow stitches '4' scan chains" $(BUILD_DIR)/logs/check_four_chains.log || \
 		{ echo "flow-check-fail: the check missed the flow's chain count"; exit 1; }
 	@echo "flow-check-fail: the check reported every planted fault"
+
+# Sustained input at one cell per core cycle in a free channel order: a listed miss of this
+# design (design review R46), so it runs outside CI, on copies of design.json and the sign-off
+# configuration with this run alone.
+full-rate:
+	mkdir -p build/full_rate
+	python3 -c "import json; d = json.load(open('design.json')); d['bench']['plusargs'] = ['+test=full_rate']; json.dump(d, open('build/full_rate/design.json', 'w'), indent=2)"
+	sed 's#^design = "design.json"#design = "build/full_rate/design.json"#' $(SIGNOFF) > build/full_rate/kholm_ti.toml
+	signoff run build/full_rate/kholm_ti.toml --only design,bench -j $(NUM_CORES) --out build/signoff/full_rate
 
 # hand-off pad list with bond order, from the placed database
 # pad list with bond order, from the final database unless PAD_ODB names another database of

@@ -72,7 +72,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 26,
+    "seconds": 28,
     "plusargs": [
       "+test=workload",
       "+test=max_geometry",

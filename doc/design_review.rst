@@ -12,7 +12,8 @@ R27 to R30 from the sign-off of the rebuilds and the first opening of the hand-o
 R34 come from a reading of release 1.1, which adds the FIFO fill marks as an ECO on the release 1.0
 layout, and R35 and R36 from the sign-off and the closure of its ECO. R37 to R44 come from a reading
 of release 1.2's plan of the clk_core tree and the spare cells, made on the first clock-tree run of
-the new layout.
+the new layout. R45 to R48 are failing cases at the pins of release 1.2's RTL, and R49 to R54 come from a
+reading of the mended hunt, the write queue of R46 and the frame-boundary paragraph.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ the new layout.
        two-entry buffer, and nothing upstream can stall.
      - high
      - The write buffer is replaced by the aligner's hold (R6). The cells wait in the 256-cell FIFOs.
-       The wait delays every later cell, so it does not recur in steady state.
+       R46 shows that the waits add up at one cell per core cycle, which is open.
      - bench run ``test=hold``, with 16-cell runs for three blocks per channel
    * - R15
      - The mapper's idle read address equals a table address being written, so the write waits for
@@ -399,6 +400,106 @@ the new layout.
      - The Test section of the specification says that the spare flops hold no function and are
        on no chain.
      - the floorplan check (4,003 flops in 8 chains, spares outside)
+   * - R45
+     - N_CH = 4, NR 32 to 39 and NC 4 on every channel, cells in shuffled rounds at 0.95 cells per
+       core cycle on each layer, the core layer 100 cells ahead at the pins, then an input-path
+       reset. The hunt discards only core-layer cells at unequal tags and cannot catch up a core
+       layer that restarted ahead, so ALIGN_ERR is raised again and again and both FIFOs overflow.
+       With channels 0 (NR 32, NC 2) and 1 (NR 4096, NC 1) alternating and the enhanced layer 40
+       cells ahead, the layers lock one channel-0 FEC block out of step, and each error at a
+       channel-1 FEC start pops one pair only, so the aligner locks at the same offset again.
+     - high
+     - The hunt moves one layer against the other one cell at a time while the other waits at an
+       FEC-block start, the core layer first for up to 120 cells and then the enhanced layer for up
+       to 120 cells on the other side, and after an alignment error it moves on before it locks
+       again. A skew of up to 120 cells at the pins is recovered with at most 247 words in a FIFO.
+       The search turns at each limit, so it stays within 120 cells of its start, and it starts
+       again only at a lock that is confirmed, once every channel paired under it has passed one
+       more FEC-block start. An error under a confirmed lock tries the same offset once more. The
+       interface bounds the lead to a range 120 cells wide and states that a stream whose layers
+       match when shifted by whole FEC blocks of every channel can be paired that far apart.
+     - bench run ``test=align``
+
+   * - R46
+     - N_CH = 4, every channel NR 68, NC 1, P_I 1, each layer at one cell per core cycle, the cells
+       in rounds of one burst of L = 1 to 8 cells of each channel in a random order. A block that
+       completes early holds the aligner and stops every channel, and a block that completes late
+       leaves its channel's slots idle, so the holds add up in the FIFOs, which overflow at cycle
+       75,730. With the review's 16-cell runs and NR 4050 they overflow at cycle 922,608.
+     - high
+     - Open. The interface now says that a full-rate input must come in strict round-robin order.
+       A write queue per channel in the interleaver's writer, which lets a block that completes
+       early wait without stopping the aligner, passed the bench, but its 8 words a channel took the
+       placed utilization from 52.1% to 54.1%, over the outline's limit (run record *Write
+       queue*). A cheaper store is needed.
+     - ``make full-rate`` (outside CI, fails on this design)
+   * - R47
+     - One channel runs with NR 1, NC 1 (S = 1), then is disabled until ``BUSY`` falls, set within
+       range and enabled again with no reset. A one-cell block read at once does not turn the read
+       half, so the halves stay out of step and the channel sends cells of no finished block.
+     - medium
+     - A disabled channel that is not busy and has no cell between the aligner and the banks
+       returns both halves to their state after reset, and a one-cell block read at once turns the
+       read half.
+     - bench run ``test=max_geometry``, with the out-of-range run, the disable and the new geometry
+   * - R48
+     - A datapath reset whose first cycle is the cycle in which a block's last word is written while
+       the previous block's last read falls in the channel's slot: the control's assertion that a
+       block completes only when the channel is idle or on its last read fails, because the reset
+       holds the read back. The pins are right.
+     - low
+     - The assertion allows the datapath reset. The other assertions (bank access, output slot,
+       frame-boundary latency) already exclude the resets.
+     - bench run ``test=reset_soft``, with the reset swept across the end of a read-out
+
+   * - R49
+     - N_CH = 4, channels in a fixed order, every NR 32, the core layer 8 to 120 cells ahead after an
+       input-path reset. The hunt locks 128 cells off, where tags, FEC flags and counts all agree,
+       while the interface promised pairing in step for any lead up to 120 cells.
+     - high
+     - The interface and the specification say that a lock whole FEC blocks off is possible when a
+       shift moves every channel by whole FEC blocks with the tags in place, and that no check
+       reveals it.
+     - document change
+   * - R50
+     - N_CH = 2, only channel 0 enabled (NR 32), the core layer 1 cell ahead. A wrong lock starts a
+       new search once every enabled channel has started, and each later error moves the search
+       further out until the enhanced FIFO overflows.
+     - high
+     - A new search starts only at a confirmed lock: every channel paired since the lock pair has
+       passed the checks at one more FEC-block start. A search turns at each limit and never leaves
+       the offsets within 120 cells of its start.
+     - the hunt's own sweep of the case over 54 stream phases (outside the tree); no bench run
+   * - R51
+     - Layers in step, one core cell with a corrupted tag. The error bars the offset in step, and
+       the search never returns to it, so both FIFOs overflow.
+     - high
+     - An error under a confirmed lock keeps the offset, which locks again at the next FEC-block
+       start. Only an error under an unconfirmed lock bars the offset.
+     - the hunt's own runs of the case (outside the tree); no bench run
+   * - R52
+     - The lead at the pins changes by 240 cells during the hunt (from the core 120 ahead to the
+       enhanced layer 120 ahead), so one FIFO gains 361 words.
+     - medium
+     - The interface bounds the lead to a range 120 cells wide, and the specification states the
+       FIFO bound against the change of the lead.
+     - document change
+   * - R53
+     - The words that the hunt leaves in the FIFOs are read at one pair per cycle, faster than
+       they came, so a channel's cells leave the aligner faster than the input bound allows.
+     - medium
+     - With the aligner's hold at the ends of TI blocks, these words drain only as fast as the
+       input falls short of one cell per core cycle, which the specification says. The finding
+       also showed that the depth of the write queue of R46 missed two terms (a last word of two
+       cells, and up to 10 cycles before the first release), which the record *Write queue* keeps.
+     - document change
+   * - R54
+     - The frame-boundary paragraph put the first read's launch at E0 - 1 + w and its cell at the
+       output register at E0 + 3 + w, which disagree with the read table (output register at L + 3).
+     - low
+     - The paragraph names edge L of the table: the first read's address registers load at E0 + w
+       at the earliest, and the previous block's last read at E0 at the latest.
+     - the RTL assertion of the 7-cycle bound on every block of every bench run
 
 The reading of release 1.1 also checked the following and found them to hold: the core-side fill
 never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not

@@ -114,9 +114,18 @@ Input bus
 Both layers are sampled on the rising edge of ``rx_clk``. The pins must be stable from 4.5 ns after
 one rising edge of ``rx_clk`` at the pins until 1.0 ns after the next. A cell is taken in every cycle
 with ``valid`` high. The two layers are independent. Each carries its own cells in channel order,
-and the chip pairs the n-th cell of one layer's channel with the n-th of the other's. The encoder
-paces cells to one per core cycle on average over both layers' streams, and each channel to at most
-1/N_CH of that.
+and the chip pairs the n-th cell of one layer's channel with the n-th of the other's. The core
+layer's lead over the enhanced layer at the pins, in cells and negative while the enhanced layer is
+ahead, must stay between -120 and +120 and within a range 120 cells wide (for example 0 to 120 or -60
+to +60). After a chip reset or an input-path reset the aligner then pairs the layers in step again,
+unless a shift of one layer by 1 to 240 cells moves every channel's cells by whole FEC blocks and
+keeps the tags in place. Such a shift exists when the channels are sent in a fixed order with equal
+``NR`` and N_CH x NR is 240 or less, and the layers may then be paired whole FEC blocks apart, with no
+alignment error (Kholm-TI specification, section Layer alignment). Each layer
+carries one cell per core cycle on average at most, and each channel 1/N_CH of that at most. At one
+cell per core cycle the channels must come in strict round-robin order: with any other order the
+aligner's waits at the ends of TI blocks add up in the FIFOs, which then overflow (Kholm-TI
+specification, section Layer alignment).
 
 Output bus
 ----------
@@ -376,8 +385,9 @@ request meets a reset.
      - the mark takes the fill of that cycle, which both requests give
    * - input-path reset, and a write to a fill mark during it
      - both marks hold while the reset is active. A write to a mark cannot arrive then at the SPI
-       timings above, because the next write takes effect more than 100 core cycles after the
-       write to ``CTRL`` that started the reset. At the register file's inputs the mark would hold
+       timings above, because the next write takes effect at least 1.2 us after the write to
+       ``CTRL`` that started the reset, and the reset lasts 16 core cycles, under 1.1 us with
+       ``core_clk`` at 15 MHz or more. At the register file's inputs the mark would hold
        and the write would be lost
    * - cell arriving during the input-path reset
      - dropped, with no status bit

@@ -63,6 +63,8 @@ Clocks and modes
      - ``clk_core`` forwarded
      - output bus reference for the receiver
 
+The frequencies in the table are the highest. Each clock may run slower, ``clk_core`` down to the
+limit derived in section Crossings.
 ``clk_core``, ``clk_rx`` and ``clk_spi`` are mutually asynchronous. ``clk_tx`` is ``clk_core`` taken
 from the clock tree leaf that clocks the output registers and driven out through an output pad.
 
@@ -187,9 +189,56 @@ Layer alignment
 
 The aligner pairs one core-layer cell with one enhanced-layer cell. It has two states.
 
-*Hunt*. Each FIFO is popped alone while its head is not an FEC-block start, and the popped cells are
-discarded. When both heads are FEC-block starts, their tags are compared. Equal tags lock the
-aligner, and the pair is used. Different tags discard the core-layer head, and the hunt goes on.
+*Hunt*. The hunt looks for the offset between the two FIFO heads at which both show the same
+FEC-block start. One layer is moved against the other, which waits. While the waiting head is not an
+FEC-block start, both FIFOs are popped together and the offset stays. When it is, the moving FIFO is
+popped alone, one cell per cycle, and each pop shifts the offset by one cell. When the moving head
+is an FEC-block start too, the tags are compared. Equal tags lock the aligner, and the pair is used,
+where the search allows a lock. Otherwise the moving head is popped alone, and the hunt goes on. Cells
+popped in hunt are discarded. Both FIFOs can be popped in the same cycle, in hunt as well as when
+locked.
+
+The core layer moves first. Once it has been popped alone 121 times more than the enhanced layer
+since the search began, the enhanced layer moves, and the aligner locks only once the enhanced layer
+has been popped alone more often than the core layer. Once the enhanced layer has been popped alone
+121 times more than the core layer, the core layer moves again, and the search turns in this way at
+each limit until the aligner locks. A search therefore never leaves the offsets within 120 cells of
+its start, and it tries each of them again on every pass.
+
+A search begins at the chip reset, at the input-path reset and when a lock is confirmed, and it
+starts from the offset of the FIFO heads at that moment. A lock is confirmed once every channel whose
+cells have been paired since the lock pair has passed the checks of the locked state at one more
+FEC-block start. A wrong lock is rarely confirmed, because some channel's FEC-block starts or tags
+disagree before then, so it cannot move the start of the search. The datapath reset does not change
+the search.
+
+An alignment error under a confirmed lock leaves the offset as it is. A single bad cell then costs
+only the cells up to the waiting layer's next FEC-block start, where the same offset locks again. An
+alignment error under a lock that was not confirmed bars that offset, and the moving FIFO is popped
+alone at least once before the aligner locks again.
+
+Since the moving FIFO is popped alone only while the waiting head is an FEC-block start, it stops on
+the cell that pairs with that head and cannot pass the offset in step without trying it. A search
+therefore tries every offset up to 120 cells on one side of its start and then on the other. After a
+chip reset or an input-path reset the offset in step lies within the search, because the layers'
+lead is bounded at the pins (Kholm-TI interface, section Input bus). The hunt then ends in step
+unless it locks at a wrong offset that no check ever fails. That happens only when shifting one layer
+by 1 to 240 cells moves every channel's cells by whole FEC blocks of that channel and keeps the tags
+in place. Channels sent in a fixed order with equal ``NR`` are an example, with a shift of N_CH x NR
+cells (128 with N_CH = 4 and NR = 32). The layers are then paired whole FEC blocks apart, which no
+alignment error reveals, and the bounds below do not hold for a later search.
+
+A FIFO gains one word for each cell that the other FIFO is popped alone while it waits, and one for
+each cell by which the lead at the pins changes. A search that first moves the wrong way leaves at
+most 127 words plus the change of the lead in one FIFO (247 when the lead moves by 120), including
+the five cells in the crossing, against the 259 that a FIFO holds with its output registers. A
+search from a lock in step starts with the lead itself in one FIFO, at most 120 words, and keeps to
+the same bound. The first pass of a search pops at most 363 cells alone and each later pass 242,
+under 400 core cycles each at 0.95 cells per cycle. Each offset tried adds the wait for the next
+FEC-block start of the waiting layer and, after a wrong lock, the time to its first alignment error.
+The words that the hunt leaves in the FIFOs drain only as fast as the input falls short of one cell
+per core cycle, and the holds at the ends of TI blocks (below) add to them.
+
 The aligner leaves reset in hunt. A channel starts on any FEC-block start, since the chip cannot
 see where the encoder's TI blocks begin. The streams carry no block number, so a loss of whole FEC
 blocks in one layer that keeps the tags in step cannot be detected.
@@ -218,10 +267,10 @@ start.
 the channel's control (``kh_ti_ctrl``) allows it. The control allows it when the previous block's
 last read will have been launched by the time the last word is written. This keeps the first output
 cell of the new block within the frame-boundary latency below. While the pair waits, both FIFOs
-fill, and every channel waits with it. The wait is at most one slot period plus the datapath depth
-each block in steady state, and the FIFOs absorb it. Because the wait delays every later cell, the
-read-out of a finished block never falls behind by more than the input jitter, so a sustained stream
-at one cell per core cycle does not overflow.
+fill, and every channel waits with it. A block that completes after the previous read-out has ended
+leaves its channel's slots idle until it completes, and the read-out cannot make up those slots. At
+one cell per core cycle the FIFOs drain only as fast as the input falls short of that rate, so with
+a channel order other than strict round-robin the waits add up and the FIFOs overflow.
 
 Mappers
 ~~~~~~~
@@ -252,8 +301,9 @@ table word holds the first-quadrant point as two 15-bit magnitudes, I in bits 14
 30:16. Bits 15 and 31 are stored and ignored. The point is I = label[7] ? -I_t : +I_t and
 Q = label[6] ? -Q_t : +Q_t.
 
-The table is a two-port SRAM. The register file writes port A, and the mapper reads port B only
-for a valid cell. A table write applies from the next cell that reaches the table read. When a
+The table is a two-port SRAM. Its content is unknown until it is written. The register file
+writes port A, and the mapper reads port B only for a valid cell. A table write applies from the
+next cell that reaches the table read. When a
 write and the mapper's read meet on one address in one cycle, the write is performed, the read is
 suppressed, and the written word is passed to the mapper, so that the cell uses the new point.
 A channel's 64 points are meant to be loaded while the channel is disabled. A write to an enabled
@@ -377,14 +427,20 @@ Bank state and block swap
 A channel's two halves alternate. Writes go to the write half. When the last word of a block is
 written, the halves swap at once. The finished block becomes the read half and is read out in the
 channel's slots, one cell per slot, in the order above. The other half then takes the next block.
-A finished block is always read out whole, also after its channel is disabled. ``STATUS.BUSY`` is
-high for a channel while a finished block of it is still being read.
+A block is finished once its last cell has left the aligner. A finished block is always read out
+whole, also after its channel is disabled, an alignment error or an input-path reset.
+``STATUS.BUSY`` is
+high for a channel while a finished block of it is still being read. While a channel is disabled,
+not busy and has no cell between the aligner and the banks, both its halves return to their state
+after reset, so that a channel recovers from any setting once it is set within range and enabled
+again.
 
 Slot schedule and output
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Core cycles are numbered by a free-running slot counter, and slot ``t`` belongs to channel
-``t mod N_CH``. In a channel's slot, if it has a block in read-out, one cell is read and appears on
+``t mod N_CH``. The counter runs on through the datapath reset. In a channel's slot, if it has a
+block in read-out, one cell is read and appears on
 the output bus with ``txd_valid`` high and ``txd_tag`` equal to the channel. Otherwise the bus shows
 ``txd_valid`` low for that cycle, and ``txd_i``, ``txd_q`` and ``txd_frame_start`` are 0. The output
 registers change on the rising edge of ``clk_core``, and the receiver samples them on the next
@@ -414,11 +470,13 @@ The read of a cell takes four clock edges:
    * - L+3
      - the output register loads
 
-The first read of a block is launched at E0 - 1 + w at the earliest, where w (0 to N_CH - 1) is
-the wait for the channel's slot, so the first cell reaches the output register at E0 + 3 + w.
-When the previous block's last read takes that slot, the first read moves to the next one. This
-gives the worst case of 7 cycles with N_CH = 4 and 5 with N_CH = 2. A read in the cycle after E0
-is legal because the write has then completed.
+The first read of a block loads the bank's address registers (edge L) at E0 + w at the earliest,
+where w (0 to N_CH - 1) is the wait for the channel's slot, so the first cell reaches the output
+register at E0 + 3 + w. The aligner's hold (section Layer alignment, Holding the last cell) lets
+the previous block's last read load its address registers at E0 at the latest. When that read takes
+the channel's slot at E0, the first read takes the next one, at E0 + N_CH. This
+gives the worst case of 7 cycles with N_CH = 4 and 5 with N_CH = 2. The first read reaches the SRAM
+at E0 + 1 at the earliest, after the write has completed.
 
 Throughput
 ~~~~~~~~~~
@@ -459,8 +517,9 @@ The chip reset is released synchronously in each domain through a two-stage rese
 register file is cleared only by the chip reset.
 
 While the input-path reset is active, cells on the input pins are not written and raise no
-overflow, and the aligner returns to hunt. While the datapath reset is active, the aligner pops and
-discards cells, and the output bus shows ``txd_valid`` low. Either soft reset discards the partly
+overflow, and the aligner returns to hunt. The datapath reset does not change the aligner's lock.
+While it is active, the aligner pops and discards cells, and the output bus shows ``txd_valid``
+low. Either soft reset discards the partly
 written block of every channel, so the first TI block after it starts on an FEC-block start. The
 datapath reset also ends the read-out of finished blocks and reloads every seed register.
 
@@ -527,6 +586,48 @@ toggle and clears the pending bit. A drop in that cycle keeps the bit set. The c
 overflow status bit whenever the synchronized request differs from its acknowledge toggle, and then
 copies the request into the acknowledge. Drops that fall within one handshake set the status bit
 once.
+
+The SPI crossings set the lowest ``core_clk``. A request toggle reaches the first stage of its
+synchronizer within 11.428 ns of the ``spi_sclk`` edge that flips it (the crossing's bound), and
+that stage takes it within one core cycle. The second stage follows one cycle later, and at the
+next edge the register file loads the read snapshot or takes the write from the holding registers,
+3 core cycles from the synchronizer's input. A soft reset written over SPI starts one cycle after
+the take and lasts 16 cycles. The snapshot reaches the SPI shift register within a second bound of
+11.428 ns. At 20 MHz on ``spi_sclk``, with frames spaced as closely as the interface allows (25 ns
+from the last rising edge to ``spi_cs_n`` high, 50 ns high, 25 ns to the next first rising edge),
+the table gives the slowest ``core_clk`` for each request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - from
+     - must be done before
+     - time (ns)
+     - core cycles
+     - lowest ``core_clk``
+   * - read snapshot loaded
+     - bit 7
+     - bit 15, when the shift register takes it
+     - 8 x 50 - 2 x 11.428 = 377.1
+     - 3
+     - 7.96 MHz
+   * - write taken
+     - bit 23
+     - bit 7 of the next frame, when the holding address reloads
+     - 25 + 50 + 25 + 7 x 50 - 11.428 = 438.6
+     - 3
+     - 6.84 MHz
+   * - soft reset ended
+     - bit 23 of the write to ``CTRL``
+     - the next write's take
+     - 25 + 50 + 25 + 23 x 50 - 11.428 = 1238.6
+     - 18 (1 of synchronizer phase, 1 to the reset, 16 of reset)
+     - 14.53 MHz
+
+``core_clk`` must therefore run at 15 MHz or more while ``spi_sclk`` runs at 20 MHz. The last row
+keeps an SPI write out of a soft reset that the write before it started, which the interface
+document takes as given (Kholm-TI interface, section Meeting requests).
 
 Test
 ----

@@ -46,11 +46,18 @@ Every run ends with a watchdog.
      - all four channels at full rate, mixed geometries and modulations, and prints
        ``FIGURE cells_per_kcycle``
    * - ``max_geometry``
-     - S = 4,096, disable during read-out, re-enable while busy, geometry rejected while busy
+     - S = 4,096, disable during read-out, re-enable while busy, geometry rejected while busy, a
+       channel run alone with one-cell blocks (out of range) and then set within range and enabled
+       with the others, whose blocks must all come out right. The RTL's assertions are held off
+       from the out-of-range run until the channel's first new block leaves
    * - ``frames``
      - P_I = 2, 3 and 4, 16-cell bursts, an enhanced layer nine slots late, FEC-block weights above 64
    * - ``align``
-     - layers offset by three cells, a tag mismatch, ``ALIGN_ERR`` and ``irq``, relock
+     - layers offset by three cells, a tag mismatch, ``ALIGN_ERR`` and ``irq``, relock, and an
+       input-path reset in mid-traffic with the core layer 100 cells or the enhanced layer 40 cells
+       ahead at the pins. The labels carry each cell's position in its channel's stream, and once
+       the hunt has settled every output cell must pair the cells of one position, in read order
+       within whole blocks, with ``IRQ_STATUS`` clear
    * - ``overflow``
      - both FIFOs overflow, status set again after a clear, a drop pending while its acknowledge is
        held off, no status during the input-path reset, masked ``irq``
@@ -58,14 +65,19 @@ Every run ends with a watchdog.
      - table load during full-rate traffic, a write to an enabled channel, settings changed under
        traffic, a table write swept across four core cycles against reads of the same point
    * - ``reset_soft``
-     - both soft resets in mid-block under traffic, swept cycle by cycle across their ends
+     - both soft resets in mid-block under traffic, swept cycle by cycle across their ends, and the
+       datapath reset swept over 26 core cycles around the end of a read-out while the next
+       block's last cell waits, with no assertion and the next blocks whole
    * - ``reset_chip``
      - ``rst_n`` at 100 ns in mid-block and swept across an SPI write and FIFO traffic, all resets
        together from a random state, an SPI write and a cell right after release
    * - ``spi``
      - frame during reset, back-to-back writes, cut-short and long frames, reads, minimum timings
    * - ``hold``
-     - the 16-cell run pattern on every channel, with the frame-boundary assertion live
+     - the 16-cell run pattern on every channel, with the frame-boundary assertion live, and two
+       streams at exactly one cell per core cycle on each layer with S = 68 (runs of 1 to 8 cells
+       per channel in random channel order, and runs of 16 in channel order), in which both fill
+       marks must stay at 16 or below
    * - ``registers``
      - every address at reset and after writes of all-ones and patterns
    * - ``test_mode``

@@ -331,12 +331,28 @@ class AlignedCell:
     enh_label: int
 
 
+# cells that one layer may be popped alone in each direction of the hunt's search
+WALK_LIMIT = 120
+
+
 class LayerAligner:
     def __init__(self, registers):
         self.registers = registers
         self.locked = False
         self.errors = 0
         self.channels = [ChannelCount() for _ in range(registers.n_ch)]
+        self.new_search()
+        self.seen = set()
+        self.checked = set()
+        self.fresh = False
+
+    def new_search(self):
+        self.move_enh = False
+        self.offset_failed = False
+        self.walk = 0
+
+    def confirmed(self):
+        return bool(self.checked) and self.seen <= self.checked
 
     def stop(self, channel):
         self.channels[channel] = ChannelCount()
@@ -347,22 +363,56 @@ class LayerAligner:
         while core_position < len(core_cells) and enh_position < len(enh_cells):
             core = core_cells[core_position]
             enh = enh_cells[enh_position]
+            lock_pair = not self.locked
 
-            if not self.locked:
-                if not core.fec_start:
-                    core_position += 1
+            if self.locked:
+                # a confirmed lock begins a new search from its own offset
+                if self.confirmed() and not self.fresh:
+                    self.new_search()
+                    self.fresh = True
+            else:
+                # the search turns at each limit, before the next pop
+                if not self.move_enh and self.walk > WALK_LIMIT:
+                    self.move_enh = True
                     continue
-                if not enh.fec_start:
+                if self.move_enh and self.walk < -WALK_LIMIT:
+                    self.move_enh = False
+                    continue
+                waiting, moving = (core, enh) if self.move_enh else (enh, core)
+                if not waiting.fec_start:
+                    core_position += 1
                     enh_position += 1
                     continue
-                if core.tag != enh.tag:
-                    core_position += 1
+                allowed = self.walk < 0 if self.move_enh else True
+                if not (moving.fec_start and core.tag == enh.tag and allowed and not self.offset_failed):
+                    if self.move_enh:
+                        enh_position += 1
+                        self.walk -= 1
+                    else:
+                        core_position += 1
+                        self.walk += 1
+                    self.offset_failed = False
                     continue
                 self.locked = True
+                self.fresh = False
+                self.seen = set()
+                self.checked = set()
 
             core_position += 1
             enh_position += 1
-            yield from self.take(core, enh)
+            failed = False
+            for event in self.take(core, enh):
+                if event == "error":
+                    # an error bars the offset only under a lock that was not confirmed
+                    failed = True
+                    self.offset_failed = not self.fresh
+                    self.fresh = False
+                yield event
+            # the lock's own pair confirms nothing
+            if not lock_pair and not failed and core.tag < len(self.channels):
+                self.seen.add(core.tag)
+                if core.fec_start:
+                    self.checked.add(core.tag)
 
     def take(self, core, enh):
         good = core.tag == enh.tag and core.fec_start == enh.fec_start

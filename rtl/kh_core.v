@@ -256,6 +256,8 @@ module kh_core #(
   );
 
   // datapath
+  wire        take_valid;
+  wire [1:0]  take_tag;
   wire        cell_valid;
   wire [1:0]  cell_tag;
   wire        cell_ti_first;
@@ -297,6 +299,8 @@ module kh_core #(
     .ti_hold          (ti_hold),
     .locked           (locked),
     .align_err        (align_err),
+    .take_valid       (take_valid),
+    .take_tag         (take_tag),
     .cell_valid       (cell_valid),
     .cell_tag         (cell_tag),
     .cell_ti_first    (cell_ti_first),
@@ -328,6 +332,8 @@ module kh_core #(
     .scan_en          (scan_en),
     .test_mode        (test_mode),
     .srst_dp          (srst_dp),
+    .take_valid       (take_valid),
+    .take_tag         (take_tag),
     .cell_valid       (cell_valid),
     .cell_tag         (cell_tag),
     .cell_ti_first    (cell_ti_first),

@@ -40,6 +40,8 @@ module kh_datapath #(
   input  [N_CH-1:0]     ti_hold,
   output                locked,
   output                align_err,
+  output                take_valid,
+  output [1:0]          take_tag,
   output                cell_valid,
   output [1:0]          cell_tag,
   output                cell_ti_first,
@@ -227,6 +229,8 @@ module kh_datapath #(
     .out_q     (cell_q)
   );
 
+  assign take_valid = valid_0;
+  assign take_tag = tag_0;
   assign cell_tag = side_6[4:3];
   assign cell_ti_first = side_6[2];
   assign cell_ti_last = side_6[1];

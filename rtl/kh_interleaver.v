@@ -6,6 +6,8 @@ module kh_interleaver #(
   input                 scan_en,
   input                 test_mode,
   input                 srst_dp,
+  input                 take_valid,
+  input  [1:0]          take_tag,
   input                 cell_valid,
   input  [1:0]          cell_tag,
   input                 cell_ti_first,
@@ -35,6 +37,10 @@ module kh_interleaver #(
   wire [63:0]        write_data;
   wire [N_CH-1:0]    write_half;
   wire [N_CH-1:0]    block_done;
+  wire [N_CH-1:0]    drained;
+
+  // a disabled channel with no block in read-out and no cell on its way returns to its first half
+  wire [N_CH-1:0]    resync = ~ch_en & ~busy & drained;
 
   wire [1:0]         slot;
   wire [N_CH-1:0]    out_first;
@@ -55,6 +61,9 @@ module kh_interleaver #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .srst_dp       (srst_dp),
+    .take_valid    (take_valid),
+    .take_tag      (take_tag),
+    .resync        (resync),
     .cell_valid    (cell_valid),
     .cell_tag      (cell_tag),
     .cell_ti_first (cell_ti_first),
@@ -66,7 +75,8 @@ module kh_interleaver #(
     .write_addr    (write_addr),
     .write_data    (write_data),
     .write_half    (write_half),
-    .block_done    (block_done)
+    .block_done    (block_done),
+    .drained       (drained)
   );
 
   // control and read address of each channel
@@ -96,6 +106,7 @@ module kh_interleaver #(
         .cell_frame_first (cell_frame_first),
         .write_half       (write_half[c]),
         .block_done       (block_done[c]),
+        .resync           (resync[c]),
         .slot             (slot),
         .size             (size),
         .out_first        (out_first[c]),
@@ -120,6 +131,7 @@ module kh_interleaver #(
         .seeds            (seeds),
         .step             (step),
         .wrap             (wrap),
+        .resync           (resync[c]),
         .size             (size),
         .read_word        (read_word[12*c +: 12]),
         .read_hi          (read_hi[c]),

@@ -74,11 +74,31 @@ module kh_layer_align #(
   // hold the pair that carries a block's last cell while the interleaver asks
   wire hold = locked & both_ready & tags_equal & (|(ending & channel_hit));
 
-  wire hunt_lock = ~locked & both_ready & core_fec & enh_fec & tags_equal;
+  // offset search
+  // walk is the change of the offset in cells since the search began, and the search turns at each limit,
+  // so it never leaves the offsets around its start. The limit keeps the FIFO that waits while the other
+  // layer moves the wrong way from overflowing at one cell per cycle.
+  localparam signed [8:0] WALK_LIMIT = 9'sd120;
+
+  reg              move_enh;
+  reg              offset_failed;
+  reg              search_fresh;
+  reg signed [8:0] walk;
+
+  wire walk_high = walk > WALK_LIMIT;
+  wire walk_low = walk < -WALK_LIMIT;
+
+  // the hunt pauses for the cycle in which the search turns, so that the cells it pops do not depend on
+  // when they arrive
+  wire walk_out = move_enh ? walk_low : walk_high;
+  wire lock_allowed = ~walk_out & (walk[8] | ~move_enh);
+
+  // in hunt the moving layer is popped whenever both heads are there, the other one up to its next fec start
+  wire hunt_lock = ~locked & both_ready & core_fec & enh_fec & tags_equal & ~offset_failed & lock_allowed;
   wire pair_take = ~srst_in & (locked ? both_ready & ~hold : hunt_lock);
 
-  assign core_pop = ~srst_in & (locked ? both_ready & ~hold : core_ready & (~core_fec | (enh_ready & enh_fec)));
-  assign enh_pop = ~srst_in & (locked ? both_ready & ~hold : enh_ready & (~enh_fec | hunt_lock));
+  assign core_pop = ~srst_in & both_ready & (locked ? ~hold : ~walk_out & (~move_enh | ~core_fec | hunt_lock));
+  assign enh_pop = ~srst_in & both_ready & (locked ? ~hold : ~walk_out & (move_enh | ~enh_fec | hunt_lock));
 
   // geometry of the head pair's channel
   wire [12:0] nr = ch_nr[13*channel +: 13];
@@ -195,6 +215,65 @@ module kh_layer_align #(
       started <= {N_CH{~restart}} & ch_en & (started | ({N_CH{start}} & channel_hit));
       align_err <= error;
       out_valid <= emit;
+    end
+  end
+
+  // lock confirmation
+  // a lock is confirmed once every channel paired under it has passed the checks at a later fec start
+  reg  [N_CH-1:0] seen;
+  reg  [N_CH-1:0] checked;
+  wire            confirm_gclk;
+
+  kh_clkgate u_confirm_gate (
+    .clk     (clk),
+    .enable  (~locked | accept),
+    .scan_en (scan_en),
+    .gclk    (confirm_gclk)
+  );
+
+  always @(posedge confirm_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen <= {N_CH{1'b0}};
+      checked <= {N_CH{1'b0}};
+    end else begin
+      seen <= {N_CH{locked}} & (seen | channel_hit);
+      checked <= {N_CH{locked}} & (checked | ({N_CH{core_fec}} & channel_hit));
+    end
+  end
+
+  wire confirmed = locked & (|checked) & ~(|(seen & ~checked));
+
+  // search state
+  wire       search_clear = srst_in | (confirmed & ~search_fresh);
+  wire       moved_alone = ~locked & ~walk_out & both_ready & (move_enh ? core_fec : enh_fec) & ~hunt_lock;
+  wire [8:0] walk_step = move_enh ? 9'h1FF : 9'h001;
+  wire       search_gclk;
+
+  kh_clkgate u_search_gate (
+    .clk     (clk),
+    .enable  (~locked | error | search_clear),
+    .scan_en (scan_en),
+    .gclk    (search_gclk)
+  );
+
+  // A clock while locked and not cleared is an alignment error. It bars the offset only when the lock
+  // was not confirmed, so a confirmed offset is tried once more after a single bad cell.
+  always @(posedge search_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_enh <= 1'b0;
+      offset_failed <= 1'b0;
+      search_fresh <= 1'b0;
+      walk <= 9'sd0;
+    end else if (search_clear) begin
+      move_enh <= 1'b0;
+      offset_failed <= 1'b0;
+      search_fresh <= locked;
+      walk <= 9'sd0;
+    end else begin
+      move_enh <= (move_enh | walk_high) & ~walk_low;
+      offset_failed <= (locked & ~search_fresh) | (offset_failed & ~moved_alone);
+      search_fresh <= 1'b0;
+      walk <= moved_alone ? walk + walk_step : walk;
     end
   end
 

@@ -11,6 +11,7 @@ module kh_ti_addrgen (
   input      [103:0] seeds,
   input              step,
   input              wrap,
+  input              resync,
   output reg [13:0]  size,
   output reg [11:0]  read_word,
   output reg         read_hi,
@@ -155,11 +156,13 @@ module kh_ti_addrgen (
   wire [13:0] phase_wrap = {1'b0, phase} - {1'b0, size_less_frames};
   wire [12:0] phase_sum = phase + {10'd0, frames};
 
+  // a disabled, idle channel returns to the first half, whatever geometry it ran with
+  wire clear = resync & (half | ~first);
   wire sequence_clk;
 
   kh_clkgate u_sequence_gate (
     .clk     (clk),
-    .enable  (step | srst_dp),
+    .enable  (step | srst_dp | clear),
     .scan_en (scan_en),
     .gclk    (sequence_clk)
   );
@@ -181,7 +184,7 @@ module kh_ti_addrgen (
       frame_start <= 1'b1;
       first <= 1'b1;
       half <= 1'b0;
-    end else if (srst_dp | wrap) begin
+    end else if (srst_dp | wrap | clear) begin
       row <= 13'd0;
       perm <= 13'd0;
       row_last <= 1'b0;
@@ -196,7 +199,7 @@ module kh_ti_addrgen (
       phase <= 13'd0;
       frame_start <= 1'b1;
       first <= 1'b1;
-      half <= ~srst_dp & ~half;
+      half <= ~srst_dp & ~clear & ~half;
     end else begin
       first <= 1'b0;
       if (row_last) begin

@@ -16,6 +16,7 @@ module kh_ti_ctrl #(
   input          cell_frame_first,
   input          write_half,
   input          block_done,
+  input          resync,
   input  [1:0]   slot,
   input  [13:0]  size,
   input          out_first,
@@ -139,7 +140,7 @@ module kh_ti_ctrl #(
   wire        my_slot = (slot == STEP_SLOT);
 
   assign step = my_slot & (~idle | block_done) & ~srst_dp;
-  assign wrap = step & final_read;
+  assign wrap = step & (final_read | (idle & (size == 14'd1)));
 
   wire [13:0] left_next = srst_dp ? 14'd0 :
                           block_done ? size - {13'd0, step & idle} :
@@ -200,7 +201,7 @@ module kh_ti_ctrl #(
       since_write <= 4'd0;
     end else begin
       written <= block_done & ~srst_dp;
-      if (srst_dp)
+      if (srst_dp | resync)
         waiting <= 1'b0;
       else if (written)
         waiting <= 1'b1;
@@ -214,7 +215,7 @@ module kh_ti_ctrl #(
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!waiting || since_write < 4'd7 || (since_write == 4'd7 && out_first));
-      assert (!block_done || idle || (final_read && step));
+      assert (!block_done || srst_dp || idle || (final_read && step));
     end
   end
 

@@ -5,6 +5,9 @@ module kh_ti_write #(
   input                 rst_n,
   input                 scan_en,
   input                 srst_dp,
+  input                 take_valid,
+  input  [1:0]          take_tag,
+  input  [N_CH-1:0]     resync,
   input                 cell_valid,
   input  [1:0]          cell_tag,
   input                 cell_ti_first,
@@ -16,7 +19,8 @@ module kh_ti_write #(
   output reg [10:0]     write_addr,
   output reg [63:0]     write_data,
   output reg [N_CH-1:0] write_half,
-  output reg [N_CH-1:0] block_done
+  output reg [N_CH-1:0] block_done,
+  output [N_CH-1:0]     drained
 );
 
   localparam CHAN_BITS = (N_CH == 4) ? 2 : 1;
@@ -71,6 +75,20 @@ module kh_ti_write #(
       always @(posedge even_clk)
         even_cell <= stage_cell;
 
+      // cells of the channel between the aligner's output register and the writer
+      wire      take = take_valid & (take_tag[CHAN_BITS-1:0] == ID) & ~srst_dp;
+      reg [3:0] flight;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          flight <= 4'd0;
+        else if (srst_dp)
+          flight <= 4'd0;
+        else
+          flight <= flight + {3'd0, take} - {3'd0, hits[c]};
+      end
+
+      assign drained[c] = (flight == 4'd0) & ~take;
       assign counts[INDEX_BITS*c +: INDEX_BITS] = count;
       assign even_cells[28*c +: 28] = even_cell;
     end
@@ -115,7 +133,7 @@ module kh_ti_write #(
     end else begin
       write <= accepted & (index[0] | cell_ti_last);
       even_load <= accepted & ~index[0];
-      write_half <= srst_dp ? {N_CH{1'b0}} : write_half ^ (hits & {N_CH{cell_ti_last}});
+      write_half <= (srst_dp ? {N_CH{1'b0}} : write_half ^ (hits & {N_CH{cell_ti_last}})) & ~resync;
       block_done <= hits & {N_CH{cell_ti_last}};
     end
   end

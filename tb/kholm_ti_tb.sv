@@ -240,6 +240,8 @@ module kholm_ti_tb;
   int      core_position;
   int      enh_position;
   int      enh_delay;
+  int      core_delay;
+  longint  pace_ps;
   bit      only_core;
   bit      only_enh;
   int      filler_left;
@@ -272,9 +274,9 @@ module kholm_ti_tb;
     credit_ps = credit_ps + (test_mode_drive ? core_period_ps * 7 / 8 : RX_PERIOD_PS);
     case (source_mode)
       SOURCE_PACED: begin
-        if (credit_ps >= core_period_ps) begin
+        if (credit_ps >= pace_ps) begin
           slot = 1'b1;
-          credit_ps = credit_ps - core_period_ps;
+          credit_ps = credit_ps - pace_ps;
         end
       end
       SOURCE_BURSTS: begin
@@ -311,10 +313,14 @@ module kholm_ti_tb;
       filler_tag = (filler_tag + 1) % channels;
       filler_left = filler_left - 1;
     end else if (slot && direct_play) begin
-      if (!only_enh && core_position < core_length) begin
-        core_on = 1'b1;
-        core_word = core_mem[core_position][6:0];
-        core_position = core_position + 1;
+      if (!only_enh) begin
+        if (core_delay > 0) begin
+          core_delay = core_delay - 1;
+        end else if (core_position < core_length) begin
+          core_on = 1'b1;
+          core_word = core_mem[core_position][6:0];
+          core_position = core_position + 1;
+        end
       end
       if (!only_core) begin
         if (enh_delay > 0) begin
@@ -478,6 +484,10 @@ module kholm_ti_tb;
     end
     if (expect_mode[c] == 2) begin
       sweep_cell(c);
+      return;
+    end
+    if (expect_mode[c] == 3) begin
+      label_cell(c);
       return;
     end
     if (skip_from[c] >= 0 && expect_pointer[c] == skip_from[c])
@@ -964,6 +974,250 @@ module kholm_ti_tb;
     return int'($floor(1000.0 * total + 1.0e-9));
   endfunction
 
+  // synthetic streams, made by the bench: P_I 1 and seed 0 on every channel, table points shared by the channels
+  localparam int SYNTH_POINTS = 8;
+  localparam logic [15:0] SYNTH_GAIN = 16'h4000;
+  localparam logic [15:0] SYNTH_ALPHA = 16'h8000;
+
+  int          synth_rows [0:3];
+  int          synth_columns [0:3];
+  int          synth_stride [0:3];
+  bit          synth_qam [0:3];
+  logic [31:0] synth_word [0:SYNTH_POINTS-1];
+  int          chan_cell [0:4*MAX_EXPECT-1];
+
+  // point p has I from bits 1:0 and Q from bit 2, so that every pair of labels gives its own output cell
+  task automatic synth_registers(input int points, input bit all_qam);
+    for (int p = 0; p < SYNTH_POINTS; p++)
+      synth_word[p] = {1'b0, 15'(1000 + 1500 * (p / 4)), 1'b0, 15'(1000 + 1500 * (p % 4))};
+    chip_table_address = 8'hFF;
+    reg_write(IRQ_ENABLE, 16'h000F);
+    reg_write(QPSK_LEVEL, 16'd5793);
+    reg_write(QAM_INNER, 16'd2591);
+    reg_write(QAM_OUTER, 16'd7772);
+    for (int c = 0; c < channels; c++) begin
+      synth_qam[c] = all_qam || c % 2 == 1;
+      reg_write(CH_BASE + 8 * c + CH_MODE, 16'(synth_qam[c]));
+      reg_write(CH_BASE + 8 * c + CH_GAIN, SYNTH_GAIN);
+      reg_write(CH_BASE + 8 * c + CH_ALPHA, SYNTH_ALPHA);
+      synth_geometry(c);
+      for (int p = 0; p < points; p++)
+        table_entry_write(8'(c * 64 + p), synth_word[p][15:0], synth_word[p][31:16]);
+    end
+    chip_table_address = 8'hFF;
+  endtask
+
+  task automatic synth_geometry(input int c);
+    reg_write(CH_BASE + 8 * c + CH_NR, 16'(synth_rows[c]));
+    reg_write(CH_BASE + 8 * c + CH_NC, 16'(synth_columns[c]));
+    reg_write(CH_BASE + 8 * c + CH_PI, 16'd0);
+    reg_write(CH_BASE + 8 * c + CH_STRIDE, 16'(synth_stride[c]));
+    reg_write(CH_BASE + 8 * c + CH_SEED, 16'd0);
+  endtask
+
+  function automatic void synth_geometries(input int rows [0:3], input int columns [0:3], input int stride [0:3]);
+    for (int c = 0; c < 4; c++) begin
+      synth_rows[c] = rows[c];
+      synth_columns[c] = columns[c];
+      synth_stride[c] = stride[c];
+    end
+  endfunction
+
+  // output cell n of a block reads cell read_index(n) of it, with every FEC block at seed 0
+  function automatic int read_index(input int n, input int c);
+    int row;
+    int k;
+    row = n % synth_rows[c];
+    k = ((n / synth_rows[c] - row) % synth_columns[c] + synth_columns[c]) % synth_columns[c];
+    return k * synth_rows[c] + (synth_stride[c] * row) % synth_rows[c];
+  endfunction
+
+  // Labels that carry a cell's position in its channel's stream. The core label holds position bits 7:4, and the
+  // enhanced label a 5-bit code of bits 7:0 that changes by 3 from one 32-cell span to the next, so that no shift
+  // of the code under 256 cells matches it over a block. An output cell whose labels agree gives the position
+  // modulo 256, and a pairing out of step by any count under 256 shows within a block of 64 cells or more.
+  function automatic logic [3:0] position_core_label(input int n);
+    return 4'((n % 256) / 16);
+  endfunction
+
+  function automatic logic [7:0] position_enh_label(input int n);
+    logic [4:0] code;
+    code = 5'(n % 32 + 3 * ((n % 256) / 32));
+    return {code[4:3], 3'b000, code[2:0]};
+  endfunction
+
+  // the position modulo 256 that both labels give, or -1 where they disagree
+  function automatic int label_position(input logic [3:0] core_label, input logic [7:0] enh_label);
+    logic [4:0] low;
+    low = {enh_label[7:6], enh_label[2:0]} - 5'(3 * int'(core_label[3:1]));
+    if (low[4] != core_label[0])
+      return -1;
+    return int'({core_label, low[3:0]});
+  endfunction
+
+  // Rounds of one run per channel of the mask, of run_low to run_high cells (drawn per round), the channels in
+  // random order when shuffled. Both layers carry the same cells. With labelled, the labels carry positions.
+  task automatic synth_rounds(input int mask, input int cells, input int run_low, input int run_high, input bit shuffle,
+                              input int points, input bit labelled, input int first [0:3], input bit all_fec);
+    int order [0:3];
+    int members;
+    int length;
+    int count;
+    int c;
+    int n;
+    bit fec;
+    logic [3:0] core_label;
+    logic [7:0] enh_label;
+    members = 0;
+    for (c = 0; c < channels; c++) begin
+      chan_cells[c] = 0;
+      if (mask[c]) begin
+        order[members] = c;
+        members++;
+      end
+    end
+    count = 0;
+    while (count < cells) begin
+      length = $urandom_range(run_low, run_high);
+      for (int k = members - 1; k > 0 && shuffle; k--) begin
+        int pick;
+        pick = $urandom_range(0, k);
+        c = order[k];
+        order[k] = order[pick];
+        order[pick] = c;
+      end
+      for (int k = 0; k < members; k++) begin
+        c = order[k];
+        for (int m = 0; m < length; m++) begin
+          n = first[c] + chan_cells[c];
+          fec = all_fec || n % synth_rows[c] == 0;
+          if (labelled) begin
+            core_label = position_core_label(n);
+            enh_label = position_enh_label(n);
+          end else begin
+            core_label = 4'($urandom);
+            enh_label = {2'($urandom), 6'($urandom_range(0, points - 1))};
+          end
+          core_mem[count] = {1'b0, fec, 2'(c), core_label};
+          enh_mem[count] = {1'b0, fec, 2'(c), enh_label};
+          chan_index[count] = chan_cells[c];
+          if (chan_cells[c] < MAX_EXPECT)
+            chan_cell[c * MAX_EXPECT + chan_cells[c]] = count;
+          chan_cells[c]++;
+          count++;
+        end
+      end
+    end
+    core_mem[count] = 8'hFF;
+    enh_mem[count] = 12'hFFF;
+    core_length = count;
+    enh_length = count;
+  endtask
+
+  // every whole block of each channel of the mask, as the stream from synth_rounds gives it
+  task automatic synth_expect(input int mask);
+    int size;
+    int blocks;
+    int index;
+    for (int c = 0; c < 4; c++) begin
+      expect_length[c] = 0;
+      block_size[c] = 0;
+      if (c >= channels || !mask[c])
+        continue;
+      size = synth_rows[c] * synth_columns[c];
+      blocks = chan_cells[c] / size;
+      if (blocks * size >= MAX_EXPECT)
+        blocks = (MAX_EXPECT - 1) / size;
+      for (int b = 0; b < blocks; b++) begin
+        for (int n = 0; n < size; n++) begin
+          index = chan_cell[c * MAX_EXPECT + b * size + read_index(n, c)];
+          expect_mem[c * MAX_EXPECT + b * size + n] = {3'b000, n == 0,
+              mapped_cell(core_mem[index][3:0], enh_mem[index][7:0], synth_word[enh_mem[index][2:0]], synth_qam[c],
+                          SYNTH_GAIN, SYNTH_ALPHA)};
+        end
+      end
+      expect_length[c] = blocks * size;
+      block_size[c] = size;
+    end
+  endtask
+
+  // label check of an output cell: positions in read order from the block's first cell, whole blocks only
+  int          label_offset [0:3];
+  int          label_base [0:3];
+  int          label_blocks [0:3];
+  int          label_cells [0:3];
+  int          label_of [logic [27:0]];
+
+  function automatic void label_cell(input int c);
+    int size;
+    int labels;
+    int position;
+    int due;
+    size = block_size[c];
+    if (seen_frame_start) begin
+      if (label_offset[c] > 0 && label_offset[c] < size)
+        label_error(c, $sformatf("channel %0d: block ends after %0d of its %0d cells (cycle %0d)", c, label_offset[c],
+                                 size, tx_cycle));
+      label_offset[c] = 0;
+    end else if (label_offset[c] < 0) begin
+      return;
+    end else if (label_offset[c] >= size) begin
+      label_error(c, $sformatf("channel %0d: cell %0d of a %0d-cell block without txd_frame_start at the block's start (cycle %0d)",
+                               c, label_offset[c], size, tx_cycle));
+      label_offset[c] = -1;
+      return;
+    end
+    label_cells[c]++;
+    if (!label_of.exists({seen_i, seen_q})) begin
+      label_error(c, $sformatf("channel %0d cell %0d of a block: i %0d q %0d is no combination of a core and an enhanced point (cycle %0d)",
+                               c, label_offset[c], $signed(seen_i), $signed(seen_q), tx_cycle));
+      label_offset[c]++;
+      if (label_offset[c] == size)
+        label_blocks[c]++;
+      return;
+    end
+    labels = label_of[{seen_i, seen_q}];
+    position = label_position(4'(labels >> 8), 8'(labels));
+    if (position < 0) begin
+      label_error(c, $sformatf("channel %0d cell %0d of a block combines a core cell of positions %0d to %0d (mod 256) with an enhanced cell of another position: the layers are paired out of step (cycle %0d)",
+                               c, label_offset[c], (labels >> 8) * 16, (labels >> 8) * 16 + 15, tx_cycle));
+    end else begin
+      if (label_offset[c] == 0)
+        label_base[c] = position;
+      due = (label_base[c] + read_index(label_offset[c], c)) % 256;
+      if (position != due)
+        label_error(c, $sformatf("channel %0d cell %0d of a block is the cell of position %0d (mod 256), where %0d was due from the block's first cell (cycle %0d)",
+                                 c, label_offset[c], position, due, tx_cycle));
+    end
+    label_offset[c]++;
+    if (label_offset[c] == size)
+      label_blocks[c]++;
+  endfunction
+
+  function automatic void label_error(input int c, input string message);
+    mismatches[c]++;
+    if (mismatches[c] <= MISMATCHES_SHOWN)
+      error(message);
+    else
+      error_count++;
+  endfunction
+
+  // output cell of every pair of labels that the positions use, which must all differ
+  task automatic build_label_map();
+    logic [27:0] combined;
+    logic [7:0]  enh_label;
+    label_of.delete();
+    for (int core_label = 0; core_label < 16; core_label++) begin
+      for (int code = 0; code < 32; code++) begin
+        enh_label = {2'(code >> 3), 3'b000, 3'(code)};
+        combined = mapped_cell(4'(core_label), enh_label, synth_word[code % 8], 1'b1, SYNTH_GAIN, SYNTH_ALPHA);
+        if (label_of.exists(combined))
+          error($sformatf("label map: labels %0h/%02h and %03h give one cell", core_label, enh_label, label_of[combined]));
+        label_of[combined] = core_label * 256 + int'(enh_label);
+      end
+    end
+  endtask
+
   // runs
   task automatic test_workload();
     int figure;
@@ -1001,6 +1255,102 @@ module kholm_ti_tb;
     reg_write(CH_BASE + CH_NR, 16'd64);
     reg_expect(CH_BASE + CH_NR, 16'd64, "geometry write after the read-out");
     check_status_end("max_geometry", 0, 1'b1);
+    test_out_of_range();
+  endtask
+
+  // legal traffic on every channel, two to five whole blocks each, checked cell by cell
+  task automatic legal_blocks(input string what);
+    int first [0:3];
+    int mask;
+    first = '{0, 0, 0, 0};
+    mask = (1 << channels) - 1;
+    synth_rounds(mask, 3 * 128 * channels, 1, 1, 1'b1, 4, 1'b0, first, 1'b0);
+    synth_expect(mask);
+    reg_write(CH_EN, 16'(mask));
+    expect_case();
+    play_all_cells(SOURCE_PACED);
+    wait_case_out(what);
+  endtask
+
+  task automatic wait_not_busy(input string what);
+    logic [15:0] data;
+    realtime     deadline;
+    deadline = $realtime + 20000 * core_period_ns;
+    data = 16'hFFFF;
+    while (data[3:0] != 0 && $realtime < deadline)
+      spi_read(STATUS, data);
+    if (data[3:0] != 0)
+      error($sformatf("%s: STATUS.BUSY 0x%0h long after every channel was disabled", what, data[3:0]));
+  endtask
+
+  // A channel run with one-cell blocks (NR 1, NC 1, stride 0, all out of range), then set within range and enabled
+  // with the others, with no reset: every block of the new geometry must come out right. The RTL's assertions
+  // check the interleaver's own state, which is unspecified in the out-of-range run, so they are held off from
+  // that run until the channel's first new block has begun to leave.
+  task automatic out_of_range_recovery(input int c, input int cycles);
+    int          first [0:3];
+    int          rows;
+    realtime     deadline;
+    string       what;
+    what = $sformatf("channel %0d after %0d cycles of one-cell blocks", c, cycles);
+    rows = synth_rows[c];
+    first = '{0, 0, 0, 0};
+    reg_write(CH_EN, 16'h0000);
+    wait_not_busy({what, ", before"});
+
+    $assertoff;
+    reg_write(CH_BASE + 8 * c + CH_NR, 16'd1);
+    reg_write(CH_BASE + 8 * c + CH_NC, 16'd1);
+    reg_write(CH_BASE + 8 * c + CH_PI, 16'd0);
+    reg_write(CH_BASE + 8 * c + CH_STRIDE, 16'd0);
+    synth_rows[c] = 1;
+    synth_rounds((1 << channels) - 1, int'(cycles * 0.95), 1, 1, 1'b1, 4, 1'b0, first, 1'b1);
+    expect_none();
+    reg_write(CH_EN, 16'h1 << c);
+    pace_ps = longint'(core_period_ps / 0.95);
+    play_all_cells(SOURCE_PACED);
+    while (!source_done())
+      @(posedge rx_clk_drive);
+    reg_write(CH_EN, 16'h0000);
+    wait_not_busy({what, ", one-cell blocks"});
+    source_stop();
+    pace_ps = core_period_ps;
+    wait_core_cycles(400);
+
+    // within range again, and the same traffic as before on every channel
+    synth_rows[c] = rows;
+    synth_geometry(c);
+    note($sformatf("%s: geometry within range again, every channel enabled", what));
+    expect_irq_status(0, {what, ", geometry set within range"});
+    fork
+      legal_blocks(what);
+      begin
+        deadline = $realtime + 4000 * core_period_ns;
+        while (expect_pointer[c] == 0 && $realtime < deadline)
+          @(posedge core_clk_drive);
+        if (expect_pointer[c] == 0)
+          error($sformatf("%s: no cell of the channel came out", what));
+        wait_core_cycles(4);
+        $asserton;
+      end
+    join
+    check_status_end(what, 0, 1'b1);
+  endtask
+
+  task automatic test_out_of_range();
+    int rows [0:3];
+    int columns [0:3];
+    int strides [0:3];
+    chip_reset(100.0);
+    read_identity();
+    rows = '{64, 40, 96, 33};
+    columns = '{2, 3, 1, 2};
+    strides = '{5, 3, 5, 2};
+    synth_geometries(rows, columns, strides);
+    synth_registers(4, 1'b0);
+    legal_blocks("legal traffic before the one-cell blocks");
+    out_of_range_recovery(0, 8000);
+    out_of_range_recovery(channels - 1, 9000);
   endtask
 
   // A channel disabled and enabled again while its last block is read, with the enable landing in the
@@ -1055,10 +1405,217 @@ module kholm_ti_tb;
     if (irq !== 1'b0)
       error("irq high after ALIGN_ERR was cleared");
     reg_write(IRQ_ENABLE, 16'h000B);
+    skew_recovery();
+  endtask
+
+  // Input-path reset with the layers skewed at the pins. The hunt may settle on any FEC block, so the output is
+  // judged by the positions that the labels carry: once ALIGN_ERR has stopped, every output cell must pair the
+  // cells of one position, in read order within whole blocks, with no interrupt and each channel running again.
+  localparam int SKEW_SETTLE = 3000;
+
+  task automatic skewed_reset(input string what, input int mask, input bit shuffle, input real rate, input int core_lead,
+                              input int enh_lead, input int reset_at, input int first [0:3], input int judged_cycles,
+                              input int cells_due [0:3]);
+    logic [15:0] data;
+    string       event_name;
+    realtime     written;
+    realtime     deadline;
+    int          launched_core;
+    int          launched_enh;
+    int          cells;
+    int          lead;
+    bit          done;
+    cells = int'((reset_at / rate + SKEW_SETTLE + judged_cycles + 2000) * rate);
+    synth_rounds(mask, cells, 1, 1, shuffle, SYNTH_POINTS, 1'b1, first, 1'b0);
+    reg_write(CTRL, 16'h0003);
+    wait_core_cycles(40);
+    reg_write(IRQ_STATUS, 16'h000F);
+    for (int c = 0; c < 4; c++) begin
+      block_size[c] = (c < channels && mask[c]) ? synth_rows[c] * synth_columns[c] : 0;
+      expect_length[c] = 0;
+    end
+    expect_case();
+    for (int c = 0; c < 4; c++)
+      if (mask[c])
+        expect_mode[c] = 0;
+    reg_write(CH_EN, 16'(mask));
+
+    // the leading layer's first cells go out alone, then both layers go on at the same rate
+    direct_play = 1'b1;
+    only_core = 1'b0;
+    only_enh = 1'b0;
+    core_position = 0;
+    enh_position = 0;
+    core_delay = enh_lead;
+    enh_delay = core_lead;
+    pace_ps = longint'(core_period_ps / rate);
+    credit_ps = 0;
+    source_mode = SOURCE_PACED;
+
+    // bit 23 lands about 1.2 us after the frame starts, and the reset clears the FIFOs a few cycles later
+    lead = int'((spi_lead_ns + 46.0 * spi_half_ns) * rate / core_period_ns) + 2;
+    while (core_position < reset_at - lead)
+      @(posedge rx_clk_drive);
+    fork
+      reg_write(CTRL, 16'h0001);
+      begin
+        @(spi_bit23);
+        written = $realtime;
+        launched_core = core_position;
+        launched_enh = enh_position;
+      end
+    join
+    note($sformatf("%s: CTRL.SRST_IN at core-layer cell %0d and enhanced-layer cell %0d of the stream", what,
+                   launched_core, launched_enh));
+
+    // the hunt settles, then IRQ_STATUS is cleared and the output judged
+    wait_core_cycles(SKEW_SETTLE);
+    reg_write(IRQ_STATUS, 16'h000F);
+    for (int c = 0; c < 4; c++) begin
+      label_offset[c] = -1;
+      label_blocks[c] = 0;
+      label_cells[c] = 0;
+      mismatches[c] = 0;
+      if (c < channels && mask[c])
+        expect_mode[c] = 3;
+    end
+    deadline = $realtime + judged_cycles * core_period_ns;
+    done = 1'b0;
+    while (!done && $realtime < deadline) begin
+      wait_core_cycles(2000);
+      spi_read(IRQ_STATUS, data);
+      if (data != 16'h0000) begin
+        event_name = "a FIFO overflow";
+        if (data[2])
+          event_name = (data[1:0] != 0) ? "ALIGN_ERR again and a FIFO overflow" : "ALIGN_ERR again";
+        error($sformatf("%s: IRQ_STATUS 0x%04h %0d core cycles after the input-path reset, with %0d given to the hunt (%s)",
+                        what, data, int'(($realtime - written) / core_period_ns), SKEW_SETTLE, event_name));
+        reg_write(IRQ_STATUS, 16'h000F);
+      end
+      done = 1'b1;
+      for (int c = 0; c < channels; c++)
+        if (mask[c] && label_cells[c] < cells_due[c])
+          done = 1'b0;
+    end
+    for (int c = 0; c < channels; c++) begin
+      if (!mask[c])
+        continue;
+      note($sformatf("%s: channel %0d, %0d cells judged, %0d whole blocks of %0d, %0d wrong cells", what, c,
+                     label_cells[c], label_blocks[c], block_size[c], mismatches[c]));
+      if (label_cells[c] < cells_due[c])
+        error($sformatf("%s: channel %0d gave %0d cells from a block start in the %0d core cycles after the hunt, %0d due",
+                        what, c, label_cells[c], judged_cycles, cells_due[c]));
+    end
+    source_stop();
+    pace_ps = core_period_ps;
+    core_delay = 0;
+    enh_delay = 0;
+    wait_core_cycles(200);
+    expect_none();
+    expect_irq_status(0, {what, ", at the end"});
+  endtask
+
+  task automatic skew_recovery();
+    int rows [0:3];
+    int columns [0:3];
+    int strides [0:3];
+    int first [0:3];
+    int cells_due [0:3];
+    chip_reset(100.0);
+    read_identity();
+    rows = '{32, 35, 37, 39};
+    columns = '{4, 4, 4, 4};
+    strides = '{5, 3, 5, 5};
+    synth_geometries(rows, columns, strides);
+    synth_registers(SYNTH_POINTS, 1'b1);
+    build_label_map();
+
+    // core layer 100 cells ahead, every channel, shuffled rounds at 0.95 cells per core cycle
+    first = '{0, 0, 0, 0};
+    cells_due = '{3 * 128, 3 * 140, 3 * 148, 3 * 156};
+    skewed_reset("core layer 100 cells ahead", (1 << channels) - 1, 1'b1, 0.95, 100, 0, 1900, first, 8000,
+                 cells_due);
+
+    // Enhanced layer 40 cells ahead, channels 0 and 1 alternating at their full share. The reset lands with a
+    // channel-0 FEC start 20 cells ahead of the core layer, which the enhanced layer has passed, and channel 1's
+    // next FEC start comes some 300 cells later.
+    reg_write(CH_EN, 16'h0000);
+    rows = '{32, 4096, 32, 32};
+    columns = '{2, 1, 2, 2};
+    strides = '{5, 5, 5, 5};
+    synth_geometries(rows, columns, strides);
+    for (int c = 0; c < 2; c++)
+      synth_geometry(c);
+    first = '{0, 4096 - 794, 0, 0};
+    cells_due = '{4 * 64, 256, 0, 0};
+    skewed_reset("enhanced layer 40 cells ahead", 3, 1'b0, 2.0 / channels, 0, 40, 1260, first,
+                 4096 * channels + 4000, cells_due);
   endtask
 
   task automatic test_hold();
     run_case("bursts", SOURCE_BURSTS, 1'b0, 0, 0);
+  endtask
+
+  // one cell per core cycle in a free channel order; a listed miss of this design, run by
+  // make full-rate outside the sign-off bench
+  task automatic test_full_rate();
+    sustained_stream("runs of 1 to 8 cells in random channel order", 68, 24000, 1, 8, 1'b1);
+    sustained_stream("runs of 16 cells in channel order", 68, 12000, 16, 16, 1'b0);
+  endtask
+
+  // Sustained input at exactly one cell per core cycle on each layer, in rounds of one run per channel. The FIFOs
+  // take the input's jitter only, so once the layers run their fill marks must stay low; a fill that grows round
+  // after round ends in an overflow.
+  localparam int STREAM_FILL = 16;
+
+  task automatic sustained_stream(input string what, input int rows, input int cells, input int run_low,
+                                  input int run_high, input bit shuffle);
+    int          first [0:3];
+    int          strides [0:3];
+    int          rows_all [0:3];
+    int          ones [0:3];
+    logic [15:0] data;
+    int          value;
+    bit          climbed;
+    realtime     started;
+    strides = '{3, 5, 7, 9};
+    rows_all = '{rows, rows, rows, rows};
+    ones = '{1, 1, 1, 1};
+    first = '{0, 0, 0, 0};
+    chip_reset(100.0);
+    read_identity();
+    synth_geometries(rows_all, ones, strides);
+    synth_registers(4, 1'b0);
+    synth_rounds(16'((1 << channels) - 1), cells, run_low, run_high, shuffle, 4, 1'b0, first, 1'b0);
+    synth_expect(16'((1 << channels) - 1));
+    reg_write(CH_EN, 16'((1 << channels) - 1));
+    expect_case();
+    irq_watch = 1'b0;
+    play_all_cells(SOURCE_PACED);
+    started = $realtime;
+
+    // marks loaded once the layers run, then read as the stream goes on
+    wait_core_cycles(2000);
+    reg_write(FILL_MAX_CORE, 16'h0000);
+    reg_write(FILL_MAX_ENH, 16'h0000);
+    climbed = 1'b0;
+    while (!source_done()) begin
+      wait_core_cycles(4000);
+      for (int layer = 0; layer < 2; layer++) begin
+        spi_read(mark_address(layer), data);
+        value = int'(data[8:0]);
+        note($sformatf("%s: %s %0d at core cycle %0d of the stream", what, mark_name(layer), value,
+                       int'(($realtime - started) / core_period_ns)));
+        if (value > STREAM_FILL && !climbed) begin
+          error($sformatf("%s: %s %0d at core cycle %0d of a stream at one cell per core cycle, over %0d: the FIFO fill grows instead of staying at the input's jitter",
+                          what, mark_name(layer), value, int'(($realtime - started) / core_period_ns), STREAM_FILL));
+          climbed = 1'b1;
+        end
+      end
+    end
+    wait_case_out(what);
+    check_status_end(what, 0, 1'b1);
+    check_marks({what, " at the end"}, 0, STREAM_FILL, 0, STREAM_FILL);
   endtask
 
   // synthetic cells for the overflow and reset runs
@@ -2169,6 +2726,84 @@ module kholm_ti_tb;
     expect_irq_status(0, "fill marks in soft resets");
   endtask
 
+  // Datapath reset across the end of a read-out while the next block's last pair is held. Channel 0 alone, two
+  // blocks of S = 240 sent back to back at one cell per core cycle, and CTRL.SRST_DP written with bit 23 from
+  // 22 core cycles before to 3 after the first block's last cell at the pins, one reset per pass. Whatever the
+  // reset meets, the cells before it are the blocks' cells in order, the bus is quiet after it, and the next
+  // blocks come out whole.
+  localparam int SWEEP_DP_FIRST = -22;
+  localparam int SWEEP_DP_LAST = 3;
+
+  task automatic datapath_reset_at_read_end();
+    int      rows [0:3];
+    int      columns [0:3];
+    int      strides [0:3];
+    int      first [0:3];
+    int      size;
+    int      out_before;
+    realtime first_out;
+    realtime last_out;
+    realtime written;
+    realtime deadline;
+    chip_reset(100.0);
+    read_identity();
+    rows = '{48, 64, 64, 64};
+    columns = '{5, 1, 1, 1};
+    strides = '{5, 1, 1, 1};
+    first = '{0, 0, 0, 0};
+    synth_geometries(rows, columns, strides);
+    synth_registers(4, 1'b0);
+    synth_rounds(1, 2 * 240, 1, 1, 1'b0, 4, 1'b0, first, 1'b0);
+    synth_expect(1);
+    size = block_size[0];
+    reg_write(CH_EN, 16'h0001);
+    irq_watch = 1'b1;
+    for (int offset = SWEEP_DP_FIRST; offset <= SWEEP_DP_LAST; offset++) begin
+      expect_case();
+      play_all_cells(SOURCE_PACED);
+
+      // the last cell of the first block is due (S - 1) slot periods after its first
+      deadline = $realtime + 4 * size * core_period_ns;
+      while (expect_pointer[0] == 0 && $realtime < deadline)
+        @(posedge core_clk_drive);
+      if (expect_pointer[0] == 0) begin
+        error($sformatf("datapath reset sweep, pass %0d: no cell of the block after the previous reset came out", offset));
+        break;
+      end
+      first_out = $realtime;
+      last_out = first_out + (size - 1) * channels * core_period_ns;
+      #(last_out + offset * core_period_ns - (spi_lead_ns + 46.0 * spi_half_ns) - $realtime);
+      fork
+        reg_write(CTRL, 16'h0002);
+        begin
+          @(spi_bit23);
+          written = $realtime;
+          out_before = expect_pointer[0];
+          note($sformatf("datapath reset with bit 23 at %0.1f core cycles from the first block's last cell, %0d cells out",
+                         (written - last_out) / core_period_ns, out_before));
+          quiet_from = written + 8 * core_period_ns;
+          quiet_until = written + 18 * core_period_ns;
+          wait_core_cycles(8);
+          expect_pointer[0] = expect_length[0];
+        end
+      join
+      if (written < last_out + (offset - 1) * core_period_ns || written > last_out + (offset + 1) * core_period_ns)
+        error($sformatf("datapath reset sweep, pass %0d: bench timing off", offset));
+      if (written > last_out + core_period_ns && out_before < size)
+        error($sformatf("datapath reset sweep, pass %0d: %0d cells of the %0d-cell block out before the reset, which came after its last cell was due",
+                        offset, out_before, size));
+      spi_read_expect_busy_low();
+      source_stop();
+    end
+
+    // the next two blocks whole
+    expect_case();
+    play_all_cells(SOURCE_PACED);
+    wait_case_out("blocks after the datapath reset sweep");
+    irq_watch = 1'b0;
+    check_status_end("blocks after the datapath reset sweep", 0, 1'b1);
+  endtask
+
   task automatic test_reset_soft();
     int n;
     int mask;
@@ -2198,6 +2833,7 @@ module kholm_ti_tb;
     setup_case("max_geometry", 1'b1);
     sweep_input_reset();
     sweep_datapath_reset();
+    datapath_reset_at_read_end();
   endtask
 
   // chip reset
@@ -2703,6 +3339,8 @@ module kholm_ti_tb;
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 11.428;
     core_period_ps = int'(core_period_ns * 1000.0 + 0.5);
+    pace_ps = core_period_ps;
+    core_delay = 0;
     core_clock_on = 1'b1;
     reset_case = "pi_2";
 
@@ -2765,6 +3403,7 @@ module kholm_ti_tb;
       "align": test_align();
       "overflow": test_overflow();
       "hold": test_hold();
+      "full_rate": test_full_rate();
       "table": test_table();
       "reset_soft": test_reset_soft();
       "reset_chip": test_reset_chip();
@@ -2781,8 +3420,8 @@ module kholm_ti_tb;
     #1.0;
     case (test_name)
       "spi": watchdog_ns = 0.5e6;
-      "align", "overflow", "test_mode": watchdog_ns = 1.5e6;
-      "registers", "max_geometry", "reset_soft", "reset_chip", "hold": watchdog_ns = 3.0e6;
+      "overflow", "test_mode": watchdog_ns = 1.5e6;
+      "align", "registers", "max_geometry", "reset_soft", "reset_chip": watchdog_ns = 3.0e6;
       default: watchdog_ns = 4.0e6;
     endcase
     #(watchdog_ns);
