@@ -187,6 +187,12 @@ Clocks
      - ``clk_core`` forwarded
      - reference of the output bus
 
+The frequencies are the highest. Each clock may run slower, ``core_clk`` no slower than 15 MHz
+while ``spi_sclk`` runs at 20 MHz, which the SPI crossings require (Kholm-TI specification, section
+Crossings). Each input bus takes at most one cell per ``rx_clk`` cycle, so an input at one cell per
+core cycle needs ``rx_clk`` at least as fast as ``core_clk``. The FIFO fill figures of the interface
+document (sections Fill marks and Meeting requests) are counted at the frequencies in the table.
+
 The three input clocks are mutually asynchronous. The constraints assume a 50% duty cycle on each,
 and no other duty cycle was timed. Inputs are timed as driven by an ``sg13g2_buf_4`` at the pin,
 which gives edges of about 0.3 to 0.4 ns at the slow corner (run N,
@@ -351,8 +357,9 @@ The start-up sequence is:
 #. Write the levels, each channel's mode, gain, normalization and geometry, and the constellation
    table, then ``IRQ_ENABLE``, and last ``CH_EN``.
 
-The encoder may send cells at any time. The chip locks to the first pair of FEC-block starts and
-starts each enabled channel on its next FEC-block start. The first TI block of a channel appears on
+The encoder may send cells at any time. The pair of FEC-block starts that locks the aligner starts
+its channel if that channel is enabled, and every other enabled channel starts on its next
+FEC-block start. The first TI block of a channel appears on
 the output bus once it has been written in full. Geometry can be changed only while the channel is
 disabled and ``STATUS.BUSY`` is low, and a write at any other time is dropped and raises
 ``CFG_REJECT``.
