@@ -314,3 +314,53 @@ The clock network takes 46% of release 1.1's, within the plan's estimate of abou
 clk_core's tree and 1 mW for clk_rx's. The sequential power rose by 0.245 mW against the spare
 flops' 0.308 mW, and the combinational part fell by 0.114 mW, so the rest stands 0.195 mW under its
 goal. These figures are from a partial run on a database with no GDS, not from a signed-off one.
+
+Run P: the whole flow and sign-off from an empty folder
+-------------------------------------------------------
+
+Run O's GDS stage stopped on an ECO hold cell placed within 1 um of the keep-out, where its wells
+would reach in (FLW-0970). The keep-out's placement blockage now reaches 1 um past its east and
+south edges (commit 7f9e406), so that no legaliser of any stage puts a cell there. Run P is
+``make signoff`` at that commit in a clean clone with an empty build folder at 8 threads: every
+stage from synthesis, the sign-off run, the own checks and the floorplan check, in 110 min 44 s,
+alone on the machine but for short simulations. The RTL is release 1.1's, as in run O.
+
+The sign-off run reads SIGNOFF PASS with 28 checks passed (lock, frozen, rebuilt, levels, faults
+and record not applicable to this run). Figures from its report and from the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run P
+     - release 1.1 (signed off at 5521af1)
+   * - setup slack slow / typical / fast (ns)
+     - +0.066 / +0.768 / +0.852
+     - +0.147 / +0.802 / +0.882
+   * - hold slack slow / typical / fast (ns)
+     - +0.198 / +0.087 / +0.029
+     - +0.081 / +0.081 / +0.046
+   * - clk_core insertion and skew over registers and SRAM pins, slow (own check)
+     - 2.492 to 2.904 ns, 0.412 ns (typical 0.192, fast 0.232)
+     - 0.435 ns (typical 0.263, fast 0.225)
+   * - hold buffers (own check)
+     - 679 cells (406 hold cells, 273 other delay cells), 10,882.8 um2
+     - 1,673 cells, 3.96% of the cell area
+   * - power, clock network, the rest (mW, typical, workload)
+     - 73.957, 6.376, 67.581
+     - 80.855, 13.342, 67.513
+   * - cells, standard-cell area, utilization (floorplan check, final database)
+     - 37,422, 590,547 um2, 52.5%
+     - 40,190, 687,921 um2, 53.5%
+   * - scan
+     - 8 chains of 500 to 501 flops, 4,003 scan flops, 585 spare cells (78 flops) on no chain
+     - 8 chains of 500 to 501 flops
+
+Both power goals hold on the signed-off database (clock network 6.376 mW against 8.894, the rest
+67.581 against 67.821). The setup margin at slow is 0.081 ns smaller than release 1.1's and the
+hold margin at fast 0.017 ns smaller; both pass, and their paths were not read in this run. The
+fill step found no cell within 1 um of the keep-out (0 filler cells removed).
+
+Run P signs off the new tree and the spare cells on release 1.1's RTL. It is not release 1.2: the
+RTL changes found since (the aligner's hunt, the recovery from out-of-range settings and the
+datapath reset's assertion) change the netlist, and release 1.2 is their layout.

@@ -15,6 +15,15 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run P: ``make signoff`` at 7f9e406 in a clean clone, 8 threads, empty build folder
+       (``release_1_2``)
+     - SIGNOFF PASS (28 checks), every own check and the floorplan check pass, 110 min 44 s
+       from synthesis to the last check
+     - +0.066 (sign-off, slow, routed parasitics)
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 590,547, 52.5% (37,422 cells)
    * - run O's closure ECO, limits stage and GDS stage, the passes after the trim pass by hand
        (``release_1_2``)
      - limits stage; GDS stage stopped (FLW-0970, ECO hold cell within 1 um of the keep-out);
