@@ -148,15 +148,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -allow_congestion -congesti
 # the floorplan stores the layer adjustments; the channels' and the SRAMs' routing views are
 # set here, and the SRAMs' own views come back after detailed routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_pre.tcl
-# The antenna repair after global routing re-routes its nets through the router's congestion
-# rounds, and sat in one such route for over 25 minutes; the repair after detailed routing
-# does the work.
+# Antennas are repaired in the closure ECO and the limits stage (flow/eco.tcl,
+# flow/eco_limits.tcl), each followed by its own detailed route. The flow's own repairs are
+# skipped: the one after global routing sat in one congestion route for over 25 minutes, and the
+# one after detailed routing inserted 1,107 diodes for 172 nets, after which the detailed route
+# stalled at about 455 violations.
 export SKIP_ANTENNA_REPAIR   = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_post.tcl
-# The antenna repair after detailed routing inserted 1,107 diodes for 172 nets, and the detailed
-# route that followed stalled at about 455 violations for 20 iterations of 1 to 2 minutes (the
-# first pass had ended at 4), with up to four more such rounds to come. It is left out until
-# the diodes have room; the antenna item stays open.
 export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
 
 # the kit's decap cells break Metal1 spacing (M1.b), so the rows take plain fill
