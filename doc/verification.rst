@@ -74,14 +74,17 @@ Every run ends with a watchdog.
    * - ``spi``
      - frame during reset, back-to-back writes, cut-short and long frames, reads, minimum timings
    * - ``hold``
-     - the 16-cell run pattern on every channel, with the frame-boundary assertion live, and two
-       streams at exactly one cell per core cycle on each layer with S = 68 (runs of 1 to 8 cells
-       per channel in random channel order, and runs of 16 in channel order), in which both fill
-       marks must stay at 16 or below
+     - the 16-cell run pattern on every channel, with the frame-boundary assertion live
    * - ``registers``
      - every address at reset and after writes of all-ones and patterns
    * - ``test_mode``
      - the chip running on ``core_clk`` with ``test_mode`` high and ``scan_en`` low
+
+The test ``full_rate`` is not one of the twelve runs, and ``make full-rate`` runs it alone. Two
+streams arrive at exactly one cell per core cycle on each layer with S = 68, one in runs of 1 to 8
+cells per channel in a random channel order and one in runs of 16 cells in channel order, and both
+fill marks must stay at 16 or below. The present design fails it, because the interface asks for
+strict round-robin order at that rate (Kholm-TI interface, section Input bus).
 
 Results
 -------
