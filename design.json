@@ -72,7 +72,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 28,
+    "seconds": 24,
     "plusargs": [
       "+test=workload",
       "+test=max_geometry",

@@ -46,10 +46,11 @@ Every run ends with a watchdog.
      - all four channels at full rate, mixed geometries and modulations, and prints
        ``FIGURE cells_per_kcycle``
    * - ``max_geometry``
-     - S = 4,096, disable during read-out, re-enable while busy, geometry rejected while busy, a
-       channel run alone with one-cell blocks (out of range) and then set within range and enabled
-       with the others, whose blocks must all come out right. The RTL's assertions are held off
-       from the out-of-range run until the channel's first new block leaves
+     - S = 4,096, disable during read-out, re-enable while busy, geometry rejected while busy, every
+       channel disabled during the read-out of its last block, a channel run alone with one-cell
+       blocks (out of range) and then set within range and enabled with the others, whose blocks
+       must all come out right. The RTL's assertions are held off from the out-of-range run until
+       the channel's first new block leaves
    * - ``frames``
      - P_I = 2, 3 and 4, 16-cell bursts, an enhanced layer nine slots late, FEC-block weights above 64
    * - ``align``
@@ -57,7 +58,9 @@ Every run ends with a watchdog.
        input-path reset in mid-traffic with the core layer 100 cells or the enhanced layer 40 cells
        ahead at the pins. The labels carry each cell's position in its channel's stream, and once
        the hunt has settled every output cell must pair the cells of one position, in read order
-       within whole blocks, with ``IRQ_STATUS`` clear
+       within whole blocks, with ``IRQ_STATUS`` clear. One bad enhanced-layer cell under a
+       confirmed lock, after which each channel's first block must start at its first FEC-block
+       start after the next FEC-block start of the stream
    * - ``overflow``
      - both FIFOs overflow, status set again after a clear, a drop pending while its acknowledge is
        held off, no status during the input-path reset, masked ``irq``

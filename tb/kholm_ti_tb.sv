@@ -1146,6 +1146,8 @@ module kholm_ti_tb;
   int          label_base [0:3];
   int          label_blocks [0:3];
   int          label_cells [0:3];
+  int          label_first [0:3];
+  realtime     label_first_from;
   int          label_of [logic [27:0]];
 
   function automatic void label_cell(input int c);
@@ -1184,6 +1186,8 @@ module kholm_ti_tb;
     end else begin
       if (label_offset[c] == 0)
         label_base[c] = position;
+      if (label_offset[c] == 0 && label_first[c] < 0 && $realtime >= label_first_from)
+        label_first[c] = position;
       due = (label_base[c] + read_index(label_offset[c], c)) % 256;
       if (position != due)
         label_error(c, $sformatf("channel %0d cell %0d of a block is the cell of position %0d (mod 256), where %0d was due from the block's first cell (cycle %0d)",
@@ -1258,10 +1262,12 @@ module kholm_ti_tb;
     test_out_of_range();
   endtask
 
-  // legal traffic on every channel, two to five whole blocks each, checked cell by cell
+  // Legal traffic on every channel, whole blocks only, checked cell by cell. Every channel is disabled once its
+  // last cell has left the aligner, so that its last block is read out while the channel is disabled.
   task automatic legal_blocks(input string what);
-    int first [0:3];
-    int mask;
+    int          first [0:3];
+    int          mask;
+    logic [15:0] data;
     first = '{0, 0, 0, 0};
     mask = (1 << channels) - 1;
     synth_rounds(mask, 3 * 128 * channels, 1, 1, 1'b1, 4, 1'b0, first, 1'b0);
@@ -1269,6 +1275,14 @@ module kholm_ti_tb;
     reg_write(CH_EN, 16'(mask));
     expect_case();
     play_all_cells(SOURCE_PACED);
+    while (!source_done())
+      @(posedge rx_clk_drive);
+    wait_core_cycles(40);
+    reg_write(CH_EN, 16'h0000);
+    spi_read(STATUS, data);
+    if (data[3:0] != 4'(mask))
+      error($sformatf("%s: STATUS.BUSY 0x%0h once every channel was disabled, each channel's last block still due", what,
+                      data[3:0]));
     wait_case_out(what);
   endtask
 
@@ -1343,9 +1357,9 @@ module kholm_ti_tb;
     int strides [0:3];
     chip_reset(100.0);
     read_identity();
-    rows = '{64, 40, 96, 33};
-    columns = '{2, 3, 1, 2};
-    strides = '{5, 3, 5, 2};
+    rows = '{64, 64, 96, 32};
+    columns = '{2, 3, 1, 4};
+    strides = '{5, 3, 5, 7};
     synth_geometries(rows, columns, strides);
     synth_registers(4, 1'b0);
     legal_blocks("legal traffic before the one-cell blocks");
@@ -1408,24 +1422,9 @@ module kholm_ti_tb;
     skew_recovery();
   endtask
 
-  // Input-path reset with the layers skewed at the pins. The hunt may settle on any FEC block, so the output is
-  // judged by the positions that the labels carry: once ALIGN_ERR has stopped, every output cell must pair the
-  // cells of one position, in read order within whole blocks, with no interrupt and each channel running again.
-  localparam int SKEW_SETTLE = 3000;
-
-  task automatic skewed_reset(input string what, input int mask, input bit shuffle, input real rate, input int core_lead,
-                              input int enh_lead, input int reset_at, input int first [0:3], input int judged_cycles,
-                              input int cells_due [0:3]);
-    logic [15:0] data;
-    string       event_name;
-    realtime     written;
-    realtime     deadline;
-    int          launched_core;
-    int          launched_enh;
-    int          cells;
-    int          lead;
-    bit          done;
-    cells = int'((reset_at / rate + SKEW_SETTLE + judged_cycles + 2000) * rate);
+  // labelled stream on the channels of the mask, the leading layer's first cells sent alone
+  task automatic start_labelled(input int mask, input bit shuffle, input real rate, input int core_lead,
+                                input int enh_lead, input int first [0:3], input int cells);
     synth_rounds(mask, cells, 1, 1, shuffle, SYNTH_POINTS, 1'b1, first, 1'b0);
     reg_write(CTRL, 16'h0003);
     wait_core_cycles(40);
@@ -1439,8 +1438,6 @@ module kholm_ti_tb;
       if (mask[c])
         expect_mode[c] = 0;
     reg_write(CH_EN, 16'(mask));
-
-    // the leading layer's first cells go out alone, then both layers go on at the same rate
     direct_play = 1'b1;
     only_core = 1'b0;
     only_enh = 1'b0;
@@ -1451,6 +1448,82 @@ module kholm_ti_tb;
     pace_ps = longint'(core_period_ps / rate);
     credit_ps = 0;
     source_mode = SOURCE_PACED;
+  endtask
+
+  // from the next block start of each channel of the mask on
+  function automatic void judge_labels_on(input int mask);
+    label_first_from = $realtime;
+    for (int c = 0; c < 4; c++) begin
+      label_offset[c] = -1;
+      label_first[c] = -1;
+      label_blocks[c] = 0;
+      label_cells[c] = 0;
+      mismatches[c] = 0;
+      if (c < channels && mask[c])
+        expect_mode[c] = 3;
+    end
+  endfunction
+
+  // IRQ_STATUS must stay clear while each channel gives its due cells
+  task automatic judge_labels(input string what, input string cause, input realtime since, input int mask,
+                              input int judged_cycles, input int cells_due [0:3]);
+    logic [15:0] data;
+    string       event_name;
+    realtime     deadline;
+    bit          done;
+    deadline = $realtime + judged_cycles * core_period_ns;
+    done = 1'b0;
+    while (!done && $realtime < deadline) begin
+      wait_core_cycles(2000);
+      spi_read(IRQ_STATUS, data);
+      if (data != 16'h0000) begin
+        event_name = "a FIFO overflow";
+        if (data[2])
+          event_name = (data[1:0] != 0) ? "ALIGN_ERR again and a FIFO overflow" : "ALIGN_ERR again";
+        error($sformatf("%s: IRQ_STATUS 0x%04h %0d core cycles after %s (%s)", what, data,
+                        int'(($realtime - since) / core_period_ns), cause, event_name));
+        reg_write(IRQ_STATUS, 16'h000F);
+      end
+      done = 1'b1;
+      for (int c = 0; c < channels; c++)
+        if (mask[c] && label_cells[c] < cells_due[c])
+          done = 1'b0;
+    end
+    for (int c = 0; c < channels; c++) begin
+      if (!mask[c])
+        continue;
+      note($sformatf("%s: channel %0d, %0d cells judged, %0d whole blocks of %0d, %0d wrong cells", what, c,
+                     label_cells[c], label_blocks[c], block_size[c], mismatches[c]));
+      if (label_cells[c] < cells_due[c])
+        error($sformatf("%s: channel %0d gave %0d cells from a block start in the %0d core cycles judged, %0d due",
+                        what, c, label_cells[c], judged_cycles, cells_due[c]));
+    end
+  endtask
+
+  task automatic stop_labelled(input string what);
+    source_stop();
+    pace_ps = core_period_ps;
+    core_delay = 0;
+    enh_delay = 0;
+    wait_core_cycles(200);
+    expect_none();
+    expect_irq_status(0, {what, ", at the end"});
+  endtask
+
+  // Input-path reset with the layers skewed at the pins. The hunt may settle on any FEC block, so the output is
+  // judged by the positions that the labels carry: once ALIGN_ERR has stopped, every output cell must pair the
+  // cells of one position, in read order within whole blocks, with no interrupt and each channel running again.
+  localparam int SKEW_SETTLE = 3000;
+
+  task automatic skewed_reset(input string what, input int mask, input bit shuffle, input real rate, input int core_lead,
+                              input int enh_lead, input int reset_at, input int first [0:3], input int judged_cycles,
+                              input int cells_due [0:3]);
+    realtime written;
+    int      launched_core;
+    int      launched_enh;
+    int      lead;
+    start_labelled(mask, shuffle, rate, core_lead, enh_lead, first,
+                   int'((reset_at / rate + SKEW_SETTLE + judged_cycles + 2000) * rate));
 
     // bit 23 lands about 1.2 us after the frame starts, and the reset clears the FIFOs a few cycles later
     lead = int'((spi_lead_ns + 46.0 * spi_half_ns) * rate / core_period_ns) + 2;
@@ -1471,48 +1544,62 @@ module kholm_ti_tb;
     // the hunt settles, then IRQ_STATUS is cleared and the output judged
     wait_core_cycles(SKEW_SETTLE);
     reg_write(IRQ_STATUS, 16'h000F);
-    for (int c = 0; c < 4; c++) begin
-      label_offset[c] = -1;
-      label_blocks[c] = 0;
-      label_cells[c] = 0;
-      mismatches[c] = 0;
-      if (c < channels && mask[c])
-        expect_mode[c] = 3;
+    judge_labels_on(mask);
+    judge_labels(what, $sformatf("the input-path reset, with %0d given to the hunt", SKEW_SETTLE), written, mask,
+                 judged_cycles, cells_due);
+    stop_labelled(what);
+  endtask
+
+  // One enhanced-layer cell flags an FEC-block start that its core-layer partner does not, under a confirmed lock.
+  // The aligner must lock again at the same offset at the next FEC-block start of the stream, so that each
+  // channel's first block after the error starts at its own first FEC-block start from there.
+  task automatic bad_cell_relock(input int bad);
+    int      first [0:3];
+    int      cells_due [0:3];
+    int      mask;
+    int      relock;
+    int      due [0:3];
+    int      c;
+    realtime deadline;
+    realtime seen;
+    logic [15:0] data;
+    mask = (1 << channels) - 1;
+    first = '{0, 0, 0, 0};
+    for (c = 0; c < 4; c++)
+      cells_due[c] = 2 * synth_rows[c] * synth_columns[c];
+    start_labelled(mask, 1'b1, 0.95, 0, 0, first, bad + 6000);
+    while (enh_mem[bad][10])
+      bad++;
+    enh_mem[bad][10] = 1'b1;
+    relock = bad + 1;
+    while (!core_mem[relock][6])
+      relock++;
+    for (c = 0; c < 4; c++)
+      due[c] = -1;
+    for (int i = relock; i < core_length; i++) begin
+      c = int'(core_mem[i][5:4]);
+      if (core_mem[i][6] && due[c] < 0)
+        due[c] = chan_index[i] % 256;
     end
-    deadline = $realtime + judged_cycles * core_period_ns;
-    done = 1'b0;
-    while (!done && $realtime < deadline) begin
-      wait_core_cycles(2000);
+    // blocks that start to leave in the next 300 cycles were finished before the error
+    while (enh_position <= bad)
+      @(posedge rx_clk_drive);
+    judge_labels_on(mask);
+    label_first_from = $realtime + 300 * core_period_ns;
+    deadline = $realtime + 1000 * core_period_ns;
+    data = 16'h0000;
+    while (!data[2] && $realtime < deadline)
       spi_read(IRQ_STATUS, data);
-      if (data != 16'h0000) begin
-        event_name = "a FIFO overflow";
-        if (data[2])
-          event_name = (data[1:0] != 0) ? "ALIGN_ERR again and a FIFO overflow" : "ALIGN_ERR again";
-        error($sformatf("%s: IRQ_STATUS 0x%04h %0d core cycles after the input-path reset, with %0d given to the hunt (%s)",
-                        what, data, int'(($realtime - written) / core_period_ns), SKEW_SETTLE, event_name));
-        reg_write(IRQ_STATUS, 16'h000F);
-      end
-      done = 1'b1;
-      for (int c = 0; c < channels; c++)
-        if (mask[c] && label_cells[c] < cells_due[c])
-          done = 1'b0;
-    end
-    for (int c = 0; c < channels; c++) begin
-      if (!mask[c])
-        continue;
-      note($sformatf("%s: channel %0d, %0d cells judged, %0d whole blocks of %0d, %0d wrong cells", what, c,
-                     label_cells[c], label_blocks[c], block_size[c], mismatches[c]));
-      if (label_cells[c] < cells_due[c])
-        error($sformatf("%s: channel %0d gave %0d cells from a block start in the %0d core cycles after the hunt, %0d due",
-                        what, c, label_cells[c], judged_cycles, cells_due[c]));
-    end
-    source_stop();
-    pace_ps = core_period_ps;
-    core_delay = 0;
-    enh_delay = 0;
-    wait_core_cycles(200);
-    expect_none();
-    expect_irq_status(0, {what, ", at the end"});
+    seen = $realtime;
+    if (!data[2])
+      error("bad enhanced-layer cell: no ALIGN_ERR");
+    reg_write(IRQ_STATUS, 16'h000F);
+    judge_labels("bad enhanced-layer cell", "the bad cell's ALIGN_ERR", seen, mask, 8000, cells_due);
+    for (c = 0; c < channels; c++)
+      if (label_first[c] != due[c])
+        error($sformatf("bad enhanced-layer cell: channel %0d's first block after it starts at position %0d (mod 256), where a relock at the next FEC-block start of the stream gives %0d",
+                        c, label_first[c], due[c]));
+    stop_labelled("bad enhanced-layer cell");
   endtask
 
   task automatic skew_recovery();
@@ -1535,6 +1622,7 @@ module kholm_ti_tb;
     cells_due = '{3 * 128, 3 * 140, 3 * 148, 3 * 156};
     skewed_reset("core layer 100 cells ahead", (1 << channels) - 1, 1'b1, 0.95, 100, 0, 1900, first, 8000,
                  cells_due);
+    bad_cell_relock(1900);
 
     // Enhanced layer 40 cells ahead, channels 0 and 1 alternating at their full share. The reset lands with a
     // channel-0 FEC start 20 cells ahead of the core layer, which the enhanced layer has passed, and channel 1's

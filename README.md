@@ -145,7 +145,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Specification, interface, design review (R1 to R54), with release 1.1's registers, release 1.2's tree and spare cells, and the hunt, recovery and assertion mended after freeze | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | `make signoff` of release 1.2's flow from an empty build folder with SIGNOFF PASS and every own check (run P at 7f9e406, release 1.1's RTL), with the keep-out margin that run O's GDS stage lacked | runs/release_1_2.rst |
 | Floorplan check holds the chains to the statement of work's eight, and fails on a flow set to four (`make flow-check-fail`) | scripts/check_floorplan.tcl |
-| Bit-exact model and vectors. 12 testbench runs pass on main's RTL with line and branch coverage 100% (788 lines, 331 branches) and mutants caught 27 of 30 and 18 of 20 (sign-off's function checks at ae48f3d). On netlists they last passed at run P (release 1.1's RTL) | doc/verification.rst |
+| Bit-exact model and vectors. 12 testbench runs pass on main's RTL with line and branch coverage 100% (788 lines, 331 branches) and mutants caught 29 of 30 and 18 of 20 (sign-off's function checks on the commit that adds the tests of the two new survivors). On netlists they last passed at run P (release 1.1's RTL) | doc/verification.rst |
 | N_CH = 4, with 25,842 logic cells (run N) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
 | Stages run on a checksum of their inputs, not file dates, at 8 pinned threads. Run N, stopped and continued in a second session, gave run M's database | doc/floorplan.rst, section Flow stages, and runs/rebuild.rst |
@@ -172,7 +172,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Release 1.1 setup | +0.147 ns at slow, 0.013 ns below release 1.0, from the ECO's wiring near the north clk_core branch | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | clk_core's new tree has none. The builder's clk_rx and clk_spi trees keep delay cells on early leaves (10 leaves), and the closure ECO may add them on clk_core leaves that the route made early | runs/release_1_2.rst |
-| Five mutants survive | 27 of 30 and 18 of 20 caught: release 1.1's three, and two in the new logic, the busy term of a channel's return to its first half (rtl/kh_interleaver.v) and the search restart after a confirmed lock (rtl/kh_layer_align.v). Above the bars, and still to get better tests | doc/verification.rst |
+| Three mutants survive | 29 of 30 and 18 of 20 caught, the same three as release 1.1, above the bars | doc/verification.rst |
 | The kit's extra DRC rules | left out, as sign-off does at over 10,000 cells | doc/integration.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
 | `spi_mosi` input budget | met only through the SCLK tree's insertion | doc/integration.rst |
