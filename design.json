@@ -10,6 +10,7 @@
     "rtl/kh_datapath.v",
     "rtl/kh_enh_mapper.v",
     "rtl/kh_interleaver.v",
+    "rtl/kh_latch_ram.v",
     "rtl/kh_layer_align.v",
     "rtl/kh_out_fmt.v",
     "rtl/kh_pad_in.v",

@@ -37,7 +37,11 @@ module kh_interleaver #(
   wire [63:0]        write_data;
   wire [N_CH-1:0]    write_half;
   wire [N_CH-1:0]    block_done;
+  wire [N_CH-1:0]    put;
+  wire               put_first;
+  wire               put_frame;
   wire [N_CH-1:0]    drained;
+  wire [N_CH-1:0]    release_last;
 
   // a disabled channel with no block in read-out and no cell on its way returns to its first half
   wire [N_CH-1:0]    resync = ~ch_en & ~busy & drained;
@@ -57,26 +61,32 @@ module kh_interleaver #(
   kh_ti_write #(
     .N_CH (N_CH)
   ) u_ti_write (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .srst_dp       (srst_dp),
-    .take_valid    (take_valid),
-    .take_tag      (take_tag),
-    .resync        (resync),
-    .cell_valid    (cell_valid),
-    .cell_tag      (cell_tag),
-    .cell_ti_first (cell_ti_first),
-    .cell_ti_last  (cell_ti_last),
-    .cell_i        (cell_i),
-    .cell_q        (cell_q),
-    .write         (write),
-    .write_bank    (write_bank),
-    .write_addr    (write_addr),
-    .write_data    (write_data),
-    .write_half    (write_half),
-    .block_done    (block_done),
-    .drained       (drained)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .srst_dp          (srst_dp),
+    .take_valid       (take_valid),
+    .take_tag         (take_tag),
+    .cell_valid       (cell_valid),
+    .cell_tag         (cell_tag),
+    .cell_ti_first    (cell_ti_first),
+    .cell_ti_last     (cell_ti_last),
+    .cell_frame_first (cell_frame_first),
+    .cell_i           (cell_i),
+    .cell_q           (cell_q),
+    .release_last     (release_last),
+    .resync           (resync),
+    .ti_hold          (ti_hold),
+    .drained          (drained),
+    .write            (write),
+    .write_bank       (write_bank),
+    .write_addr       (write_addr),
+    .write_data       (write_data),
+    .write_half       (write_half),
+    .block_done       (block_done),
+    .put              (put),
+    .put_first        (put_first),
+    .put_frame        (put_frame)
   );
 
   // control and read address of each channel
@@ -99,13 +109,12 @@ module kh_interleaver #(
         .enable           (ch_en[c]),
         .seed_init        (ch_seed[16*c +: 16]),
         .rows             (ch_nr[13*c +: 13]),
-        .cell_valid       (cell_valid),
-        .cell_tag         (cell_tag),
-        .cell_ti_first    (cell_ti_first),
-        .cell_ti_last     (cell_ti_last),
-        .cell_frame_first (cell_frame_first),
+        .put              (put[c]),
+        .put_first        (put_first),
+        .put_frame        (put_frame),
         .write_half       (write_half[c]),
         .block_done       (block_done[c]),
+        .drained          (drained[c]),
         .resync           (resync[c]),
         .slot             (slot),
         .size             (size),
@@ -114,7 +123,7 @@ module kh_interleaver #(
         .wrap             (wrap),
         .launch           (launch[c]),
         .seeds            (seeds),
-        .hold             (ti_hold[c]),
+        .release_last     (release_last[c]),
         .busy             (busy[c])
       );
 

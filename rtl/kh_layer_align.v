@@ -69,10 +69,8 @@ module kh_layer_align #(
   end
 
   wire [N_CH-1:0] running = started & ch_en & {N_CH{~srst_dp}};
-  wire [N_CH-1:0] ending = running & fec_end_all & block_end_all & ti_hold;
-
-  // hold the pair that carries a block's last cell while the interleaver asks
-  wire hold = locked & both_ready & tags_equal & (|(ending & channel_hit));
+  // hold the pairs of a channel whose cells would overfill the interleaver's write queue
+  wire hold = locked & both_ready & tags_equal & (|(running & ti_hold & channel_hit));
 
   // offset search
   // walk is the change of the offset in cells since the search began, and the search turns at each limit,

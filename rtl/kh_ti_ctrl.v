@@ -9,13 +9,12 @@ module kh_ti_ctrl #(
   input          enable,
   input  [15:0]  seed_init,
   input  [12:0]  rows,
-  input          cell_valid,
-  input  [1:0]   cell_tag,
-  input          cell_ti_first,
-  input          cell_ti_last,
-  input          cell_frame_first,
+  input          put,
+  input          put_first,
+  input          put_frame,
   input          write_half,
   input          block_done,
+  input          drained,
   input          resync,
   input  [1:0]   slot,
   input  [13:0]  size,
@@ -24,28 +23,25 @@ module kh_ti_ctrl #(
   output         wrap,
   output reg     launch,
   output [103:0] seeds,
-  output reg     hold,
+  output         release_last,
   output reg     busy
 );
 
-  localparam [1:0] TAG = CHANNEL;
-  localparam       SLOT_BITS = (N_CH == 4) ? 2 : 1;
   // a step at the end of a cycle with slot STEP_SLOT puts its cell on the bus 5 cycles later,
   // in this channel's slot
   localparam integer STEP_VALUE = (CHANNEL + 3) % N_CH;
   localparam [1:0]   STEP_SLOT = STEP_VALUE[1:0];
-  // the last word is written 10 cycles after the aligner takes a block's last cell, so the
-  // previous block's last step may come at most 9 cycles after the take
-  localparam integer HOLD_VALUE = 9 + N_CH;
-  localparam [15:0]  HOLD_LIMIT = HOLD_VALUE[15:0];
+  localparam integer BEFORE_VALUE = (CHANNEL + 2) % N_CH;
+  localparam [1:0]   BEFORE_SLOT = BEFORE_VALUE[1:0];
 
-  wire hit = cell_valid & (cell_tag == TAG) & ~srst_dp;
+  // words as the writer puts them into the banks
+  wire hit = put & ~srst_dp;
 
   // seed register
   wire        seed_clk;
   reg  [15:0] seed_reg;
   wire        seed_reload = ~enable | srst_dp;
-  wire        frame_seen = hit & cell_frame_first;
+  wire        frame_seen = hit & put_frame;
 
   kh_clkgate u_seed_gate (
     .clk     (clk),
@@ -67,12 +63,12 @@ module kh_ti_ctrl #(
   wire       frame_clk;
   reg  [1:0] frame_count;
   reg  [2:0] target;
-  wire [1:0] frame_index = cell_ti_first ? 2'd0 : frame_count;
+  wire [1:0] frame_index = put_first ? 2'd0 : frame_count;
   wire       divide = frame_seen & enable;
 
   kh_clkgate u_frame_gate (
     .clk     (clk),
-    .enable  (hit & (cell_ti_first | cell_frame_first)),
+    .enable  (hit & (put_first | put_frame)),
     .scan_en (scan_en),
     .gclk    (frame_clk)
   );
@@ -82,7 +78,7 @@ module kh_ti_ctrl #(
       frame_count <= 2'd0;
       target <= 3'd0;
     end else begin
-      frame_count <= frame_index + {1'b0, cell_frame_first};
+      frame_count <= frame_index + {1'b0, put_frame};
       target <= {write_half, frame_index};
     end
   end
@@ -161,30 +157,19 @@ module kh_ti_ctrl #(
       left <= left_next;
   end
 
-  // hold the next block's last cell while this block's last step is more than 9 cycles away,
-  // last_step being N_CH x steps left + the wait for this channel's slot, both in the next cycle
-  wire [SLOT_BITS-1:0] phase_next = STEP_SLOT[SLOT_BITS-1:0] - slot[SLOT_BITS-1:0] - 1'b1;
-  wire [15:0]          last_step;
-
-  generate
-    if (N_CH == 4) begin : g_reach4
-      assign last_step = {left_next, phase_next};
-    end else begin : g_reach2
-      assign last_step = {1'b0, left_next, phase_next};
-    end
-  endgenerate
+  // The next block's last word may be written once this block's last step comes in the same
+  // cycle or the next, so that its first read takes the channel's next slot.
+  assign release_last = ~block_done & (idle | (final_read & (my_slot | (slot == BEFORE_SLOT))));
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       launch <= 1'b0;
       flight <= 2'd0;
-      hold <= 1'b0;
       busy <= 1'b0;
     end else begin
       launch <= step;
       flight <= srst_dp ? 2'd0 : {flight[0], launch};
-      hold <= ~srst_dp & ((hit & cell_ti_last) | (last_step >= HOLD_LIMIT));
-      busy <= ~srst_dp & ((left_next != 14'd0) | step | launch | flight[0] | flight[1]);
+      busy <= ~srst_dp & ((left_next != 14'd0) | step | launch | flight[0] | flight[1] | ~drained);
     end
   end
 

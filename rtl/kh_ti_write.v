@@ -7,139 +7,290 @@ module kh_ti_write #(
   input                 srst_dp,
   input                 take_valid,
   input  [1:0]          take_tag,
-  input  [N_CH-1:0]     resync,
   input                 cell_valid,
   input  [1:0]          cell_tag,
   input                 cell_ti_first,
   input                 cell_ti_last,
+  input                 cell_frame_first,
   input  [13:0]         cell_i,
   input  [13:0]         cell_q,
+  input  [N_CH-1:0]     release_last,
+  input  [N_CH-1:0]     resync,
+  output [N_CH-1:0]     ti_hold,
+  output [N_CH-1:0]     drained,
   output reg            write,
   output reg [2:0]      write_bank,
   output reg [10:0]     write_addr,
   output reg [63:0]     write_data,
   output reg [N_CH-1:0] write_half,
   output reg [N_CH-1:0] block_done,
-  output [N_CH-1:0]     drained
+  output reg [N_CH-1:0] put,
+  output reg            put_first,
+  output reg            put_frame
 );
 
   localparam CHAN_BITS = (N_CH == 4) ? 2 : 1;
-  localparam INDEX_BITS = (N_CH == 4) ? 12 : 13;
+  localparam ADDR_BITS = (N_CH == 4) ? 11 : 12;
+  // queue words per channel, sized in the specification (Layer alignment, Holding the last cell)
+  localparam WORDS = 10;
+  localparam HOLD_AT = 2 * WORDS - 1;
+  localparam PTR_BITS = 4;
+  localparam ENTRY_W = 59;
+  localparam HALF_W = 30;
 
-  wire [CHAN_BITS-1:0]       channel = cell_tag[CHAN_BITS-1:0];
-  wire                       tag_in_range = (N_CH == 4) ? 1'b1 : ~cell_tag[1];
-  wire                       accepted = cell_valid & tag_in_range & ~srst_dp;
-  wire [N_CH-1:0]            hits;
-  wire [INDEX_BITS*N_CH-1:0] counts;
-  wire [28*N_CH-1:0]         even_cells;
+  wire [CHAN_BITS-1:0] channel = cell_tag[CHAN_BITS-1:0];
+  wire                 tag_in_range = (N_CH == 4) ? 1'b1 : ~cell_tag[1];
+  wire                 accepted = cell_valid & tag_in_range & ~srst_dp;
+  wire [27:0]          cell_data = {cell_q, cell_i};
 
-  reg  [27:0]                stage_cell;
-  reg  [CHAN_BITS-1:0]       stage_channel;
-  reg                        stage_odd;
-  reg                        even_load;
+  wire [N_CH-1:0]           eligible;
+  wire [ENTRY_W*N_CH-1:0]   heads;
+  wire [ADDR_BITS*N_CH-1:0] addresses;
+  wire [ADDR_BITS*N_CH-1:0] granted_words;
+  reg  [N_CH-1:0]           grant;
+  wire [N_CH-1:0]           pairs;
+  reg  [HALF_W+1:0]         queue_data;
 
-  // cell index and even half of each channel's word
+  // Each channel pairs its cells into words and queues them. A block's last word waits in the
+  // queue until the control releases it, while the aligner and the datapath go on, so that a
+  // block that completes early stops no other channel. The aligner holds a channel's cells
+  // only when its cells in flight and in the queue come near the queue's size.
   genvar c;
   generate
     for (c = 0; c < N_CH; c = c + 1) begin : g_chan
       localparam [CHAN_BITS-1:0] ID = c;
 
-      wire                  count_clk;
-      wire                  even_clk;
-      reg  [INDEX_BITS-1:0] count;
-      reg  [27:0]           even_cell;
+      wire hit = accepted & (channel == ID);
+      wire take = take_valid & (take_tag[CHAN_BITS-1:0] == ID) & ~srst_dp;
 
-      assign hits[c] = accepted & (channel == ID);
+      reg  odd;
+      reg  hold;
+      wire is_odd = odd & ~cell_ti_first;
 
-      kh_clkgate u_count_gate (
-        .clk     (clk),
-        .enable  (hits[c]),
-        .scan_en (scan_en),
-        .gclk    (count_clk)
+      // word queue
+      reg  [PTR_BITS-1:0] write_pointer;
+      reg  [PTR_BITS-1:0] read_pointer;
+      reg  [PTR_BITS:0]   count;
+      wire                full = (count == WORDS[PTR_BITS:0]);
+      wire                empty = (count == {(PTR_BITS+1){1'b0}});
+      wire                formed = hit & (is_odd | cell_ti_last);
+      wire                pop = grant[c];
+      wire                push = formed & ~full & ~(pop & empty);
+      wire [HALF_W-1:0]   even_queued;
+      wire [HALF_W:0]     odd_queued;
+
+      // An even cell goes into the even half of the word at the write pointer as it arrives, and
+      // the word is pushed with its odd half. A lone last cell writes both halves, and its odd
+      // half is marked unpaired. Each half is written from queue_data in the next cycle.
+      kh_latch_ram #(
+        .WORDS     (WORDS),
+        .WIDTH     (HALF_W),
+        .ADDR_BITS (PTR_BITS)
+      ) u_even (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .write_enable (hit & ~is_odd),
+        .write_addr   (write_pointer),
+        .write_data   (queue_data[HALF_W-1:0]),
+        .read_addr    (read_pointer),
+        .read_data    (even_queued)
       );
 
-      always @(posedge count_clk or negedge rst_n) begin
-        if (!rst_n)
-          count <= {INDEX_BITS{1'b0}};
-        else
-          count <= (cell_ti_first ? {INDEX_BITS{1'b0}} : count) + 1'b1;
-      end
-
-      kh_clkgate u_even_gate (
-        .clk     (clk),
-        .enable  (even_load & (stage_channel == ID)),
-        .scan_en (scan_en),
-        .gclk    (even_clk)
+      kh_latch_ram #(
+        .WORDS     (WORDS),
+        .WIDTH     (HALF_W + 1),
+        .ADDR_BITS (PTR_BITS)
+      ) u_odd (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .scan_en      (scan_en),
+        .write_enable (push),
+        .write_addr   (write_pointer),
+        .write_data   ({queue_data[31:30], queue_data[28:0]}),
+        .read_addr    (read_pointer),
+        .read_data    (odd_queued)
       );
 
-      always @(posedge even_clk)
-        even_cell <= stage_cell;
+      wire [PTR_BITS-1:0] write_pointer_next = (write_pointer == WORDS[PTR_BITS-1:0] - 1'b1) ? {PTR_BITS{1'b0}} : write_pointer + 1'b1;
+      wire [PTR_BITS-1:0] read_pointer_next = (read_pointer == WORDS[PTR_BITS-1:0] - 1'b1) ? {PTR_BITS{1'b0}} : read_pointer + 1'b1;
+      // A word passes straight to the banks when the queue is empty, with the even half from the
+      // queue unless the word is a lone last cell.
+      wire [HALF_W:0]     cell_in = {is_odd, cell_ti_last, cell_frame_first, cell_data};
+      wire [HALF_W:0]     odd_half = empty ? cell_in : odd_queued;
+      wire [HALF_W-1:0]   even_half = (empty & ~is_odd) ? {cell_ti_first, cell_frame_first, cell_data} : even_queued;
+      wire [ENTRY_W-1:0]  head = {odd_half[29], even_half[29], odd_half[28] | even_half[28],
+                                  odd_half[27:0] & {28{odd_half[30]}}, even_half[27:0]};
+      wire                head_last = head[58];
+      wire                head_first = head[57];
 
-      // cells of the channel between the aligner's output register and the writer
-      wire      take = take_valid & (take_tag[CHAN_BITS-1:0] == ID) & ~srst_dp;
-      reg [3:0] flight;
+      // cells of the channel between the aligner and the banks
+      reg  [3:0] flight;
+      wire [3:0] flight_next = flight + {3'd0, take} - {3'd0, hit};
+      wire [PTR_BITS:0] count_next = count + {{PTR_BITS{1'b0}}, push} - {{PTR_BITS{1'b0}}, pop & ~empty};
+      wire       odd_next = hit ? ~is_odd & ~cell_ti_last : odd;
+      wire [6:0] load_next = {3'd0, flight_next} + {{(5-PTR_BITS){1'b0}}, count_next, 1'b0} + {6'd0, odd_next};
+
+      // word address and half, counted as the words leave
+      reg [ADDR_BITS-1:0] word;
+      reg                 gap;
+      wire                address_clk;
+
+      assign addresses[ADDR_BITS*c +: ADDR_BITS] = head_first ? {ADDR_BITS{1'b0}} : word;
+
+      kh_clkgate u_address_gate (
+        .clk     (clk),
+        .enable  (pop),
+        .scan_en (scan_en),
+        .gclk    (address_clk)
+      );
+
+      always @(posedge address_clk)
+        word <= addresses[ADDR_BITS*c +: ADDR_BITS] + 1'b1;
 
       always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+          odd <= 1'b0;
+          write_pointer <= {PTR_BITS{1'b0}};
+          read_pointer <= {PTR_BITS{1'b0}};
+          count <= {(PTR_BITS+1){1'b0}};
           flight <= 4'd0;
-        else if (srst_dp)
+          gap <= 1'b0;
+          hold <= 1'b0;
+        end else if (srst_dp) begin
+          odd <= 1'b0;
+          write_pointer <= {PTR_BITS{1'b0}};
+          read_pointer <= {PTR_BITS{1'b0}};
+          count <= {(PTR_BITS+1){1'b0}};
           flight <= 4'd0;
-        else
-          flight <= flight + {3'd0, take} - {3'd0, hits[c]};
+          gap <= 1'b0;
+          hold <= 1'b0;
+        end else begin
+          odd <= odd_next;
+          if (push)
+            write_pointer <= write_pointer_next;
+          if (pop & ~empty)
+            read_pointer <= read_pointer_next;
+          count <= count_next;
+          flight <= flight_next;
+          gap <= pop & head_last;
+          hold <= (load_next >= HOLD_AT[6:0]);
+        end
       end
 
-      assign drained[c] = (flight == 4'd0) & ~take;
-      assign counts[INDEX_BITS*c +: INDEX_BITS] = count;
-      assign even_cells[28*c +: 28] = even_cell;
+      // The word after a block's last word waits one cycle, since the previous block's last read
+      // may be launched from that half in the cycle after the release.
+      assign eligible[c] = (~empty | formed) & ~gap & (~head_last | release_last[c]) & ~srst_dp;
+      assign heads[ENTRY_W*c +: ENTRY_W] = head & {ENTRY_W{grant[c]}};
+      assign pairs[c] = hit & is_odd;
+      assign granted_words[ADDR_BITS*c +: ADDR_BITS] = addresses[ADDR_BITS*c +: ADDR_BITS] & {ADDR_BITS{grant[c]}};
+      assign drained[c] = empty & (flight == 4'd0) & ~take;
+      assign ti_hold[c] = hold;
+
+      // the aligner's hold keeps every cell out of a full queue
+      always @(posedge clk) begin
+        if (rst_n)
+          assert (!(hit && full));
+      end
     end
   endgenerate
 
-  wire [INDEX_BITS-1:0] index = cell_ti_first ? {INDEX_BITS{1'b0}} : counts[INDEX_BITS*channel +: INDEX_BITS];
-  wire                  half = write_half[channel];
-  wire [2:0]            bank;
+  // and-or selections over one-hot grants and hits
+  reg [ENTRY_W-1:0]   out_entry;
+  reg [ADDR_BITS-1:0] out_word;
+  integer             m;
 
-  generate
-    if (N_CH == 4) begin : g_bank4
-      assign bank = {half, cell_tag};
-    end else begin : g_bank2
-      assign bank = {half, cell_tag[0], index[12]};
+  always @* begin
+    out_entry = {ENTRY_W{1'b0}};
+    out_word = {ADDR_BITS{1'b0}};
+    for (m = 0; m < N_CH; m = m + 1) begin
+      out_entry = out_entry | heads[ENTRY_W*m +: ENTRY_W];
+      out_word = out_word | granted_words[ADDR_BITS*m +: ADDR_BITS];
     end
-  endgenerate
+  end
 
-  // cell, word address and bank
-  wire stage_clk;
+  // the cell that a channel writes into its queue, held for the write in the next cycle; one
+  // cell is accepted in a cycle
+  wire queue_clk;
 
-  kh_clkgate u_stage_gate (
+  kh_clkgate u_queue_gate (
     .clk     (clk),
     .enable  (accepted),
     .scan_en (scan_en),
-    .gclk    (stage_clk)
+    .gclk    (queue_clk)
   );
 
-  always @(posedge stage_clk) begin
-    stage_cell <= {cell_q, cell_i};
-    stage_channel <= channel;
-    stage_odd <= index[0];
-    write_bank <= bank;
-    write_addr <= index[11:1];
-  end
+  always @(posedge queue_clk)
+    queue_data <= {|pairs, cell_ti_last, cell_ti_first, cell_frame_first, cell_data};
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write <= 1'b0;
-      even_load <= 1'b0;
-      write_half <= {N_CH{1'b0}};
-      block_done <= {N_CH{1'b0}};
-    end else begin
-      write <= accepted & (index[0] | cell_ti_last);
-      even_load <= accepted & ~index[0];
-      write_half <= (srst_dp ? {N_CH{1'b0}} : write_half ^ (hits & {N_CH{cell_ti_last}})) & ~resync;
-      block_done <= hits & {N_CH{cell_ti_last}};
+  // round-robin choice of the channel whose word goes to the banks
+  reg  [CHAN_BITS-1:0] turn;
+  reg  [CHAN_BITS-1:0] chosen;
+  integer              k;
+  integer              n;
+
+  always @* begin
+    grant = {N_CH{1'b0}};
+    chosen = {CHAN_BITS{1'b0}};
+    for (k = N_CH - 1; k >= 0; k = k - 1) begin
+      n = (k + {{(32-CHAN_BITS){1'b0}}, turn}) % N_CH;
+      if (eligible[n]) begin
+        grant = {N_CH{1'b0}};
+        grant[n] = 1'b1;
+        chosen = n[CHAN_BITS-1:0];
+      end
     end
   end
 
-  // whole word, held on the banks' data pins
-  wire data_clk;
+  wire                 out_half = write_half[chosen];
+  wire                 granted = |grant;
+  wire [2:0]           bank;
+
+  generate
+    if (N_CH == 4) begin : g_bank4
+      assign bank = {out_half, chosen};
+    end else begin : g_bank2
+      assign bank = {out_half, chosen, out_word[11]};
+    end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= {CHAN_BITS{1'b0}};
+      write <= 1'b0;
+      write_half <= {N_CH{1'b0}};
+      block_done <= {N_CH{1'b0}};
+      put <= {N_CH{1'b0}};
+    end else begin
+      if (granted)
+        turn <= chosen + 1'b1;
+      write <= granted;
+      write_half <= (srst_dp ? {N_CH{1'b0}} : write_half ^ (grant & {N_CH{out_entry[58]}})) & ~resync;
+      block_done <= grant & {N_CH{out_entry[58]}};
+      put <= grant;
+    end
+  end
+
+  // address and flags with the write strobe, and the word a cycle later, when the bank's
+  // address and strobe registers load
+  wire        choice_clk;
+  wire        data_clk;
+  reg  [55:0] word_data;
+
+  kh_clkgate u_choice_gate (
+    .clk     (clk),
+    .enable  (granted),
+    .scan_en (scan_en),
+    .gclk    (choice_clk)
+  );
+
+  always @(posedge choice_clk) begin
+    write_bank <= bank;
+    write_addr <= out_word[10:0];
+    word_data <= out_entry[55:0];
+    put_first <= out_entry[57];
+    put_frame <= out_entry[56];
+  end
 
   kh_clkgate u_data_gate (
     .clk     (clk),
@@ -148,11 +299,7 @@ module kh_ti_write #(
     .gclk    (data_clk)
   );
 
-  always @(posedge data_clk) begin
-    if (stage_odd)
-      write_data <= {4'b0000, stage_cell, 4'b0000, even_cells[28*stage_channel +: 28]};
-    else
-      write_data <= {36'd0, stage_cell};
-  end
+  always @(posedge data_clk)
+    write_data <= {4'b0000, word_data[55:28], 4'b0000, word_data[27:0]};
 
 endmodule

@@ -139,6 +139,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) join scan chain segments of different clock trees, so that shift holds at every crossing between them"
 
+# interleaver write queues
+[[allow]]
+what = "latch"
+names = ["u_core.u_interleaver.u_ti_write.g_chan*.u_even.g_word*.row*", "u_core.u_interleaver.u_ti_write.g_chan*.u_odd.g_word*.row*"]
+reason = "each channel's write queue is a latch array (kh_latch_ram), rows of sg13g2_dlhrq_1 behind their own clock gates, written from a register in the cycle after the request"
+
 # The kit's extra DRC rules run single-threaded on the flat chip; on the first routed chip one of
 # their decks took 1.9 hours and another had not ended after 2. A release of over 10,000 cells
 # leaves them out, and so does this run; the main rules, density and the pad rules all run.
