@@ -237,7 +237,7 @@ the same bound. The first pass of a search pops at most 363 cells alone and each
 under 400 core cycles each at 0.95 cells per cycle. Each offset tried adds the wait for the next
 FEC-block start of the waiting layer and, after a wrong lock, the time to its first alignment error.
 The words that the hunt leaves in the FIFOs drain only as fast as the input falls short of one cell
-per core cycle, and the holds at the ends of TI blocks (below) add to them.
+per core cycle.
 
 The aligner leaves reset in hunt. A channel starts on any FEC-block start, since the chip cannot
 see where the encoder's TI blocks begin. The streams carry no block number, so a loss of whole FEC
@@ -263,14 +263,31 @@ disabled or not yet started channel are popped and discarded. A channel that is 
 block is discarded by an alignment error or either soft reset, starts again on its next FEC-block
 start.
 
-*Holding the last cell*. The aligner pops the pair that carries the last cell of a TI block only when
-the channel's control (``kh_ti_ctrl``) allows it. The control allows it when the previous block's
-last read will have been launched by the time the last word is written. This keeps the first output
-cell of the new block within the frame-boundary latency below. While the pair waits, both FIFOs
-fill, and every channel waits with it. A block that completes after the previous read-out has ended
-leaves its channel's slots idle until it completes, and the read-out cannot make up those slots. At
-one cell per core cycle the FIFOs drain only as fast as the input falls short of that rate, so with
-a channel order other than strict round-robin the waits add up and the FIFOs overflow.
+*Holding the last cell*. A block that completes before the previous block of its channel has been read must
+wait, and it waits after the datapath, so that the aligner and the other channels go on. The
+interleaver's writer pairs each channel's cells into words and passes them to the banks through a
+queue of 10 words per channel, or straight on when the queue is empty. A round-robin arbiter passes
+one word per cycle, twice the rate at which a channel at full input forms words, so a queue that has
+waited empties again. A block's last word waits at the head of its queue until the previous block's
+last read is launched in that cycle or the next (``kh_ti_ctrl``), and the channel's later words wait
+behind it. This keeps the first output cell of the new block within the frame-boundary latency
+below. The queue is a latch array behind a wrapper (``kh_latch_ram``), written from a register in
+the cycle after the request.
+
+A channel's load is its cells between the aligner's output register and the banks, a queued word
+counting two cells. The aligner holds the channel's pairs when the load reaches 19, which keeps
+every cell out of a full queue. A block whose read does not follow on from the previous one takes
+its first read step at most 2 N_CH + 5 cycles after its last cell leaves the aligner (6 cycles in
+the datapath, N_CH - 1 in the arbiter and N_CH for the slot). A later block's last word may be
+written from the cycle before the previous block's last step, and its read still follows on if the
+word is written within N_CH - 1 cycles after that step. With each layer at most T + B_L cells and
+each channel at most T/N_CH + B cells in any T core cycles at the pins, the crossing spreads a
+cell's delay by up to 2 core cycles and the aligner by B_L, and the load stays at or below
+2 + B + floor((2 N_CH + 5 + B_L) / N_CH). With B_L = 2 the aligner never holds for B up to 13
+with N_CH = 4 and up to 11 with N_CH = 2 (Kholm-TI interface, section Input bus). Words that a hunt
+leaves in the FIFOs widen the spread by their number, and the aligner may then hold. At a load of
+19 the hold acts one cycle late and a lone last cell adds one, so the load peaks at 21, and a word
+would be lost only at 22.
 
 Mappers
 ~~~~~~~
@@ -472,8 +489,8 @@ The read of a cell takes four clock edges:
 
 The first read of a block loads the bank's address registers (edge L) at E0 + w at the earliest,
 where w (0 to N_CH - 1) is the wait for the channel's slot, so the first cell reaches the output
-register at E0 + 3 + w. The aligner's hold (section Layer alignment, Holding the last cell) lets
-the previous block's last read load its address registers at E0 at the latest. When that read takes
+register at E0 + 3 + w. The write queue (section Layer alignment, Holding the last cell) lets the previous
+block's last read load its address registers at E0 at the latest. When that read takes
 the channel's slot at E0, the first read takes the next one, at E0 + N_CH. This
 gives the worst case of 7 cycles with N_CH = 4 and 5 with N_CH = 2. The first read reaches the SRAM
 at E0 + 1 at the earliest, after the write has completed.
@@ -633,7 +650,9 @@ Test
 ----
 
 Every register of the design except the SRAMs is on a scan chain. The spare flops, which hold no
-function until a later change in metal uses them, are on none. The eight chains are balanced and
+function until a later change in metal uses them, are on none, and neither are the latches of the
+write queues. Their clock gates open in shift, so each row then takes the queue's data register,
+a scan flop, and in capture they are read like any other logic. The eight chains are balanced and
 stitched by placement. A lockup latch joins a chain where it crosses between clock trees, and no chain ends on
 the first stage of a synchronizer. Every register bank with an enable is clock-gated through
 ``kh_clkgate`` (``sg13g2_slgcp_1``, test enable ``scan_en``).

@@ -33,7 +33,9 @@ module kh_ti_write #(
   localparam ADDR_BITS = (N_CH == 4) ? 11 : 12;
   // queue words per channel, sized in the specification (Layer alignment, Holding the last cell)
   localparam WORDS = 10;
-  localparam HOLD_AT = 2 * WORDS - 1;
+  // The aligner's hold lets one more cell in, and a lone last cell grows the load by one as it is
+  // queued, so holding at 18 keeps an even cell out of a full queue, where it would overwrite the head.
+  localparam HOLD_AT = 2 * WORDS - 2;
   localparam PTR_BITS = 4;
   localparam ENTRY_W = 59;
   localparam HALF_W = 30;
