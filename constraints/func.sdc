@@ -101,7 +101,21 @@ set_false_path -hold -from $read_snapshot -to [get_clocks clk_spi]
 # data only in the shift mode, where every register runs on core_clk and shift.sdc times it.
 # Here scan_en is 0, so the register takes its D input; each link is bounded as a crossing, to
 # the shorter period of its two clocks.
-set lockup_links [get_pins -of_objects [get_nets -of_objects [get_pins scan_lockup_*/Q]] -filter "direction == input"]
+# A link that placement buffered is followed through its buffers to the register.
+set lockup_links {}
+set link_nets [get_nets -quiet -of_objects [get_pins -quiet scan_lockup_*/Q]]
+while { [llength $link_nets] > 0 } {
+  set buffered {}
+  foreach pin [get_pins -quiet -of_objects $link_nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if { [string match sg13g2_buf_* [get_property $cell ref_name]] } {
+      lappend buffered [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } else {
+      lappend lockup_links $pin
+    }
+  }
+  set link_nets $buffered
+}
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rx] -to $lockup_links
 # no hold check on a link that carries no data in this mode
 set_false_path -hold -from [get_clocks clk_rx] -to $lockup_links

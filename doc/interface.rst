@@ -122,10 +122,12 @@ unless a shift of one layer by 1 to 240 cells moves every channel's cells by who
 keeps the tags in place. Such a shift exists when the channels are sent in a fixed order with equal
 ``NR`` and N_CH x NR is 240 or less, and the layers may then be paired whole FEC blocks apart, with no
 alignment error (Kholm-TI specification, section Layer alignment). Each layer
-carries one cell per core cycle on average at most, and each channel 1/N_CH of that at most. At one
-cell per core cycle the channels must come in strict round-robin order: with any other order the
-aligner's waits at the ends of TI blocks add up in the FIFOs, which then overflow (Kholm-TI
-specification, section Layer alignment).
+on its own carries at most one cell per core cycle on average, and at most T + 2 cells in any T core
+cycles at the pins. The channels may come in any order, and one channel carries at most
+T/N_CH + B cells in any T core cycles, with B = 12 for N_CH = 4 and B = 10 for N_CH = 2. Within these
+bounds the chip takes one cell per core cycle on each layer for as long as it comes, and the FIFOs
+hold only the input's jitter (Kholm-TI specification, section Layer alignment, Holding the last
+cell).
 
 Output bus
 ----------
@@ -248,7 +250,7 @@ N_CH = 2 the registers of channels 2 and 3 do not exist. All registers reset to 
    * - 0x04
      - ``STATUS``
      - R
-     - N_CH-1:0 ``BUSY`` (a finished block of the channel is being read), 8 ``LOCKED`` (aligner locked)
+     - N_CH-1:0 ``BUSY`` (a finished block of the channel is being read or waits to be written, or a cell of the channel is on its way from the aligner to the banks), 8 ``LOCKED`` (aligner locked)
    * - 0x05
      - ``IRQ_STATUS``
      - R, write 1 to clear
@@ -393,8 +395,9 @@ request meets a reset.
      - dropped, with no status bit
    * - overflow whose handshake has not reached the core when the input-path reset starts
      - lost with the cells, with no status bit
-   * - both FIFOs hold cells and the head pair carries a TI block's last cell whose write must wait
-     - the pair waits in the FIFOs, and every channel waits with it
+   * - a channel holds 18 cells between the aligner and the banks, which an input within the bounds
+       of section Input bus never brings
+     - the aligner holds the channel's pair at the FIFO heads, and every channel waits with it
    * - channel disabled in mid-block
      - the partly written block is discarded, and a block whose last cell has left the aligner is
        finished and read out
@@ -402,8 +405,8 @@ request meets a reset.
      - accepted, and the channel starts on its next FEC-block start. The new block waits for the
        read-out as above
    * - a block completes while the previous block of the channel is still being read
-     - cannot happen, because the aligner holds the block's last cell until the previous read-out
-       is about to end
+     - its last word waits in the channel's write queue until the previous read-out is about to
+       end, and the channel's later cells wait behind it while the other channels go on
    * - datapath reset during read-out
      - read-out ends at once, ``BUSY`` falls, ``txd_valid`` is low until a new block is read
    * - input-path reset in mid-block

@@ -275,7 +275,7 @@ below. The queue is a latch array behind a wrapper (``kh_latch_ram``), written f
 the cycle after the request.
 
 A channel's load is its cells between the aligner's output register and the banks, a queued word
-counting two cells. The aligner holds the channel's pairs when the load reaches 19, which keeps
+counting two cells. The aligner holds the channel's pairs when the load reaches 18, which keeps
 every cell out of a full queue. A block whose read does not follow on from the previous one takes
 its first read step at most 2 N_CH + 5 cycles after its last cell leaves the aligner (6 cycles in
 the datapath, N_CH - 1 in the arbiter and N_CH for the slot). A later block's last word may be
@@ -283,11 +283,12 @@ written from the cycle before the previous block's last step, and its read still
 word is written within N_CH - 1 cycles after that step. With each layer at most T + B_L cells and
 each channel at most T/N_CH + B cells in any T core cycles at the pins, the crossing spreads a
 cell's delay by up to 2 core cycles and the aligner by B_L, and the load stays at or below
-2 + B + floor((2 N_CH + 5 + B_L) / N_CH). With B_L = 2 the aligner never holds for B up to 13
-with N_CH = 4 and up to 11 with N_CH = 2 (Kholm-TI interface, section Input bus). Words that a hunt
-leaves in the FIFOs widen the spread by their number, and the aligner may then hold. At a load of
-19 the hold acts one cycle late and a lone last cell adds one, so the load peaks at 21, and a word
-would be lost only at 22.
+2 + B + floor((2 N_CH + 5 + B_L) / N_CH). With B_L = 2 the aligner never holds for B up to 12
+with N_CH = 4 and up to 10 with N_CH = 2 (Kholm-TI interface, section Input bus). Words that a hunt
+leaves in the FIFOs widen the spread by their number, and the aligner may then hold. Once the
+load reaches 18, one more cell can leave the aligner and a lone last cell adds one as it is queued,
+so the load peaks at 20. An even cell, which is written into the word at the write pointer as it
+arrives, therefore never meets a full queue.
 
 Mappers
 ~~~~~~~
@@ -447,9 +448,9 @@ channel's slots, one cell per slot, in the order above. The other half then take
 A block is finished once its last cell has left the aligner. A finished block is always read out
 whole, also after its channel is disabled, an alignment error or an input-path reset.
 ``STATUS.BUSY`` is
-high for a channel while a finished block of it is still being read. While a channel is disabled,
-not busy and has no cell between the aligner and the banks, both its halves return to their state
-after reset, so that a channel recovers from any setting once it is set within range and enabled
+high for a channel while a finished block of it is still being read or waits to be written, and while
+a cell of it is on its way from the aligner to the banks. While a channel is disabled and not busy,
+both its halves return to their state after reset, so that a channel recovers from any setting once it is set within range and enabled
 again.
 
 Slot schedule and output
