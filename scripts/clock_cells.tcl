@@ -1,6 +1,6 @@
 # openroad -exit scripts/clock_cells.tcl: the cells of each clock's tree by kind and the levels
-# from its pad to the registers, from CLOCK_ODB; fails where a register or SRAM clock pin is
-# reached from no clock pad
+# from its pad to the registers and latches, from CLOCK_ODB; fails where a register, latch or
+# SRAM clock pin is reached from no clock pad
 set odb_file [expr { [info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "build/kholm_ti/final.odb" }]
 read_db $odb_file
 set block [ord::get_db_block]
@@ -13,6 +13,7 @@ proc kind { master } {
     sg13g2_mux2* { return "test clock mux" }
     sg13g2_inv_* { return "inverter" }
     sg13g2_dllrq* { return "lockup latch" }
+    sg13g2_dlh* { return "latch" }
     default { return "" }
   }
 }
@@ -46,6 +47,7 @@ foreach port { core_clk rx_clk spi_sclk } {
         set pin [[$iterm getMTerm] getName]
         set kind [kind [[$inst getMaster] getName]]
         if { $pin in { CLK A_CLK B_CLK } || ($kind eq "lockup latch" && $pin eq "GATE_N") ||
+             ($kind eq "latch" && $pin eq "GATE") ||
              ($port eq "core_clk" && $kind eq "test clock mux" && $pin eq "A1") ||
              [[$inst getMaster] getType] eq "PAD_OUTPUT" || [string match PAD* [[$inst getMaster] getType]] } {
           if { $kind ne "clock gate" } {
@@ -55,7 +57,7 @@ foreach port { core_clk rx_clk spi_sclk } {
             continue
           }
         }
-        if { $kind eq "" || $kind eq "lockup latch" } {
+        if { $kind in { "" "lockup latch" latch } } {
           continue
         }
         dict incr cells $kind
@@ -78,7 +80,7 @@ foreach port { core_clk rx_clk spi_sclk } {
 # every register and SRAM clock pin on a tree
 set missing {}
 foreach inst [$block getInsts] {
-  foreach pin { CLK A_CLK B_CLK } {
+  foreach pin { CLK A_CLK B_CLK GATE } {
     set iterm [$inst findITerm $pin]
     if { $iterm eq "NULL" || [kind [[$inst getMaster] getName]] eq "clock gate" } {
       continue
