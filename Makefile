@@ -37,15 +37,15 @@ INPUTS_floorplan = $(FLOW_COMMON) $(BUILD_DIR)/1_synth.odb flow/floorplan.tcl fl
 	flow/pdn_pads.tcl flow/supplies.tcl
 INPUTS_place     = $(FLOW_COMMON) $(BUILD_DIR)/2_floorplan.odb flow/pad_registers.tcl flow/combiner_region.tcl \
 	flow/place_regions.tcl flow/global_place_post.tcl flow/channel_buffers.tcl flow/scan_stitch.tcl \
-	flow/place_repair.tcl flow/spare_cells.tcl
+	flow/place_repair.tcl flow/spare_cells.tcl flow/setup_margin.tcl
 INPUTS_cts       = $(FLOW_COMMON) $(BUILD_DIR)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl \
-	flow/clock_procs.tcl flow/clock_core_tree.tcl flow/tx_balance.tcl
+	flow/clock_procs.tcl flow/clock_core_tree.tcl flow/tx_balance.tcl flow/setup_margin.tcl
 INPUTS_route     = $(FLOW_COMMON) $(BUILD_DIR)/4_cts.odb flow/route_pre.tcl flow/fastroute.tcl \
 	flow/route_post.tcl flow/fill_pre.tcl
 INPUTS_eco       = $(FLOW_COMMON) $(BUILD_DIR)/5_3_fillcell.odb $(BUILD_DIR)/reports/5_route_drc.rpt \
 	flow/eco.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_tx.tcl flow/port_pins.tcl \
 	flow/supplies.tcl flow/route_pre.tcl flow/fastroute.tcl flow/channel_buffers.tcl flow/route_post.tcl \
-	flow/clock_procs.tcl flow/flow_test.sdc
+	flow/clock_procs.tcl flow/flow_test.sdc flow/setup_margin.tcl
 INPUTS_limits    = $(FLOW_COMMON) $(STAMP_DIR)/eco flow/eco_limits.tcl flow/eco_extract.tcl flow/port_pins.tcl \
 	flow/supplies.tcl flow/scan.tcl flow/route_pre.tcl flow/fastroute.tcl flow/channel_buffers.tcl flow/route_post.tcl
 INPUTS_gds       = $(FLOW_COMMON) $(BUILD_DIR)/5_route.odb flow/keepout_fill.tcl flow/keepout_box.tcl \

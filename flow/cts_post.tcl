@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] clock_procs.tcl]
+source [file join [file dirname [info script]] setup_margin.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -386,15 +387,21 @@ foreach item $hung {
 # one corner at a time, and sign-off times it.
 set_false_path -to [get_ports txd_*]
 
-# repair with the tree in place, then legalise
-repair_timing_helper
+# repair with the tree in place, then legalise; the helper's setup margin goes into the clocks'
+# uncertainty (setup_margin.tcl), and its hold repair keeps that setup margin too
+::kh::with_setup_margin $::env(SETUP_SLACK_MARGIN) {
+  set ::kh::flow_setup_margin $::env(SETUP_SLACK_MARGIN)
+  set ::env(SETUP_SLACK_MARGIN) $::kh::latch_margin
+  repair_timing_helper
+  set ::env(SETUP_SLACK_MARGIN) $::kh::flow_setup_margin
+}
 detailed_placement
 estimate_parasitics -placement
 
 # Legalising the hold buffers moved cells up to 330 um and cost the reset fanout 0.27 ns, so
 # setup is repaired once more on the legal placement, with the margin that global routing
 # takes back.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+::kh::repair_setup $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 detailed_placement
 estimate_parasitics -placement
 

@@ -4,6 +4,7 @@ read_db $::env(ECO_IN)
 source [file join [file dirname [info script]] port_pins.tcl]
 source [file join [file dirname [info script]] supplies.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] setup_margin.tcl]
 set block [ord::get_db_block]
 
 # The functional pass repairs with the flow's constraints. The test pass repairs hold alone,
@@ -204,7 +205,7 @@ proc ::kh::eco_unchain { margin } {
   return [llength $names]
 }
 if { $::env(ECO_MODE) eq "func" } {
-  ::kh::eco_unchain $::env(ECO_SETUP_MARGIN)
+  ::kh::with_setup_margin $::env(ECO_SETUP_MARGIN) [list ::kh::eco_unchain $::kh::latch_margin]
 }
 
 # The routers take the SRAMs' routing views, as in the route stage: with their own views the
@@ -337,7 +338,7 @@ for { set pass 1 } { $pass <= $passes } { incr pass } {
   unset_case_analysis [get_ports test_mode]
   repair_design
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  ::kh::repair_setup $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   ::kh::eco_legalise $block
   set touched [::kh::eco_touched $block]
   ::kh::eco_parasitics [dict keys $touched]

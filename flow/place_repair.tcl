@@ -2,12 +2,13 @@
 # scan-link exceptions match only once the chains are stitched, and it sets the flow's
 # transition limit; the detailed placement step took the platform's wire model.
 source [file join [file dirname [info script]] wire_rc.tcl]
+source [file join [file dirname [info script]] setup_margin.tcl]
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 repair_design
 
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+::kh::repair_setup $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 
 detailed_placement
 optimize_mirroring
