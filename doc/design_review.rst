@@ -13,7 +13,10 @@ R34 come from a reading of release 1.1, which adds the FIFO fill marks as an ECO
 layout, and R35 and R36 from the sign-off and the closure of its ECO. R37 to R44 come from a reading
 of release 1.2's plan of the clk_core tree and the spare cells, made on the first clock-tree run of
 the new layout. R45 to R48 are failing cases at the pins of release 1.2's RTL, and R49 to R54 come from a
-reading of the mended hunt, the write queue of R46 and the frame-boundary paragraph.
+reading of the mended hunt, the write queue of R46 and the frame-boundary paragraph. R55 to R60 come from
+a reading of the write queue that mends R46, its latch array and its derivation, with its own
+simulations of the interleaver at the input bound (sweeps of channel order, geometry and burst
+phase outside the tree); R61 was found by reasoning on that derivation and has no failing run.
 
 .. list-table::
    :header-rows: 1
@@ -427,12 +430,14 @@ reading of the mended hunt, the write queue of R46 and the frame-boundary paragr
        leaves its channel's slots idle, so the holds add up in the FIFOs, which overflow at cycle
        75,730. With the review's 16-cell runs and NR 4050 they overflow at cycle 922,608.
      - high
-     - Open. The interface now says that a full-rate input must come in strict round-robin order.
-       A write queue per channel in the interleaver's writer, which lets a block that completes
-       early wait without stopping the aligner, passed the bench, but its 8 words a channel took the
-       placed utilization from 52.1% to 54.1%, over the outline's limit (run record *Write
-       queue*). A cheaper store is needed.
-     - ``make full-rate`` (outside CI, fails on this design)
+     - A block that completes early waits after the datapath, in a queue of 10 words per channel
+       in the interleaver's writer, and the aligner and the other channels go on. The queue is a
+       latch array (``kh_latch_ram``). The interface bounds the input at one cell per core cycle
+       in any channel order (section Input bus), and the specification derives the queue's load
+       against that bound (section Layer alignment, Holding the last cell). A first queue of flip-flops
+       took the placed utilization over the outline's limit (run record *Write queue*).
+     - bench run ``test=hold`` (a stream at one cell per core cycle in a random channel order) and
+       ``make full-rate`` (longer streams, with the 16-cell runs too)
    * - R47
      - One channel runs with NR 1, NC 1 (S = 1), then is disabled until ``BUSY`` falls, set within
        range and enabled again with no reset. A one-cell block read at once does not turn the read
@@ -500,6 +505,62 @@ reading of the mended hunt, the write queue of R46 and the frame-boundary paragr
      - The paragraph names edge L of the table: the first read's address registers load at E0 + w
        at the earliest, and the previous block's last read at E0 at the latest.
      - the RTL assertion of the 7-cycle bound on every block of every bench run
+   * - R55
+     - N_CH = 4, channels in random order with bursts that keep B = 8. The RTL takes the input,
+       but the specification still described the aligner's hold at the ends of TI blocks and the
+       interface still asked for strict round-robin order, so the input could not be judged
+       against any stated bound, and two meeting rows of the interface were false.
+     - medium
+     - The specification describes the queue and derives its load, and the interface states the
+       bound. The meeting rows of the held pair and of a block that completes early are rewritten.
+     - document change
+   * - R56
+     - N_CH = 4, channel 0 enabled (NR 32, NC 2), its first block being written at a quarter of
+       full rate. ``STATUS.BUSY[0]`` reads 1 whenever a cell of channel 0 is in the datapath or
+       the queue, where the interface said that it shows a finished block being read.
+     - low
+     - The register's text covers a block that waits to be written and a cell on its way from the
+       aligner to the banks, which the disable and the recovery of R47 wait for.
+     - document change
+   * - R57
+     - The twelve bench runs took 122 s in place of 25 s, because each of the queue's latches was a
+       kit cell in the RTL and every change of the queue's data register woke them all.
+     - medium
+     - The wrapper describes each row as one latch of the row's width, and synthesis maps it to
+       ``sg13g2_dlhrq_1``. The twelve runs take about the time they took before the queue.
+     - bench run time, reported by the sign-off's bench check
+   * - R58
+     - With the hold at a load of 19 the derivation gives B up to 13 with N_CH = 4 but only 11 with
+       N_CH = 2, one short of the 12 that the first draft of the interface gave for both.
+     - low
+     - The interface gives B for each N_CH, from the derivation with the hold at 18: 12 with
+       N_CH = 4 and 10 with N_CH = 2.
+     - document change
+   * - R59
+     - The own clock check counted no latch gate pin as a sink, so the 2,440 queue latches were in
+       no clock tree's count and a latch off every tree would have passed.
+     - low
+     - The check counts a latch's gate pin as a sink and fails a latch that no clock pad reaches.
+     - own clock cell check on the release database
+   * - R60
+     - The plan's Test section said that every register but the SRAMs is on a scan chain, and
+       gave no word on the queue latches, which are on none.
+     - low
+     - The section says that the latches are on no chain, open in shift and take the queue's data
+       register, a scan flop.
+     - document change
+   * - R61
+     - A channel whose input goes beyond the bound, so that the aligner holds it. With the hold at
+       a load of 19, one more cell leaves the aligner before the hold acts and a lone last cell adds
+       one as it is queued, so the load can reach 21 with 10 words queued, and the next even cell,
+       which is written into the word at the write pointer as it arrives, would overwrite the
+       queue's head.
+     - high
+     - The aligner holds the channel at a load of 18, so the load peaks at 20 and no cell meets a
+       full queue. An RTL assertion in ``kh_ti_write`` checks that no cell arrives at a full queue.
+     - the RTL assertion in every bench run, and the stream beyond the bound of bench run
+       ``test=hold``, which holds the aligner and fires the assertion on a copy of the RTL with the
+       hold at 20. The case found here, at a hold of 19, is not reached by that stream.
 
 The reading of release 1.1 also checked the following and found them to hold: the core-side fill
 never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not

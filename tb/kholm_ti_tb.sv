@@ -1640,24 +1640,40 @@ module kholm_ti_tb;
                  4096 * channels + 4000, cells_due);
   endtask
 
-  task automatic test_hold();
-    run_case("bursts", SOURCE_BURSTS, 1'b0, 0, 0);
-  endtask
-
-  // one cell per core cycle in a free channel order; a listed miss of this design, run by
-  // make full-rate outside the sign-off bench
-  task automatic test_full_rate();
-    sustained_stream("runs of 1 to 8 cells in random channel order", 68, 24000, 1, 8, 1'b1);
-    sustained_stream("runs of 16 cells in channel order", 68, 12000, 16, 16, 1'b0);
-  endtask
-
-  // Sustained input at exactly one cell per core cycle on each layer, in rounds of one run per channel. The FIFOs
-  // take the input's jitter only, so once the layers run their fill marks must stay low; a fill that grows round
-  // after round ends in an overflow.
   localparam int STREAM_FILL = 16;
 
+  // Runs of 48 cells of each channel in channel order, with S = 8, go far beyond the interface's bound
+  // (B = 36 against 12 with N_CH = 4): a channel's third block completes while its first is read, and
+  // the cells behind its last word fill the write queue until the aligner holds the channel. The FIFOs
+  // take the held cycles, which the fill marks show (BEYOND_FLOOR at least, so the hold did act). The
+  // stream, two rounds, is short enough that they do not overflow, and every cell must still come out
+  // right, with no assertion (a cell into a full queue is one).
+  localparam int BEYOND_CELLS = 2 * 4 * 48;
+  localparam int BEYOND_FLOOR = 20;
+  localparam int BEYOND_FILL = 240;
+
+  // the hold of a finished block, then a short stream at one cell per core cycle in a free channel
+  // order, in which blocks that complete early wait in the write queues
+  task automatic test_hold();
+    run_case("bursts", SOURCE_BURSTS, 1'b0, 0, 0);
+    sustained_stream("runs of 1 to 8 cells in random channel order", 68, 8000, 1, 8, 1'b1, 0, STREAM_FILL);
+    sustained_stream("runs of 48 cells in channel order, beyond the bound", 8, BEYOND_CELLS, 48, 48, 1'b0,
+                     BEYOND_FLOOR, BEYOND_FILL);
+  endtask
+
+  // one cell per core cycle in a free channel order, longer than in the run hold, with runs of 16
+  // cells in channel order too; run by make full-rate
+  task automatic test_full_rate();
+    sustained_stream("runs of 1 to 8 cells in random channel order", 68, 24000, 1, 8, 1'b1, 0, STREAM_FILL);
+    sustained_stream("runs of 16 cells in channel order", 68, 12000, 16, 16, 1'b0, 0, STREAM_FILL);
+  endtask
+
+  // Sustained input at exactly one cell per core cycle on each layer, in rounds of one run per channel. Within the
+  // interface's bound the FIFOs take the input's jitter only, so once the layers run their fill marks must stay
+  // at fill_limit or below; a fill that grows round after round ends in an overflow. The marks are cleared
+  // 2000 cycles in, when the layers run, unless the stream must reach fill_floor, which is judged from reset.
   task automatic sustained_stream(input string what, input int rows, input int cells, input int run_low,
-                                  input int run_high, input bit shuffle);
+                                  input int run_high, input bit shuffle, input int fill_floor, input int fill_limit);
     int          first [0:3];
     int          strides [0:3];
     int          rows_all [0:3];
@@ -1683,9 +1699,11 @@ module kholm_ti_tb;
     started = $realtime;
 
     // marks loaded once the layers run, then read as the stream goes on
-    wait_core_cycles(2000);
-    reg_write(FILL_MAX_CORE, 16'h0000);
-    reg_write(FILL_MAX_ENH, 16'h0000);
+    if (fill_floor == 0) begin
+      wait_core_cycles(2000);
+      reg_write(FILL_MAX_CORE, 16'h0000);
+      reg_write(FILL_MAX_ENH, 16'h0000);
+    end
     climbed = 1'b0;
     while (!source_done()) begin
       wait_core_cycles(4000);
@@ -1694,16 +1712,16 @@ module kholm_ti_tb;
         value = int'(data[8:0]);
         note($sformatf("%s: %s %0d at core cycle %0d of the stream", what, mark_name(layer), value,
                        int'(($realtime - started) / core_period_ns)));
-        if (value > STREAM_FILL && !climbed) begin
+        if (value > fill_limit && !climbed) begin
           error($sformatf("%s: %s %0d at core cycle %0d of a stream at one cell per core cycle, over %0d: the FIFO fill grows instead of staying at the input's jitter",
-                          what, mark_name(layer), value, int'(($realtime - started) / core_period_ns), STREAM_FILL));
+                          what, mark_name(layer), value, int'(($realtime - started) / core_period_ns), fill_limit));
           climbed = 1'b1;
         end
       end
     end
     wait_case_out(what);
     check_status_end(what, 0, 1'b1);
-    check_marks({what, " at the end"}, 0, STREAM_FILL, 0, STREAM_FILL);
+    check_marks({what, " at the end"}, fill_floor, fill_limit, fill_floor, fill_limit);
   endtask
 
   // synthetic cells for the overflow and reset runs
