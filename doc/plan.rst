@@ -271,8 +271,12 @@ one word per cycle, twice the rate at which a channel at full input forms words,
 waited empties again. A block's last word waits at the head of its queue until the previous block's
 last read is launched in that cycle or the next (``kh_ti_ctrl``), and the channel's later words wait
 behind it. This keeps the first output cell of the new block within the frame-boundary latency
-below. The queue is a latch array behind a wrapper (``kh_latch_ram``), written from a register in
-the cycle after the request.
+below. The queue is a latch array behind a wrapper (``kh_latch_ram``), written in the cycle after
+the request from a register that loads with each accepted cell. Each half of each channel's queue
+takes that register's value only in a cycle in which it is written, and zeros otherwise, so that its
+latches' inputs stay still while other halves are written. The channel's counts, pointers and
+flags, and the arbiter's registers, are clock-gated and change only with the channel's cells and
+words, grants and resets.
 
 A channel's load is its cells between the aligner's output register and the banks, a queued word
 counting two cells. The aligner holds the channel's pairs when the load reaches 18, which keeps

@@ -51,7 +51,11 @@ module kh_ti_write #(
   wire [ADDR_BITS*N_CH-1:0] granted_words;
   reg  [N_CH-1:0]           grant;
   wire [N_CH-1:0]           pairs;
+  wire [N_CH-1:0]           even_writes;
+  wire [N_CH-1:0]           pushes;
   reg  [HALF_W+1:0]         queue_data;
+  reg  [N_CH-1:0]           queue_even;
+  reg  [N_CH-1:0]           queue_odd;
 
   // Each channel pairs its cells into words and queues them. A block's last word waits in the
   // queue until the control releases it, while the aligner and the datapath go on, so that a
@@ -83,7 +87,12 @@ module kh_ti_write #(
 
       // An even cell goes into the even half of the word at the write pointer as it arrives, and
       // the word is pushed with its odd half. A lone last cell writes both halves, and its odd
-      // half is marked unpaired. Each half is written from queue_data in the next cycle.
+      // half is marked unpaired. Each half is written from queue_data in the next cycle, and takes
+      // zeros in the cycles in which it is not written, so that its latches' inputs stay still
+      // while other channels and halves are written.
+      assign even_writes[c] = hit & ~is_odd;
+      assign pushes[c] = push;
+
       kh_latch_ram #(
         .WORDS     (WORDS),
         .WIDTH     (HALF_W),
@@ -94,7 +103,7 @@ module kh_ti_write #(
         .scan_en      (scan_en),
         .write_enable (hit & ~is_odd),
         .write_addr   (write_pointer),
-        .write_data   (queue_data[HALF_W-1:0]),
+        .write_data   (queue_data[HALF_W-1:0] & {HALF_W{queue_even[c]}}),
         .read_addr    (read_pointer),
         .read_data    (even_queued)
       );
@@ -109,7 +118,7 @@ module kh_ti_write #(
         .scan_en      (scan_en),
         .write_enable (push),
         .write_addr   (write_pointer),
-        .write_data   ({queue_data[31:30], queue_data[28:0]}),
+        .write_data   ({queue_data[31:30], queue_data[28:0]} & {(HALF_W+1){queue_odd[c]}}),
         .read_addr    (read_pointer),
         .read_data    (odd_queued)
       );
@@ -150,7 +159,18 @@ module kh_ti_write #(
       always @(posedge address_clk)
         word <= addresses[ADDR_BITS*c +: ADDR_BITS] + 1'b1;
 
-      always @(posedge clk or negedge rst_n) begin
+      // The channel's state changes only with its own cells, words and resets, and the gap flag
+      // clears in the cycle after it is set; the hold flag follows the load, which only these change.
+      wire state_clk;
+
+      kh_clkgate u_state_gate (
+        .clk     (clk),
+        .enable  (hit | take | pop | gap | srst_dp),
+        .scan_en (scan_en),
+        .gclk    (state_clk)
+      );
+
+      always @(posedge state_clk or negedge rst_n) begin
         if (!rst_n) begin
           odd <= 1'b0;
           write_pointer <= {PTR_BITS{1'b0}};
@@ -222,8 +242,11 @@ module kh_ti_write #(
     .gclk    (queue_clk)
   );
 
-  always @(posedge queue_clk)
+  always @(posedge queue_clk) begin
     queue_data <= {|pairs, cell_ti_last, cell_ti_first, cell_frame_first, cell_data};
+    queue_even <= even_writes;
+    queue_odd <= pushes;
+  end
 
   // round-robin choice of the channel whose word goes to the banks
   reg  [CHAN_BITS-1:0] turn;
@@ -256,7 +279,18 @@ module kh_ti_write #(
     end
   endgenerate
 
-  always @(posedge clk or negedge rst_n) begin
+  // The choice registers change only with a grant, in the cycle after one, and with the resets
+  // of the halves.
+  wire choice_state_clk;
+
+  kh_clkgate u_choice_state_gate (
+    .clk     (clk),
+    .enable  (granted | write | srst_dp | (|resync)),
+    .scan_en (scan_en),
+    .gclk    (choice_state_clk)
+  );
+
+  always @(posedge choice_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= {CHAN_BITS{1'b0}};
       write <= 1'b0;
