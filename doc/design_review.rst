@@ -16,7 +16,9 @@ the new layout. R45 to R48 are failing cases at the pins of release 1.2's RTL, a
 reading of the mended hunt, the write queue of R46 and the frame-boundary paragraph. R55 to R60 come from
 a reading of the write queue that mends R46, its latch array and its derivation, with its own
 simulations of the interleaver at the input bound (sweeps of channel order, geometry and burst
-phase outside the tree); R61 was found by reasoning on that derivation and has no failing run.
+phase outside the tree); R61 was found by reasoning on that derivation, and the bench run that
+shows it came later.
+R62 comes from sign-off's power check on the first layout of the write queue.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +529,8 @@ phase outside the tree); R61 was found by reasoning on that derivation and has n
        kit cell in the RTL and every change of the queue's data register woke them all.
      - medium
      - The wrapper describes each row as one latch of the row's width, and synthesis maps it to
-       ``sg13g2_dlhrq_1``. The twelve runs take about the time they took before the queue.
+       ``sg13g2_dlhrq_1``. The twelve runs then took 23.5 s (run fn2) against 25.8 s before the
+       queue; the streams added to the hold run since take them to 30.8 s (run fn4).
      - bench run time, reported by the sign-off's bench check
    * - R58
      - With the hold at a load of 19 the derivation gives B up to 13 with N_CH = 4 but only 11 with
@@ -558,9 +561,21 @@ phase outside the tree); R61 was found by reasoning on that derivation and has n
      - high
      - The aligner holds the channel at a load of 18, so the load peaks at 20 and no cell meets a
        full queue. An RTL assertion in ``kh_ti_write`` checks that no cell arrives at a full queue.
-     - the RTL assertion in every bench run, and the stream beyond the bound of bench run
-       ``test=hold``, which holds the aligner and fires the assertion on a copy of the RTL with the
-       hold at 20. The case found here, at a hold of 19, is not reached by that stream.
+     - the RTL assertion in every bench run, and the streams beyond the bound of bench run
+       ``test=hold``, which hold the aligner; the one with lone last cells (S = 11) fires the
+       assertion on copies of the RTL with the hold at 19 and at 20
+   * - R62
+     - The workload run of the layout with the write queue (run R2): sign-off's power check reads
+       68.739 mW outside the clock network, over the goal of 67.821 mW. Every accepted cell changed
+       the queue's data register, which fed the inputs of all 2,440 queue latches through a tree of
+       about 420 buffers (0.59 mW in the latches, about 0.17 mW in the tree), and each channel's
+       counts and pointers were clocked in every cycle (about 0.3 mW).
+     - high
+     - Each half of a channel's queue takes the data register only in a cycle in which it is
+       written, and zeros otherwise. The channels' counts, pointers and flags and the arbiter's
+       registers are clock-gated by the channel's cells, words, grants and resets.
+     - sign-off's power check and goals on the layout of the mended RTL, and the twelve bench runs
+       with ``make full-rate``
 
 The reading of release 1.1 also checked the following and found them to hold: the core-side fill
 never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not

@@ -79,10 +79,11 @@ Every run ends with a watchdog.
    * - ``hold``
      - the 16-cell run pattern on every channel, with the frame-boundary assertion live; a stream
        at one cell per core cycle on each layer (S = 68, 8,000 cells) in runs of 1 to 8 cells per
-       channel in a random channel order, whose fill marks must stay at 16 or below; and a stream
-       beyond the interface's bound (S = 8, runs of 48 cells in channel order, 384 cells), in which
-       the aligner holds the channels, both marks must reach 20 and stay at 240 or below, and every
-       cell must come out right with no assertion
+       channel in a random channel order, whose fill marks must stay at 16 or below; and two streams
+       beyond the interface's bound (runs of 48 cells in channel order, 384 cells, with S = 8 and
+       with S = 11, whose lone last cells let a queue fill up), in which the aligner holds the
+       channels, both marks must reach 20 and stay at 240 or below, and every cell must come out
+       right with no assertion
    * - ``registers``
      - every address at reset and after writes of all-ones and patterns
    * - ``test_mode``
@@ -97,14 +98,17 @@ stay at 16 or below.
 The streams of ``hold`` were seen to fail on faulty copies of the RTL, none of which is committed.
 The RTL before the write queue (commit c04f119) fails the stream in random order: ``FILL_MAX_CORE``
 reads 225 at core cycle 6,363, and every channel gives fewer cells than it was sent. With the
-aligner's hold at a load of 20 in place of 18, the stream beyond the bound stops on the assertion
-that no cell meets a full queue (``kh_ti_write``). With the hold at 19 it passes: the case of the
-design review's row R61, which needs a lone last cell queued at the bound, is not reached by it.
+aligner's hold at a load of 20 in place of 18, the stream beyond the bound with S = 8 stops on the
+assertion that no cell meets a full queue (``kh_ti_write``). With the hold at 19 that stream passes,
+and the one with S = 11 stops on the same assertion: the case of the design review's row R61 needs
+a lone last cell queued at the bound. With every odd-half row of the queues written in every cycle
+(a copy with the odd halves' write enable tied to 1), the stream with S = 11 reads wrong cells of
+channel 0 and fails, where the other streams pass.
 
 Results
 -------
 
-The figures below are from run fn2, on the RTL of commit e7ac0b2 and the testbench as committed
+The figures below are from run fn4, on the RTL of commit 55fc4f9 and the testbench as committed
 with this table::
 
     signoff run signoff/kholm_ti.toml --only design,bench,coverage,mutants
@@ -122,19 +126,19 @@ with this table::
      - 1000
      - at least 1000
    * - line coverage
-     - 100% (837 of 837)
+     - 100% (839 of 839)
      - 90%
    * - branch coverage
      - 100% (350 of 350)
      - 90%
    * - mutants caught, all modules
-     - 28 of 30
+     - 29 of 30
      - 26 of 30
    * - mutants caught, control logic
-     - 17 of 20
+     - 18 of 20
      - 14 of 20
    * - simulation time of all runs
-     - 23.5 s
+     - 30.8 s
      - 40 s
 
 Gate-level simulation of the synthesized netlist passes every run from three random starts and from
@@ -144,7 +148,8 @@ run J all 12 runs passed from the same four starts.
 Known survivors and gaps
 ------------------------
 
-Five mutants survive. Each was analysed, and none changes a pin for any input that the
+Three mutants survive, and one more of the control logic was proved equivalent by the mutant
+check itself. Each survivor was analysed, and none changes a pin for any input that the
 specification allows.
 
 .. list-table::
@@ -165,18 +170,6 @@ specification allows.
      - the completion flag inverted
      - The seed slot is written in every cycle of the division instead of once, but a frame of at
        least 64 cells gives the 17-cycle division time to finish before its block can be read.
-   * - ``kh_ti_write``
-     - a channel's hold flag without a reset
-     - The flag keeps its value only while ``rst_n`` is low, when the aligner and both FIFOs are
-       in reset too. The first clock edge after ``rst_n`` computes it from the cleared counts, and
-       until then the FIFOs are empty, so no pair can be held.
-   * - ``kh_latch_ram``
-     - one row of a channel's odd-half queue written at every cycle in which the write pointer
-       points at it, not only on a push
-     - The word at the write pointer is free unless the queue is full, so the extra writes land in
-       a word that is written again before it is read. The queue is full with the write pointer on
-       that row only when a channel's load passes the aligner's hold, beyond the interface's bound;
-       the ``hold`` stream beyond the bound does not meet that case.
 
 The collision of a table write with the mapper's read is hit by timing from the pins, about five
 times in 24 writes, but the cell at the collision cannot be told from one that was mapped one cycle

@@ -1,5 +1,5 @@
-Write queue: first attempt at a full-rate input in any channel order
-====================================================================
+Write queue: a full-rate input in any channel order
+===================================================
 
 At one cell per core cycle on each layer with a channel order other than strict round-robin, the
 FIFOs overflow (design review R46). A block that completes early holds the aligner and stops every
@@ -9,8 +9,8 @@ that stays in the FIFOs. A design that absorbs such an input therefore may not s
 all in steady state, and the cells that a channel's early block brings must wait after the
 datapath, whose rate is the input's.
 
-Attempt
--------
+First attempt: a queue of flip-flops
+------------------------------------
 
 The writer (``kh_ti_write``) got a queue of 8 words per channel (9 with N_CH = 2), 59 bits a word
 (two cells and the first, frame and last flags). Every formed word goes to the banks through its
@@ -33,8 +33,8 @@ of run ``test=hold`` on a case of 47,872 cells in rounds of bursts of 1 to 8 cel
 (made for the trial, not in the tree) showed no hold of the aligner, at most 13 cells of a channel
 between the aligner and the banks and at most 6 words in a queue.
 
-Result
-------
+Result of the first attempt
+---------------------------
 
 The design review then read the derivation of the queue depth and showed that it misses two terms:
 a block's last word holds two cells when S is even, and the first release of a run of waiting
@@ -70,3 +70,52 @@ bench run that shows the overflow is ``make full-rate``, outside CI, and it fail
 Next: a store at a fraction of a scan flop's area per bit for the waiting cells, such as a latch
 array behind a wrapper, or a queue shared by the channels whose size can be derived from the
 layer's bound, and then the depth from the corrected derivation.
+
+Second attempt: a latch array
+-----------------------------
+
+Commit 3f54b6b puts the queue, now 10 words a channel, in two latch arrays per channel
+(``kh_latch_ram``: even and odd halves, each row a ``sg13g2_dlhrq_1`` latch per bit behind its own
+clock gate), written from one data register in the cycle after the request and read through an
+and-or of the rows. The store takes 2,440 latches; the flow placed it at 53.4% (floorplan check,
+limit 54.0%), against 54.1% for the 8-word queue of flip-flops. Commit e7ac0b2 holds the aligner at
+a load of 18 (design review R61). The bench passes with the streams at one cell per core cycle in
+any channel order, and ``make full-rate`` passes.
+
+The layout of that RTL needed three flow changes, each found by a run:
+
+* Run R (``make signoff`` at d875cad, 8 threads): the early sign-off's constrained check failed
+  on a scan link out of a lockup latch that placement had buffered (``wire4305``). Commit 02e294d
+  follows such links through the buffers. The own clock cell check counted no latch gate pin, so
+  commit d875cad counts them as sinks and fails a latch that no clock pad reaches.
+* Run R's closure ECO spent 100 minutes on 20,000 iterations of ``repair_timing`` over the 2,440
+  latch data pins, which borrow time and read a setup slack of exactly 0, and the session ended
+  in it. Commit c74366f adds the setup margin to the clocks' setup uncertainty and runs the
+  repairs at -1 ps (``flow/setup_margin.tcl``), so that a borrowing latch is no violator and
+  every other path keeps its margin.
+* Run R2 (``make signoff`` at c74366f, 8 threads, synthesis and floorplan kept from run R) then
+  closed: placement left 6 violators before the tree (``u_spi.read_frame``, -0.968 ns with ideal
+  clocks), the tree stage's last repair left 3 endpoints at -0.585 ns against its 0.3 ns margin (the
+arbiter's ``turn[1]``), global route had no overflow, detailed route with 0
+  violations, and the closure ECO's passes ended at a setup slack of 0.000 (the latches) and a hold
+  slack of +0.051 ns. Sign-off passed 26 checks and failed two: ``mutants`` (25 of 30, on the
+  testbench of that commit; the tests added since catch 29 of 30) and the goal
+  ``power_without_clock_mw``, 68.739 mW against 67.821. The own checks and the floorplan check
+  passed: utilization 53.8% (712,829 um2 in 45,358 cells), clk_core skew 0.411 ns at slow
+  (insertion 2.533 to 2.944 ns), hold buffers 1.65% of the cell area.
+
+Run R2's power, read per instance from sign-off's power check (``power/instances.tsv``) against
+run P's, grew by 1.158 mW outside the clock network. The queue's latches took 0.589 mW, nearly all
+of it on their data pins: the data register loads with every accepted cell (27.6% of the
+workload's cycles) and fed all 2,440 latch inputs through a tree of 418 buffers (0.167 mW). Each
+channel's pointers, counts and flags were clocked in every cycle (about 0.3 mW), though in the
+workload the queues stay empty. In OpenSTA's model of the kit's latch, a data toggle on a closed
+``sg13g2_dlhrq_1`` costs about three times one on ``sg13g2_dlhq_1``, which is larger (30.84 um2
+against 27.22).
+
+Commit 55fc4f9 keeps the latch cell and the outline and removes the idle toggles: each half of a
+channel's queue takes the data register only in a cycle in which it is written and zeros
+otherwise (one AND gate a bit, and two flags a channel loaded with the register), and the
+channels' state and the arbiter's registers are clock-gated by the channel's cells, words, grants
+and resets (design review R62). The bench, ``make full-rate`` and the four-state reset simulation
+pass on it.

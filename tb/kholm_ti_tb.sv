@@ -1647,7 +1647,9 @@ module kholm_ti_tb;
   // the cells behind its last word fill the write queue until the aligner holds the channel. The FIFOs
   // take the held cycles, which the fill marks show (BEYOND_FLOOR at least, so the hold did act). The
   // stream, two rounds, is short enough that they do not overflow, and every cell must still come out
-  // right, with no assertion (a cell into a full queue is one).
+  // right, with no assertion (a cell into a full queue is one). The stream runs again with S = 11, whose
+  // blocks end in a lone last cell, which grows the load as it is queued: only then can the load reach
+  // 20 and the queue fill up, the case of the hold's bound (Holding the last cell).
   localparam int BEYOND_CELLS = 2 * 4 * 48;
   localparam int BEYOND_FLOOR = 20;
   localparam int BEYOND_FILL = 240;
@@ -1659,6 +1661,8 @@ module kholm_ti_tb;
     sustained_stream("runs of 1 to 8 cells in random channel order", 68, 8000, 1, 8, 1'b1, 0, STREAM_FILL);
     sustained_stream("runs of 48 cells in channel order, beyond the bound", 8, BEYOND_CELLS, 48, 48, 1'b0,
                      BEYOND_FLOOR, BEYOND_FILL);
+    sustained_stream("runs of 48 cells in channel order, beyond the bound, lone last cells", 11, BEYOND_CELLS, 48, 48,
+                     1'b0, BEYOND_FLOOR, BEYOND_FILL);
   endtask
 
   // one cell per core cycle in a free channel order, longer than in the run hold, with runs of 16
