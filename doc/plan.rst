@@ -207,10 +207,11 @@ its start, and it tries each of them again on every pass.
 
 A search begins at the chip reset, at the input-path reset and when a lock is confirmed, and it
 starts from the offset of the FIFO heads at that moment. A lock is confirmed once every channel whose
-cells have been paired since the lock pair has passed the checks of the locked state at one more
-FEC-block start. A wrong lock is rarely confirmed, because some channel's FEC-block starts or tags
-disagree before then, so it cannot move the start of the search. The datapath reset does not change
-the search.
+cells have been paired from the lock pair on, the lock pair's own channel included, has passed the
+checks of the locked state at a later FEC-block start. The lock pair's channel therefore has to show
+its next FEC-block start exactly ``NR`` of its cells after the lock pair. A wrong lock is rarely
+confirmed, because some channel's FEC-block starts or tags disagree before then, so it cannot move
+the start of the search. The datapath reset does not change the search.
 
 An alignment error under a confirmed lock leaves the offset as it is. A single bad cell then costs
 only the cells up to the waiting layer's next FEC-block start, where the same offset locks again. An
@@ -271,8 +272,12 @@ one word per cycle, twice the rate at which a channel at full input forms words,
 waited empties again. A block's last word waits at the head of its queue until the previous block's
 last read is launched in that cycle or the next (``kh_ti_ctrl``), and the channel's later words wait
 behind it. This keeps the first output cell of the new block within the frame-boundary latency
-below. The queue is a latch array behind a wrapper (``kh_latch_ram``), written in the cycle after
-the request from a register that loads with each accepted cell. Each half of each channel's queue
+below. An even cell whose block is discarded before its partner comes is queued as a word of its own,
+with zeros in the odd half, when the channel's next cell (the first of a new block) arrives, so that
+its frame takes a seed like every other cell that leaves the aligner. An even cell still waiting when
+the channel is disabled and has no cell on its way is dropped, since its block can never complete and
+the seed register is reloaded. The queue is a latch array behind a wrapper (``kh_latch_ram``),
+written in the cycle after the request from a register that loads with each accepted cell. Each half of each channel's queue
 takes that register's value only in a cycle in which it is written, and zeros otherwise, so that its
 latches' inputs stay still while other halves are written. The channel's counts, pointers and
 flags, and the arbiter's registers, are clock-gated and change only with the channel's cells and
@@ -290,8 +295,10 @@ cell's delay by up to 2 core cycles and the aligner by B_L, and the load stays a
 2 + B + floor((2 N_CH + 5 + B_L) / N_CH). With B_L = 2 the aligner never holds for B up to 12
 with N_CH = 4 and up to 10 with N_CH = 2 (Kholm-TI interface, section Input bus). Words that a hunt
 leaves in the FIFOs widen the spread by their number, and the aligner may then hold. Once the
-load reaches 18, one more cell can leave the aligner and a lone last cell adds one as it is queued,
-so the load peaks at 20. An even cell, which is written into the word at the write pointer as it
+load reaches 18, one more cell can leave the aligner, and a lone last cell or a lone even cell's word
+adds one as it is queued. Only one of them can come while the load is 18 or more, since ``S`` is at
+least 64 and a second lone even cell needs a new lock, under which the hold still acts, so the load
+peaks at 20. An even cell, which is written into the word at the write pointer as it
 arrives, therefore never meets a full queue.
 
 Mappers
@@ -415,8 +422,8 @@ takes the seed ``s = L mod NR`` and ``L`` steps once::
 
     L_next = {L[14:0], L[15] ^ L[14] ^ L[12] ^ L[3]}
 
-Every cell that leaves the aligner is written, so frames of a block that is later discarded take
-their seeds too. A ``CH_SEED`` of 0 keeps ``L`` at 0, and every frame then takes seed 0.
+Every cell that leaves the aligner while its channel stays enabled is written, so frames of a block
+that is later discarded take their seeds too. A ``CH_SEED`` of 0 keeps ``L`` at 0, and every frame then takes seed 0.
 FEC block ``k`` of a TI block takes the seed of the frame in which its first
 cell is written, frame ``floor(k x P_I / NC)``. Up to four seeds are kept for each half.
 

@@ -60,7 +60,11 @@ Every run ends with a watchdog.
        the hunt has settled every output cell must pair the cells of one position, in read order
        within whole blocks, with ``IRQ_STATUS`` clear. One bad enhanced-layer cell under a
        confirmed lock, after which each channel's first block must start at its first FEC-block
-       start after the next FEC-block start of the stream
+       start after the next FEC-block start of the stream. Three streams with one NR on every
+       channel (34, 36 and 38) in shuffled rounds and the core layer 98 cells ahead, each of which
+       offers a wrong lock that the next pair would confirm. A frame's first cell followed by a bad
+       cell or by an input-path reset, after which the blocks from the relock on must be read
+       under seeds that count the discarded block's frame (``CH_SEED`` 0xFFFF)
    * - ``overflow``
      - both FIFOs overflow, status set again after a clear, a drop pending while its acknowledge is
        held off, no status during the input-path reset, masked ``irq``

@@ -74,6 +74,7 @@ module kh_interleaver #(
     .cell_frame_first (cell_frame_first),
     .cell_i           (cell_i),
     .cell_q           (cell_q),
+    .ch_en            (ch_en),
     .release_last     (release_last),
     .resync           (resync),
     .ti_hold          (ti_hold),

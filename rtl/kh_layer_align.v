@@ -217,7 +217,9 @@ module kh_layer_align #(
   end
 
   // lock confirmation
-  // a lock is confirmed once every channel paired under it has passed the checks at a later fec start
+  // A lock is confirmed once every channel paired from the lock pair on has passed the checks at a
+  // later fec start. The lock pair's channel counts as paired, so that its next fec start must come
+  // where its cell count expects it.
   reg  [N_CH-1:0] seen;
   reg  [N_CH-1:0] checked;
   wire            confirm_gclk;
@@ -234,7 +236,7 @@ module kh_layer_align #(
       seen <= {N_CH{1'b0}};
       checked <= {N_CH{1'b0}};
     end else begin
-      seen <= {N_CH{locked}} & (seen | channel_hit);
+      seen <= ({N_CH{locked}} & seen) | ({N_CH{locked | hunt_lock}} & channel_hit);
       checked <= {N_CH{locked}} & (checked | ({N_CH{core_fec}} & channel_hit));
     end
   end

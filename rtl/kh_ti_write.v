@@ -14,6 +14,7 @@ module kh_ti_write #(
   input                 cell_frame_first,
   input  [13:0]         cell_i,
   input  [13:0]         cell_q,
+  input  [N_CH-1:0]     ch_en,
   input  [N_CH-1:0]     release_last,
   input  [N_CH-1:0]     resync,
   output [N_CH-1:0]     ti_hold,
@@ -33,8 +34,9 @@ module kh_ti_write #(
   localparam ADDR_BITS = (N_CH == 4) ? 11 : 12;
   // queue words per channel, sized in the specification (Layer alignment, Holding the last cell)
   localparam WORDS = 10;
-  // The aligner's hold lets one more cell in, and a lone last cell grows the load by one as it is
-  // queued, so holding at 18 keeps an even cell out of a full queue, where it would overwrite the head.
+  // The aligner's hold lets one more cell in, and a lone last cell or a lone even cell's word grows
+  // the load by one as it is queued, so holding at 18 keeps an even cell out of a full queue, where
+  // it would overwrite the head.
   localparam HOLD_AT = 2 * WORDS - 2;
   localparam PTR_BITS = 4;
   localparam ENTRY_W = 59;
@@ -72,6 +74,10 @@ module kh_ti_write #(
       reg  odd;
       reg  hold;
       wire is_odd = odd & ~cell_ti_first;
+      // An even cell whose block was discarded before its partner came is pushed as a word of its
+      // own when the next block's first cell arrives, so that its frame still takes a seed. That
+      // word always goes through the queue, since the next cell is written into the word after it.
+      wire lone = hit & odd & cell_ti_first & ~cell_ti_last;
 
       // word queue
       reg  [PTR_BITS-1:0] write_pointer;
@@ -79,19 +85,24 @@ module kh_ti_write #(
       reg  [PTR_BITS:0]   count;
       wire                full = (count == WORDS[PTR_BITS:0]);
       wire                empty = (count == {(PTR_BITS+1){1'b0}});
-      wire                formed = hit & (is_odd | cell_ti_last);
+      wire                paired = hit & (is_odd | cell_ti_last);
+      wire                formed = paired | lone;
       wire                pop = grant[c];
       wire                push = formed & ~full & ~(pop & empty);
       wire [HALF_W-1:0]   even_queued;
       wire [HALF_W:0]     odd_queued;
+      wire [PTR_BITS-1:0] write_pointer_next = (write_pointer == WORDS[PTR_BITS-1:0] - 1'b1) ? {PTR_BITS{1'b0}} : write_pointer + 1'b1;
 
       // An even cell goes into the even half of the word at the write pointer as it arrives, and
       // the word is pushed with its odd half. A lone last cell writes both halves, and its odd
-      // half is marked unpaired. Each half is written from queue_data in the next cycle, and takes
-      // zeros in the cycles in which it is not written, so that its latches' inputs stay still
-      // while other channels and halves are written.
+      // half is marked unpaired. A lone even cell's word is pushed with an odd half of zeros, and
+      // the first cell of the next block goes into the word after it. Each half is written from
+      // queue_data in the next cycle, and takes zeros in the cycles in which it is not written,
+      // so that its latches' inputs stay still while other channels and halves are written.
+      wire [PTR_BITS-1:0] even_pointer = (lone & push) ? write_pointer_next : write_pointer;
+
       assign even_writes[c] = hit & ~is_odd;
-      assign pushes[c] = push;
+      assign pushes[c] = push & ~lone;
 
       kh_latch_ram #(
         .WORDS     (WORDS),
@@ -102,7 +113,7 @@ module kh_ti_write #(
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .write_enable (hit & ~is_odd),
-        .write_addr   (write_pointer),
+        .write_addr   (even_pointer),
         .write_data   (queue_data[HALF_W-1:0] & {HALF_W{queue_even[c]}}),
         .read_addr    (read_pointer),
         .read_data    (even_queued)
@@ -123,7 +134,6 @@ module kh_ti_write #(
         .read_data    (odd_queued)
       );
 
-      wire [PTR_BITS-1:0] write_pointer_next = (write_pointer == WORDS[PTR_BITS-1:0] - 1'b1) ? {PTR_BITS{1'b0}} : write_pointer + 1'b1;
       wire [PTR_BITS-1:0] read_pointer_next = (read_pointer == WORDS[PTR_BITS-1:0] - 1'b1) ? {PTR_BITS{1'b0}} : read_pointer + 1'b1;
       // A word passes straight to the banks when the queue is empty, with the even half from the
       // queue unless the word is a lone last cell.
@@ -139,7 +149,10 @@ module kh_ti_write #(
       reg  [3:0] flight;
       wire [3:0] flight_next = flight + {3'd0, take} - {3'd0, hit};
       wire [PTR_BITS:0] count_next = count + {{PTR_BITS{1'b0}}, push} - {{PTR_BITS{1'b0}}, pop & ~empty};
-      wire       odd_next = hit ? ~is_odd & ~cell_ti_last : odd;
+      // A disabled channel with no cell on its way lets its waiting even cell go, since that block
+      // never completes, so that no frame of it is counted after the seed is reloaded.
+      wire       stopped = ~ch_en[c] & (flight == 4'd0) & ~take;
+      wire       odd_next = hit ? ~is_odd & ~cell_ti_last : odd & ~stopped;
       wire [6:0] load_next = {3'd0, flight_next} + {{(5-PTR_BITS){1'b0}}, count_next, 1'b0} + {6'd0, odd_next};
 
       // word address and half, counted as the words leave
@@ -165,7 +178,7 @@ module kh_ti_write #(
 
       kh_clkgate u_state_gate (
         .clk     (clk),
-        .enable  (hit | take | pop | gap | srst_dp),
+        .enable  (hit | take | pop | gap | srst_dp | (odd & stopped)),
         .scan_en (scan_en),
         .gclk    (state_clk)
       );
@@ -202,7 +215,7 @@ module kh_ti_write #(
 
       // The word after a block's last word waits one cycle, since the previous block's last read
       // may be launched from that half in the cycle after the release.
-      assign eligible[c] = (~empty | formed) & ~gap & (~head_last | release_last[c]) & ~srst_dp;
+      assign eligible[c] = (~empty | paired) & ~gap & (~head_last | release_last[c]) & ~srst_dp;
       assign heads[ENTRY_W*c +: ENTRY_W] = head & {ENTRY_W{grant[c]}};
       assign pairs[c] = hit & is_odd;
       assign granted_words[ADDR_BITS*c +: ADDR_BITS] = addresses[ADDR_BITS*c +: ADDR_BITS] & {ADDR_BITS{grant[c]}};
@@ -211,8 +224,10 @@ module kh_ti_write #(
 
       // the aligner's hold keeps every cell out of a full queue
       always @(posedge clk) begin
-        if (rst_n)
+        if (rst_n) begin
           assert (!(hit && full));
+          assert (!(lone && count == WORDS[PTR_BITS:0] - 1'b1));
+        end
       end
     end
   endgenerate

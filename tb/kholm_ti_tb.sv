@@ -1023,13 +1023,17 @@ module kholm_ti_tb;
     end
   endfunction
 
-  // output cell n of a block reads cell read_index(n) of it, with every FEC block at seed 0
-  function automatic int read_index(input int n, input int c);
+  // output cell n of a block reads cell read_index(n) of it, with every FEC block at the same seed
+  function automatic int read_index(input int n, input int c, input int seed = 0);
     int row;
     int k;
     row = n % synth_rows[c];
     k = ((n / synth_rows[c] - row) % synth_columns[c] + synth_columns[c]) % synth_columns[c];
-    return k * synth_rows[c] + (synth_stride[c] * row) % synth_rows[c];
+    return k * synth_rows[c] + (synth_stride[c] * row + seed) % synth_rows[c];
+  endfunction
+
+  function automatic logic [15:0] seed_step(input logic [15:0] value);
+    return {value[14:0], value[15] ^ value[14] ^ value[12] ^ value[3]};
   endfunction
 
   // Labels that carry a cell's position in its channel's stream. The core label holds position bits 7:4, and the
@@ -1148,6 +1152,9 @@ module kholm_ti_tb;
   int          label_cells [0:3];
   int          label_first [0:3];
   realtime     label_first_from;
+  bit          label_seeded [0:3];
+  logic [15:0] label_seed [0:3];
+  int          label_block_seed [0:3];
   int          label_of [logic [27:0]];
 
   function automatic void label_cell(input int c);
@@ -1161,6 +1168,8 @@ module kholm_ti_tb;
         label_error(c, $sformatf("channel %0d: block ends after %0d of its %0d cells (cycle %0d)", c, label_offset[c],
                                  size, tx_cycle));
       label_offset[c] = 0;
+      label_block_seed[c] = label_seeded[c] ? int'(label_seed[c]) % synth_rows[c] : 0;
+      label_seed[c] = seed_step(label_seed[c]);
     end else if (label_offset[c] < 0) begin
       return;
     end else if (label_offset[c] >= size) begin
@@ -1185,10 +1194,10 @@ module kholm_ti_tb;
                                c, label_offset[c], (labels >> 8) * 16, (labels >> 8) * 16 + 15, tx_cycle));
     end else begin
       if (label_offset[c] == 0)
-        label_base[c] = position;
+        label_base[c] = (position - label_block_seed[c] + 256) % 256;
       if (label_offset[c] == 0 && label_first[c] < 0 && $realtime >= label_first_from)
         label_first[c] = position;
-      due = (label_base[c] + read_index(label_offset[c], c)) % 256;
+      due = (label_base[c] + read_index(label_offset[c], c, label_block_seed[c])) % 256;
       if (position != due)
         label_error(c, $sformatf("channel %0d cell %0d of a block is the cell of position %0d (mod 256), where %0d was due from the block's first cell (cycle %0d)",
                                  c, label_offset[c], position, due, tx_cycle));
@@ -1458,6 +1467,8 @@ module kholm_ti_tb;
       label_first[c] = -1;
       label_blocks[c] = 0;
       label_cells[c] = 0;
+      label_seeded[c] = 1'b0;
+      label_block_seed[c] = 0;
       mismatches[c] = 0;
       if (c < channels && mask[c])
         expect_mode[c] = 3;
@@ -1602,6 +1613,86 @@ module kholm_ti_tb;
     stop_labelled("bad enhanced-layer cell");
   endtask
 
+  // Streams with one NR on every channel, each shuffled from its own seed. After the input-path reset each one
+  // shows FEC starts of one channel on both layers at a wrong offset, and FEC starts of another channel on both
+  // layers in the next pair: NR 34 on channel 1 with the core layer popped alone 38 cells, NR 36 on channel 1 after
+  // 47 cells and NR 38 on channel 2 after 55 cells, where 98 are in step.
+  localparam int EQUAL_ROWS [0:2] = '{34, 36, 38};
+  localparam int EQUAL_SEEDS [0:2] = '{3, 7, 1};
+
+  // Channel 0 alone (NR 32, NC 2, CH_SEED 0xFFFF), locked on the stream's first cell. Cell 0 of the fifth block is
+  // followed by an enhanced-layer cell that flags an FEC start, or by an input-path reset. That lone cell's frame
+  // takes its seed although its block is discarded, so the block of the relock at the next FEC start (cell 288)
+  // takes the sixth seed (0xFFE1, s = 1), and each later block the seed after.
+  task automatic discarded_frame_seed(input bit input_path);
+    int          rows [0:3];
+    int          columns [0:3];
+    int          strides [0:3];
+    int          first [0:3];
+    int          cells_due [0:3];
+    int          size;
+    int          lone;
+    int          relock;
+    int          cells;
+    int          due;
+    logic [15:0] seed;
+    logic [15:0] data;
+    string       what;
+    what = input_path ? "input-path reset after a lone frame start" : "bad cell after a lone frame start";
+    reg_write(CH_EN, 16'h0000);
+    wait_not_busy(what);
+    rows = '{32, 32, 32, 32};
+    columns = '{2, 2, 2, 2};
+    strides = '{5, 5, 5, 5};
+    synth_geometries(rows, columns, strides);
+    synth_geometry(0);
+    reg_write(CH_BASE + CH_SEED, 16'hFFFF);
+    size = rows[0] * columns[0];
+    lone = 4 * size;
+    relock = lone + rows[0];
+    first = '{0, 0, 0, 0};
+    cells_due = '{4 * size, 0, 0, 0};
+    cells = relock + 8 * size;
+    start_labelled(1, 1'b0, 0.95 / channels, 0, 0, first, cells);
+
+    // seed of the relock's block, after the frames before it and the discarded one
+    seed = 16'hFFFF;
+    for (int i = 0; i <= lone; i += size)
+      seed = seed_step(seed);
+
+    if (input_path) begin
+      core_length = lone + 1;
+      enh_length = lone + 1;
+      while (!source_done())
+        @(posedge rx_clk_drive);
+      wait_core_cycles(100);
+      reg_write(CTRL, 16'h0001);
+      wait_core_cycles(40);
+      core_length = cells;
+      enh_length = cells;
+    end else begin
+      enh_mem[lone + 1][10] = 1'b1;
+    end
+
+    // judged from the relock's block on
+    while (core_position <= relock)
+      @(posedge rx_clk_drive);
+    judge_labels_on(1);
+    label_seeded[0] = 1'b1;
+    label_seed[0] = seed;
+    spi_read(IRQ_STATUS, data);
+    if (int'(data) != (input_path ? 0 : ALIGN_ERR))
+      error($sformatf("%s: IRQ_STATUS 0x%04h after the relock, expected 0x%04h", what, data,
+                      input_path ? 0 : ALIGN_ERR));
+    reg_write(IRQ_STATUS, 16'h000F);
+    judge_labels(what, "the relock", $realtime, 1, 4000, cells_due);
+    due = (relock + int'(seed) % rows[0]) % 256;
+    if (label_first[0] != due)
+      error($sformatf("%s: channel 0's first block after the relock starts with the cell of position %0d (mod 256), where seed 0x%04h gives %0d",
+                      what, label_first[0], seed, due));
+    stop_labelled(what);
+  endtask
+
   task automatic skew_recovery();
     int rows [0:3];
     int columns [0:3];
@@ -1638,6 +1729,29 @@ module kholm_ti_tb;
     cells_due = '{4 * 64, 256, 0, 0};
     skewed_reset("enhanced layer 40 cells ahead", 3, 1'b0, 2.0 / channels, 0, 40, 1260, first,
                  4096 * channels + 4000, cells_due);
+
+    // Every channel at one NR in shuffled rounds, the core layer 98 cells ahead. A wrong lock that the pair after
+    // it would confirm must still end in step. The seed is set just before the stream is drawn, so that the stream
+    // does not depend on the bench's earlier draws.
+    first = '{0, 0, 0, 0};
+    for (int k = 0; k < 3; k++) begin
+      reg_write(CH_EN, 16'h0000);
+      wait_not_busy("one NR on every channel");
+      rows = '{EQUAL_ROWS[k], EQUAL_ROWS[k], EQUAL_ROWS[k], EQUAL_ROWS[k]};
+      columns = '{4, 4, 4, 4};
+      strides = '{5, 5, 5, 5};
+      synth_geometries(rows, columns, strides);
+      for (int c = 0; c < channels; c++) begin
+        synth_geometry(c);
+        cells_due[c] = 3 * rows[c] * columns[c];
+      end
+      void'($urandom(EQUAL_SEEDS[k]));
+      skewed_reset($sformatf("NR %0d on every channel, core layer 98 cells ahead", rows[0]), (1 << channels) - 1,
+                   1'b1, 0.95, 98, 0, 1900, first, 8000, cells_due);
+    end
+
+    discarded_frame_seed(1'b0);
+    discarded_frame_seed(1'b1);
   endtask
 
   localparam int STREAM_FILL = 16;
