@@ -18,7 +18,9 @@ a reading of the write queue that mends R46, its latch array and its derivation,
 simulations of the interleaver at the input bound (sweeps of channel order, geometry and burst
 phase outside the tree); R61 was found by reasoning on that derivation, and the bench run that
 shows it came later.
-R62 comes from sign-off's power check on the first layout of the write queue.
+R62 comes from sign-off's power check on the first layout of the write queue. R63 and R64 are failing
+cases at the pins of the RTL that mends R45 to R48, and R65 comes from sign-off's power check on the
+layout of R62's fix.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +578,41 @@ R62 comes from sign-off's power check on the first layout of the write queue.
        registers are clock-gated by the channel's cells, words, grants and resets.
      - sign-off's power check and goals on the layout of the mended RTL, and the twelve bench runs
        with ``make full-rate``
+   * - R63
+     - N_CH = 4 or 2, channel 0 alone (NR 32, NC 2, P_I 1, ``CH_SEED`` 0xFFFF), locked. Cell 0 of a
+       block, the first cell of its frame, is followed by an alignment error or an input-path reset.
+       That even cell waited in the write queue for its partner and was overwritten by the first
+       cell of the next block, so its frame took no seed, and the block of the relock and every
+       later block of the channel were read with the seed one step behind.
+     - high
+     - The writer pushes such a cell as a word of its own, with zeros in the odd half, when the next
+       block's first cell arrives, so its frame steps the seed register in order. A cell still
+       waiting when the channel is disabled and has no cell on its way is dropped, since the seed
+       register is reloaded. An RTL assertion checks that the next cell then never lands in the
+       queue's head.
+     - bench run ``test=align``: a lone frame start followed by a bad cell and by an input-path
+       reset, then four blocks read under the stepping seeds
+   * - R64
+     - N_CH = 4, every channel at one NR (34 to 38), NC 4, shuffled rounds at 0.95 cells per core
+       cycle, the core layer 98 cells ahead and an input-path reset. The hunt locked at a wrong
+       offset on FEC-block starts of one channel, and the next pair, FEC-block starts of another
+       channel on both layers, confirmed the lock, because the lock pair's own channel did not have
+       to pass a later FEC-block start. The search then restarted from the wrong offset after each
+       error, and both FIFOs overflowed.
+     - high
+     - The lock pair's channel counts as paired under the lock, so a lock is confirmed only once
+       that channel's next FEC-block start has come exactly ``NR`` of its cells later.
+     - bench run ``test=align``: three streams with NR 34, 36 and 38 on every channel, each of which
+       offers such a wrong lock
+   * - R65
+     - Run R3, the layout of R62's fix: sign-off's power check reads 67.874 mW outside the clock
+       network, over the goal of 67.821 mW. The read side's geometry constants (244 flip-flops in
+       ``kh_ti_addrgen``, derived from settings that change only while a channel is disabled and
+       idle) were clocked in every cycle, at about 3.5 uW each, 0.86 mW in all.
+     - medium
+     - The constants are clocked only while the channel is disabled and until the cycle after its
+       block size settles.
+     - sign-off's power check and goals on the layout of the mended RTL, and the twelve bench runs
 
 The reading of release 1.1 also checked the following and found them to hold: the core-side fill
 never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not

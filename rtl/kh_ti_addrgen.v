@@ -55,7 +55,20 @@ module kh_ti_addrgen (
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  // The constants are clocked only while the channel is disabled and until the cycle after the block
+  // size settles, since geometry changes only while the channel is disabled and idle. Clocked in
+  // every cycle, their flops took most of the read side's power.
+  wire constants_clk;
+  reg  constants_held;
+
+  kh_clkgate u_constants_gate (
+    .clk     (clk),
+    .enable  (~constants_held),
+    .scan_en (scan_en),
+    .gclk    (constants_clk)
+  );
+
+  always @(posedge constants_clk or negedge rst_n) begin
     if (!rst_n) begin
       stride_less <= 14'd0;
       columns_x3 <= 10'd0;
@@ -119,10 +132,13 @@ module kh_ti_addrgen (
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       settled <= 1'b0;
-    else
+      constants_held <= 1'b0;
+    end else begin
       settled <= enable & (settled | (multiply_count == 4'd7));
+      constants_held <= settled;
+    end
   end
 
   // sequencer, at the row, column and FEC block of the cell that the next step launches
