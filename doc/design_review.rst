@@ -590,8 +590,8 @@ layout of R62's fix.
        waiting when the channel is disabled and has no cell on its way is dropped, since the seed
        register is reloaded. An RTL assertion checks that the next cell then never lands in the
        queue's head.
-     - bench run ``test=align``: a lone frame start followed by a bad cell and by an input-path
-       reset, then four blocks read under the stepping seeds
+     - bench run ``test=align``: a lone frame start followed by a bad cell, by an input-path reset
+       and by a disable and an enable, then four blocks read under the stepping seeds
    * - R64
      - N_CH = 4, every channel at one NR (34 to 38), NC 4, shuffled rounds at 0.95 cells per core
        cycle, the core layer 98 cells ahead and an input-path reset. The hunt locked at a wrong

@@ -64,7 +64,8 @@ Every run ends with a watchdog.
        channel (34, 36 and 38) in shuffled rounds and the core layer 98 cells ahead, each of which
        offers a wrong lock that the next pair would confirm. A frame's first cell followed by a bad
        cell or by an input-path reset, after which the blocks from the relock on must be read
-       under seeds that count the discarded block's frame (``CH_SEED`` 0xFFFF)
+       under seeds that count the discarded block's frame (``CH_SEED`` 0xFFFF), and followed by a
+       disable and an enable, after which they must be read under seeds from ``CH_SEED`` again
    * - ``overflow``
      - both FIFOs overflow, status set again after a clear, a drop pending while its acknowledge is
        held off, no status during the input-path reset, masked ``irq``

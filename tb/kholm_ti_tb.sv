@@ -1623,8 +1623,14 @@ module kholm_ti_tb;
   // Channel 0 alone (NR 32, NC 2, CH_SEED 0xFFFF), locked on the stream's first cell. Cell 0 of the fifth block is
   // followed by an enhanced-layer cell that flags an FEC start, or by an input-path reset. That lone cell's frame
   // takes its seed although its block is discarded, so the block of the relock at the next FEC start (cell 288)
-  // takes the sixth seed (0xFFE1, s = 1), and each later block the seed after.
-  task automatic discarded_frame_seed(input bit input_path);
+  // takes the sixth seed (0xFFE1, s = 1), and each later block the seed after. In the third case the channel is
+  // disabled after that cell and enabled again, which reloads CH_SEED, so the block that starts at cell 288 takes
+  // 0xFFFF and the lone cell's frame no seed after the reload.
+  localparam int LONE_BAD_CELL = 0;
+  localparam int LONE_INPUT_RESET = 1;
+  localparam int LONE_DISABLE = 2;
+
+  task automatic discarded_frame_seed(input int after_lone);
     int          rows [0:3];
     int          columns [0:3];
     int          strides [0:3];
@@ -1638,7 +1644,13 @@ module kholm_ti_tb;
     logic [15:0] seed;
     logic [15:0] data;
     string       what;
-    what = input_path ? "input-path reset after a lone frame start" : "bad cell after a lone frame start";
+    bit          quiet;
+    quiet = after_lone != LONE_BAD_CELL;
+    case (after_lone)
+      LONE_BAD_CELL: what = "bad cell after a lone frame start";
+      LONE_INPUT_RESET: what = "input-path reset after a lone frame start";
+      default: what = "disable and enable after a lone frame start";
+    endcase
     reg_write(CH_EN, 16'h0000);
     wait_not_busy(what);
     rows = '{32, 32, 32, 32};
@@ -1657,16 +1669,23 @@ module kholm_ti_tb;
 
     // seed of the relock's block, after the frames before it and the discarded one
     seed = 16'hFFFF;
-    for (int i = 0; i <= lone; i += size)
-      seed = seed_step(seed);
+    if (after_lone != LONE_DISABLE)
+      for (int i = 0; i <= lone; i += size)
+        seed = seed_step(seed);
 
-    if (input_path) begin
+    if (quiet) begin
       core_length = lone + 1;
       enh_length = lone + 1;
       while (!source_done())
         @(posedge rx_clk_drive);
       wait_core_cycles(100);
-      reg_write(CTRL, 16'h0001);
+      if (after_lone == LONE_DISABLE) begin
+        reg_write(CH_EN, 16'h0000);
+        wait_not_busy(what);
+        reg_write(CH_EN, 16'h0001);
+      end else begin
+        reg_write(CTRL, 16'h0001);
+      end
       wait_core_cycles(40);
       core_length = cells;
       enh_length = cells;
@@ -1681,9 +1700,9 @@ module kholm_ti_tb;
     label_seeded[0] = 1'b1;
     label_seed[0] = seed;
     spi_read(IRQ_STATUS, data);
-    if (int'(data) != (input_path ? 0 : ALIGN_ERR))
+    if (int'(data) != (quiet ? 0 : ALIGN_ERR))
       error($sformatf("%s: IRQ_STATUS 0x%04h after the relock, expected 0x%04h", what, data,
-                      input_path ? 0 : ALIGN_ERR));
+                      quiet ? 0 : ALIGN_ERR));
     reg_write(IRQ_STATUS, 16'h000F);
     judge_labels(what, "the relock", $realtime, 1, 4000, cells_due);
     due = (relock + int'(seed) % rows[0]) % 256;
@@ -1750,8 +1769,9 @@ module kholm_ti_tb;
                    1'b1, 0.95, 98, 0, 1900, first, 8000, cells_due);
     end
 
-    discarded_frame_seed(1'b0);
-    discarded_frame_seed(1'b1);
+    discarded_frame_seed(LONE_BAD_CELL);
+    discarded_frame_seed(LONE_INPUT_RESET);
+    discarded_frame_seed(LONE_DISABLE);
   endtask
 
   localparam int STREAM_FILL = 16;
