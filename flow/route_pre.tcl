@@ -23,6 +23,7 @@ if { [info commands ::kh::global_route_stock] eq "" } {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set metal4 [$tech findLayer Metal4]
+set metal4_tracks [$block findTrackGrid $metal4]
 
 # The global router blocks a macro's layer across the bounding box of its obstructions. The
 # SRAMs' Metal4 obstructions are supply straps 2.3 um wide at a 5.6 um pitch, so Metal4 over
@@ -90,23 +91,77 @@ foreach master_name [list $::kh::bank_master] {
   set straps [lmap box [$master getObstructions] {
     expr { [$box getTechLayer] eq $metal4 ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] : [continue] }
   }]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] eq $metal4 } {
+          lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  # The global router takes a GCell's Metal4 capacity down by the width of each shape alone, so
+  # the 0.26 um gaps between an SRAM's supply pins and its straps still count as track room. In
+  # run R3's main route 32 GCell columns over the bank SRAMs kept one track where the detailed
+  # router has none. The ECO's antenna repair laid a net up such a column over bank 4, the
+  # detailed route crossed the Metal5 straps there in wrong-way Metal5 (20 shorts at sign-off),
+  # and each later pass laid the net in the same column again. Every gap between two Metal4
+  # shapes that holds no track at legal spacing is blocked too, which leaves the global router
+  # no Metal4 over the bank SRAMs.
+  lassign [$metal4_tracks getGridPatternX 0] track_origin track_count track_step
+  set wire [$metal4 getWidth]
+  set reach [expr { 2 * [$metal4 getSpacing [$master getWidth] $height] + $wire + $track_step }]
+  set gaps 0
   foreach inst [::kh::macros $block $master_name] {
     lassign [$inst getLocation] x0 y0
     set orient [$inst getOrient]
     if { $orient ni { R0 MX } } {
       utl::error FLW 980 "[$inst getName] is $orient; the straps are copied for R0 and MX only."
     }
-    foreach strap $straps {
-      lassign $strap x1 y1 x2 y2
+    set shapes {}
+    foreach box [concat $straps $pins] {
+      lassign $box x1 y1 x2 y2
       if { $orient eq "MX" } {
         lassign [list [expr { $height - $y2 }] [expr { $height - $y1 }]] y1 y2
       }
-      odb::dbObstruction_create $block $metal4 [expr { $x0 + $x1 }] [expr { $y0 + $y1 }] \
-        [expr { $x0 + $x2 }] [expr { $y0 + $y2 }]
+      lappend shapes [list [expr { $x0 + $x1 }] [expr { $y0 + $y1 }] [expr { $x0 + $x2 }] [expr { $y0 + $y2 }]]
     }
+    foreach strap [lrange $shapes 0 [llength $straps]-1] {
+      odb::dbObstruction_create $block $metal4 {*}$strap
+    }
+
+    # narrow gaps
+    set shapes [lsort -integer -index 0 $shapes]
+    set count [llength $shapes]
+    for { set i 0 } { $i < $count } { incr i } {
+      lassign [lindex $shapes $i] left_x1 left_y1 left_x2 left_y2
+      for { set j [expr { $i + 1 }] } { $j < $count } { incr j } {
+        lassign [lindex $shapes $j] right_x1 right_y1 right_x2 right_y2
+        if { $right_x1 - $left_x2 > $reach } {
+          break
+        }
+        set y1 [expr { max($left_y1, $right_y1) }]
+        set y2 [expr { min($left_y2, $right_y2) }]
+        if { $right_x1 <= $left_x2 || $y2 <= $y1 } {
+          continue
+        }
+        set run [expr { $y2 - $y1 }]
+        set low [expr { $left_x2 + [$metal4 getSpacing [expr { $left_x2 - $left_x1 }] $run] + $wire / 2 }]
+        set high [expr { $right_x1 - [$metal4 getSpacing [expr { $right_x2 - $right_x1 }] $run] - $wire / 2 }]
+        set track [expr { $track_origin + $track_step * int(ceil(double($low - $track_origin) / $track_step)) }]
+        if { $track > $high } {
+          odb::dbObstruction_create $block $metal4 $left_x2 $y1 $right_x1 $y2
+          incr gaps
+        }
+      }
+    }
+
     if { ![$inst swapMaster $copy] } {
       utl::error FLW 981 "[$inst getName] does not take the routing view $copy_name."
     }
   }
-  puts "Routing: $master_name with [llength $straps] Metal4 straps as block obstructions."
+  puts "Routing: $master_name with [llength $straps] Metal4 straps as block obstructions, and $gaps gaps\
+    without a legal Metal4 track blocked in its copies."
 }
