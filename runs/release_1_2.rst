@@ -364,3 +364,70 @@ fill step found no cell within 1 um of the keep-out (0 filler cells removed).
 Run P signs off the new tree and the spare cells on release 1.1's RTL. It is not release 1.2: the
 RTL changes found since (the aligner's hunt, the recovery from out-of-range settings and the
 datapath reset's assertion) change the netlist, and release 1.2 is their layout.
+
+Layout of the mended RTL
+------------------------
+
+Release 1.2's RTL is release 1.1's with the defects of design review R45 to R48 and R61 to R65
+mended: the aligner's hunt and lock confirmation, the write queue that takes a full-rate input in
+any channel order, the recovery from out-of-range settings, the datapath reset's assertion, the
+seeds of discarded frames, and the power fixes of R62 and R65. Each run below is ``make signoff``
+in a clean clone at 8 threads.
+
+Run R3 (55fc4f9, empty build folder) failed three checks. Routing and LVS failed on 20 Metal5
+shorts of one net (``net4187``, a buffered wire from the south channel buffers up across bank
+SRAM 4) against the VDD and VSS straps of the macro grid, and the goal on the power outside the
+clock network missed by 0.053 mW (record *Write queue*). Its closure ECO took 2.8 hours, against
+about 1 hour in run R2. The cause of the shorts lay in the flow. The global router lowers a GCell's
+Metal4 capacity over a bank SRAM by the width of each strap and supply pin alone, so 159 GCell
+columns over the bank SRAMs kept one track, 32 of them where the 0.26 um gaps between the SRAM's
+supply pins and straps hold no wire at legal spacing. The main route put no Metal4 guide over a
+bank SRAM. The ECO's first antenna repair (612 diodes) rerouted ``net4187`` up such a column for
+655 um, the detailed router could only follow in wrong-way Metal5 across the straps, and every
+later pass gave the net the same guide (60, 60, 40, 20 and 20 shorts). Commit 300687e blocks every
+such gap for the global router (``flow/route_pre.tcl``), which leaves it no Metal4 over the bank
+SRAMs. On run R3's own database the ECO's first pass then ended with no violation (60 Metal5 shorts
+before, 32 min at 6 threads against 51), and the main route stage on R3's tree database with none.
+
+Run R4 (06d02b9, empty build folder, from 06:10 to 08:28 beside other runs) holds the RTL of
+release 1.2 on the flow before that commit. Its closure ECO met no such column and took 50
+minutes, and sign-off read SIGNOFF PASS with 28 checks and every own check passing. Run R5
+(300687e) is the same RTL on the flow with the gaps blocked. It took synthesis, floorplan,
+placement and the tree stage from run R4 on their checksums, which its commit leaves unchanged,
+and ran the stages from routing on.
+
+Run R5 read SIGNOFF PASS with 28 checks (lock, frozen, rebuilt, levels, faults and record not
+applicable), and every own check and the floorplan check passed. Its closure ECO took 49 minutes
+(07:48 to 08:37) and sign-off about 55 minutes, beside a CI run. Figures of runs R4 and R5, from
+their sign-off reports and own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run R4 (06d02b9)
+     - run R5 (300687e)
+   * - setup slack, every corner (ns)
+     - 0.000, on the queue latches' data pins, which borrow time
+     - 0.000, the same
+   * - hold slack slow / typical / fast (ns)
+     - +0.167 / +0.117 / +0.050
+     - +0.167 / +0.112 / +0.051
+   * - clk_core insertion and skew, slow (own check)
+     - 2.333 to 2.753 ns, 0.420 ns
+     - 2.322 to 2.743 ns, 0.421 ns (typical 0.260, fast 0.216)
+   * - hold buffers (own check)
+     - 719 cells, 11,534.1 um2
+     - 714 cells, 11,450.7 um2
+   * - power, clock network, the rest (mW, typical, workload)
+     - 74.195, 6.549, 67.646
+     - 74.202, 6.547, 67.655
+   * - cells, standard-cell area, utilization (floorplan check)
+     - 45,913, 717,065 um2, 53.9%
+     - 45,901, 716,984 um2, 53.9%
+   * - scan
+     - 8 chains of 508 to 509 flops, 4,065 scan flops
+     - 8 chains of 508 to 509 flops, 4,065 scan flops
+
+The release run (``signoff run --release``) and ``make handoff`` have not run on run R5's database.
+The picture of the routed chip in runs/ is still run N's.

@@ -119,3 +119,35 @@ otherwise (one AND gate a bit, and two flags a channel loaded with the register)
 channels' state and the arbiter's registers are clock-gated by the channel's cells, words, grants
 and resets (design review R62). The bench, ``make full-rate`` and the four-state reset simulation
 pass on it.
+
+Run R3 (``make signoff`` at 55fc4f9 in a clean clone, empty build folder, 8 threads) laid out that
+RTL. Its power check read 67.874 mW outside the clock network, 0.865 mW under run R2's but still
+0.053 mW over the goal, and the queue's share had fallen to 0.521 mW (``u_ti_write``). Per
+instance, the largest consumers left that change with no cell were the read side's geometry
+constants in ``kh_ti_addrgen``: 244 flip-flops that were clocked in every cycle at about 3.5 uW
+each, though their settings change only while a channel is disabled and idle. Commit e9307c2
+clocks them only while the channel is disabled and until the cycle after its block size settles
+(design review R65). Run R3 also failed routing and LVS on 20 Metal5 shorts from its closure ECO,
+whose cause lay in the flow (record *Release 1.2*, section Layout of the mended RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit)
+     - ``power_mw - clock_power_mw`` (goal at most 67.821)
+     - ``clock_power_mw`` (goal at most 8.894)
+   * - P (7f9e406, release 1.1's RTL)
+     - 67.581
+     - 6.376
+   * - R2 (c74366f, the write queue)
+     - 68.739
+     - 6.903
+   * - R3 (55fc4f9, isolated queue inputs, gated state)
+     - 67.874
+     - 6.829
+   * - R4 (06d02b9, gated geometry constants, and the mends of R63 and R64)
+     - 67.646
+     - 6.549
+   * - R5 (300687e, the same RTL, gaps over the bank SRAMs blocked for the global router)
+     - 67.655
+     - 6.547

@@ -8,9 +8,10 @@ ping-pong pair of SRAM banks on its way to the OFDM modulator, at one cell per c
 (87.5 Mcells/s). It is a complete chip in IHP SG13G2 with an 88-site pad ring, a 3.33 x 2.77 mm
 core with 11 SRAMs and 40,039 standard cells after routing, seal ring and fill. Release 1.1 adds
 two registers, the fill high-water marks of the input FIFOs, as an ECO on release 1.0's layout.
-Release 1.2, in progress on main, puts release 1.1's function, with the aligner's hunt and two
-interleaver defects mended, on a new layout with a designed `clk_core` tree and spare cells, for a
-third less clock power and a next change in metal alone.
+Release 1.2, on main, puts release 1.1's function, with the aligner, the write path and the
+interleaver control mended, on a new layout with a designed `clk_core` tree and spare cells, for a
+third less clock power and a next change in metal alone. Its layout, run R5, is signed off; the
+release run and the hand-off views have not run on it yet.
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring, from the GDS of run N, the release database">
 
@@ -36,36 +37,37 @@ passing, and `signoff run signoff/kholm_ti_eco.toml --release` at the same commi
 PASS with 31 checks under the release bars, nothing open (runs/signoff.rst). The commits after
 5521af1 change README.md, doc/ and runs/ only.
 
-**Release 1.2 is not signed off yet.** Main holds its flow (the designed clk_core tree, the spare
-cells, the keep-out margin) and its sign-off configuration with power goals from release 1.1's
-measured power. Run P, `make signoff` of commit 7f9e406 (release 1.1's RTL) in a clean clone from
-an empty build folder, ended in SIGNOFF PASS with 28 checks and every own check passing, in
-110 min 44 s (runs/release_1_2.rst). Since then the RTL has changed for the aligner's hunt, the
-recovery from out-of-range settings and the datapath reset's assertion (design review R45, R47,
-R48 to R54), and release 1.2 is the layout of that RTL, which has not run yet. A full-rate input
-in a free channel order still overflows the FIFOs (R46, open): the interface now asks for strict
-round-robin order at one cell per core cycle, and `make full-rate` runs the failing test outside
-CI.
+**Release 1.2's layout is signed off: run R5, `make signoff` of commit 300687e.** It ended in
+SIGNOFF PASS with 28 checks, and every own check and the floorplan check passed (runs/release_1_2.rst,
+section Layout of the mended RTL). Synthesis to the tree stage were kept on their checksums from
+run R4, `make signoff` of 06d02b9 (the same RTL) in a clean clone from an empty build folder, which
+also ended in SIGNOFF PASS. Commit 300687e changes only the routing script from 06d02b9. The RTL
+mends the aligner's hunt and lock confirmation, the recovery from out-of-range settings, the
+datapath reset's assertion and the seeds of discarded frames, and a write queue per channel takes a
+sustained input at one cell per core cycle in any channel order within the interface's burst bound
+(design review R45 to R65). The commits after 300687e change README.md and runs/ only.
+`signoff run --release` and `make handoff` have not run on run R5's database.
 
 ## Results
 
-### Release 1.2 (in progress)
+### Release 1.2
 
-Figures from run P, `make signoff` at 7f9e406 (release 1.1's RTL on release 1.2's flow), slow
-corner unless stated. Release 1.2's RTL has not been laid out yet.
+Figures from run R5, `make signoff` at 300687e, slow corner unless stated (runs/release_1_2.rst).
 
 | target | specification | result | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 28 checks (func, shift, capture at slow, typical, fast) | `make signoff`, runs/release_1_2.rst |
-| setup slack | >= 0 | +0.066 ns slow, +0.768 typical, +0.852 fast (release 1.1: +0.147, +0.802, +0.882) | sign-off slack |
-| hold slack | >= 0 | +0.198 ns slow, +0.087 typical, +0.029 fast (release 1.1: +0.081, +0.081, +0.046) | sign-off slack |
-| `clock_power_mw`, typical, workload | at most 8.894 mW (two thirds of release 1.1's 13.342) | 6.376 mW | sign-off power |
-| `power_mw - clock_power_mw` | at most 67.821 mW (release 1.1's 67.513 and the 78 spare flops' 0.308) | 67.581 mW (power 73.957) | sign-off power |
-| clk_core insertion and skew over registers and SRAM pins | at most 3.5 ns and 0.6 ns | 2.492 to 2.904 ns, skew 0.412 ns (typical 0.192, fast 0.232) | own clock check |
-| hold buffers | under 10% of cell area | 679 cells, 10,882.8 um2 (1.8% of 590,547 um2) | own hold-buffer check |
-| utilization | about 53%, outline fixed | 52.5% (37,422 cells) | floorplan check, final database |
-| spare cells | about 1 to 2% of the logic cells | 429 spare cells and 156 tie cells in 39 groups, 78 of them flops, outside the 8 chains of 500 to 501 flops | floorplan check |
-| full-rate input in a free channel order | no FIFO overflow | fails: FIFO fill 168 by core cycle 6,363 of a stream in rounds of 1 to 8 cells per channel (R46, open) | `make full-rate` |
+| sign-off | SIGNOFF PASS | PASS, 28 checks (func, shift, capture at slow, typical, fast) | `make signoff`, run R5 |
+| throughput | 1000 cells per 1000 core cycles | 1000 | sign-off bench |
+| setup slack | >= 0 | 0.000 ns at every corner, on the write queue's latch data pins, which borrow time; every other path keeps the flow's setup margin | sign-off slack |
+| hold slack | >= 0 | +0.167 ns slow, +0.112 typical, +0.051 fast | sign-off slack |
+| `clock_power_mw`, typical, workload | at most 8.894 mW | 6.547 mW | sign-off goals |
+| `power_mw - clock_power_mw` | at most 67.821 mW | 67.655 mW (power 74.202) | sign-off goals |
+| clk_core insertion and skew over registers and SRAM pins | at most 3.5 ns and 0.6 ns | 2.322 to 2.743 ns, skew 0.421 ns (typical 0.260, fast 0.216) | own clock check |
+| hold buffers | under 10% of cell area | 714 cells, 11,450.7 um2 (1.6% of 716,984 um2) | own hold-buffer check |
+| utilization | about 53%, at most 54.0%, outline fixed | 53.9% (45,901 cells) | floorplan check, final database |
+| scan | 8 chains | 8 chains of 508 to 509 flops, 4,065 scan flops, 585 spare cells on none | floorplan check |
+| full-rate input in a free channel order | no FIFO overflow | pass | `make full-rate` on 06d02b9's RTL |
+| routing, DRC, LVS, antennas | clean | pass | sign-off |
 
 ### Release 1.0 (signed off)
 
@@ -142,7 +144,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 
 | closed | record |
 |---|---|
-| Specification, interface, design review (R1 to R54), with release 1.1's registers, release 1.2's tree and spare cells, and the hunt, recovery and assertion mended after freeze | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
+| Specification, interface, design review (R1 to R65), with release 1.1's registers, release 1.2's tree and spare cells, and the hunt, recovery and assertion mended after freeze | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | `make signoff` of release 1.2's flow from an empty build folder with SIGNOFF PASS and every own check (run P at 7f9e406, release 1.1's RTL), with the keep-out margin that run O's GDS stage lacked | runs/release_1_2.rst |
 | Floorplan check holds the chains to the statement of work's eight, and fails on a flow set to four (`make flow-check-fail`) | scripts/check_floorplan.tcl |
 | Bit-exact model and vectors. 12 testbench runs pass on main's RTL with line and branch coverage 100% (788 lines, 331 branches) and mutants caught 29 of 30 and 18 of 20 (sign-off's function checks on the commit that adds the tests of the two new survivors). On netlists they last passed at run P (release 1.1's RTL) | doc/verification.rst |
@@ -164,15 +166,15 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 
 | open | reason | record |
 |---|---|---|
-| Release 1.2 sign-off | the RTL with the mended hunt, recovery and assertion is to be laid out with `make signoff` from an empty build folder, then `signoff run --release` and `make handoff`. Run P signed off the flow on release 1.1's RTL | runs/release_1_2.rst |
-| Full-rate input in a free channel order (R46) | the FIFOs overflow, since an early block holds the aligner and stops every channel. A write queue per channel mended it in the bench but raised the placed utilization to 54.1%, over the outline's limit; a cheaper store is needed. Until then the interface asks for strict round-robin order at full rate, and `make full-rate` (outside CI) fails | runs/write_queue.rst |
+| Release 1.2 release run and hand-off | run R5 is signed off by `make signoff`; `signoff run --release`, `make handoff` and a new picture of the routed chip have not run on its database | runs/release_1_2.rst |
+| Utilization margin | 53.9% against the limit of 54.0% with the write queue's latch array | runs/release_1_2.rst |
 | Hunt limits (R49) | a lock whole FEC blocks off, where a shift moves every channel by whole FEC blocks with the tags in place, passes every check. The cases of R50 and R51 ran only in a bench outside the tree | doc/plan.rst, section Layer alignment |
-| Run P's margins | setup +0.066 ns at slow and hold +0.029 ns at fast, below release 1.1's; their paths were not read | runs/release_1_2.rst |
+| Release 1.2's margins | setup 0.000 ns on the latch data pins (time borrowing) and hold +0.051 ns at fast; the worst flip-flop setup path was not read | runs/release_1_2.rst |
 | Memory of `make signoff` | at 5521af1 its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. Release 1.2's `make signoff` runs one | runs/signoff.rst |
 | Release 1.1 setup | +0.147 ns at slow, 0.013 ns below release 1.0, from the ECO's wiring near the north clk_core branch | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | clk_core's new tree has none. The builder's clk_rx and clk_spi trees keep delay cells on early leaves (10 leaves), and the closure ECO may add them on clk_core leaves that the route made early | runs/release_1_2.rst |
-| Three mutants survive | 29 of 30 and 18 of 20 caught, the same three as release 1.1, above the bars | doc/verification.rst |
+| Four mutants survive | run R5's mutant check: 29 of 30 and 17 of 20 caught, above the bars. Three are release 1.1's (in `kh_ti_seed_mod` and `kh_regfile`). The fourth keeps channel 3's state clock off for a waiting cell of a disabled, idle channel (`kh_ti_write.v` line 181): the test added at 06d02b9 disables and enables channel 0 only, and caught that mutant on all channels and the one on channel 0; a test on every channel is still to be written | doc/verification.rst |
 | The kit's extra DRC rules | left out, as sign-off does at over 10,000 cells | doc/integration.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
 | `spi_mosi` input budget | met only through the SCLK tree's insertion | doc/integration.rst |
@@ -195,7 +197,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 14 min 10 s on 8 threads from a clean clone at commit 6f229ce, with an empty HOME and a sign-off power check running beside it, and passed. Later commits change README.md and runs/ only.
+`make ci` (`bash .ci/run`) took 13 min 29 s on 8 threads from a clean clone at commit 300687e, with an empty HOME and run R5's sign-off running beside it, and passed. Later commits change README.md and runs/ only.
 
 ## Layout of the repository
 
