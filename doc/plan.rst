@@ -276,7 +276,10 @@ below. An even cell whose block is discarded before its partner comes is queued 
 with zeros in the odd half, when the channel's next cell (the first of a new block) arrives, so that
 its frame takes a seed like every other cell that leaves the aligner. An even cell still waiting when
 the channel is disabled and has no cell on its way is dropped, since its block can never complete and
-the seed register is reloaded. The queue is a latch array behind a wrapper (``kh_latch_ram``),
+the seed register is reloaded. Words still in the queue when the channel is disabled are written
+with no frame flag. A ``CH_EN`` write frame lasts longer than the datapath, so no cell of the channel
+is on its way or waits for its partner when the channel is enabled again, and an RTL assertion
+checks this. The queue is a latch array behind a wrapper (``kh_latch_ram``),
 written in the cycle after the request from a register that loads with each accepted cell. Each half of each channel's queue
 takes that register's value only in a cycle in which it is written, and zeros otherwise, so that its
 latches' inputs stay still while other halves are written. The channel's counts, pointers and
@@ -423,7 +426,9 @@ takes the seed ``s = L mod NR`` and ``L`` steps once::
     L_next = {L[14:0], L[15] ^ L[14] ^ L[12] ^ L[3]}
 
 Every cell that leaves the aligner while its channel stays enabled is written, so frames of a block
-that is later discarded take their seeds too. A ``CH_SEED`` of 0 keeps ``L`` at 0, and every frame then takes seed 0.
+that is later discarded take their seeds too. A frame whose first cell is still on its way to the
+banks when its channel is disabled takes no seed and does not step ``L``, also when that cell is
+written after the channel is enabled again. A ``CH_SEED`` of 0 keeps ``L`` at 0, and every frame then takes seed 0.
 FEC block ``k`` of a TI block takes the seed of the frame in which its first
 cell is written, frame ``floor(k x P_I / NC)``. Up to four seeds are kept for each half.
 

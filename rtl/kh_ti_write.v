@@ -140,7 +140,11 @@ module kh_ti_write #(
       wire [HALF_W:0]     cell_in = {is_odd, cell_ti_last, cell_frame_first, cell_data};
       wire [HALF_W:0]     odd_half = empty ? cell_in : odd_queued;
       wire [HALF_W-1:0]   even_half = (empty & ~is_odd) ? {cell_ti_first, cell_frame_first, cell_data} : even_queued;
-      wire [ENTRY_W-1:0]  head = {odd_half[29], even_half[29], odd_half[28] | even_half[28],
+      // Words queued before the channel was disabled leave it with no frame flag, so that their frames
+      // take no seed and do not step the reloaded seed register after an enable.
+      reg  [PTR_BITS-1:0] stale;
+      wire                stale_head = (stale != {PTR_BITS{1'b0}});
+      wire [ENTRY_W-1:0]  head = {odd_half[29], even_half[29], (odd_half[28] | even_half[28]) & ~stale_head,
                                   odd_half[27:0] & {28{odd_half[30]}}, even_half[27:0]};
       wire                head_last = head[58];
       wire                head_first = head[57];
@@ -213,6 +217,28 @@ module kh_ti_write #(
         end
       end
 
+      // While the channel is disabled, every word in its queue is stale. After the enable the stale
+      // words are the oldest in the queue, and the count goes down as they leave.
+      wire stale_clk;
+
+      kh_clkgate u_stale_gate (
+        .clk     (clk),
+        .enable  (~ch_en[c] | srst_dp | (pop & stale_head)),
+        .scan_en (scan_en),
+        .gclk    (stale_clk)
+      );
+
+      always @(posedge stale_clk or negedge rst_n) begin
+        if (!rst_n)
+          stale <= {PTR_BITS{1'b0}};
+        else if (srst_dp)
+          stale <= {PTR_BITS{1'b0}};
+        else if (~ch_en[c])
+          stale <= count_next[PTR_BITS-1:0];
+        else
+          stale <= stale - 1'b1;
+      end
+
       // The word after a block's last word waits one cycle, since the previous block's last read
       // may be launched from that half in the cycle after the release.
       assign eligible[c] = (~empty | paired) & ~gap & (~head_last | release_last[c]) & ~srst_dp;
@@ -222,11 +248,25 @@ module kh_ti_write #(
       assign drained[c] = empty & (flight == 4'd0) & ~take;
       assign ti_hold[c] = hold;
 
-      // the aligner's hold keeps every cell out of a full queue
+      // The aligner's hold keeps every cell out of a full queue. A channel is enabled again only
+      // after its last cells on their way have arrived and its waiting even cell has been dropped,
+      // since a CH_EN write frame lasts longer than the datapath, so that the stale words are all
+      // in the queue. The register is for the check alone.
+      reg enabled;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          enabled <= 1'b0;
+        else
+          enabled <= ch_en[c];
+      end
+
       always @(posedge clk) begin
         if (rst_n) begin
           assert (!(hit && full));
           assert (!(lone && count == WORDS[PTR_BITS:0] - 1'b1));
+          assert (!(ch_en[c] && !enabled) || (flight == 4'd0 && !take && !odd));
+          assert (stale <= count[PTR_BITS-1:0] && !count[PTR_BITS]);
         end
       end
     end
