@@ -20,7 +20,7 @@ phase outside the tree); R61 was found by reasoning on that derivation, and the 
 shows it came later.
 R62 comes from sign-off's power check on the first layout of the write queue. R63 and R64 are failing
 cases at the pins of the RTL that mends R45 to R48, and R65 comes from sign-off's power check on the
-layout of R62's fix.
+layout of R62's fix. R66 is a failing case at the pins of the RTL that mends R63.
 
 .. list-table::
    :header-rows: 1
@@ -613,6 +613,19 @@ layout of R62's fix.
      - The constants are clocked only while the channel is disabled and until the cycle after its
        block size settles.
      - sign-off's power check and goals on the layout of the mended RTL, and the twelve bench runs
+   * - R66
+     - N_CH = 4 or 2, one channel enabled (NR 86, NC 7, P_I 3, ``CH_SEED`` 0x0940), locked. A block
+       completes while the previous one is read, so its last word waits in the write queue, and a
+       few cells of the next block, from a frame start, queue behind it. The channel is disabled and
+       enabled again before the read ends. The waiting words were written after the enable, and the
+       frame flag of the discarded block's first word stepped the reloaded seed register, so every
+       later block of the channel was read with the seeds one step ahead.
+     - high
+     - The words in a channel's queue while it is disabled are written with no frame flag. An RTL
+       assertion checks that no cell of a channel is on its way or waits for its partner at its
+       enable, which the length of a ``CH_EN`` write frame ensures.
+     - bench run ``test=align``: the case on every channel, with odd and even numbers of cells
+       queued behind the last word
 
 The reading of release 1.1 also checked the following and found them to hold: the core-side fill
 never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not

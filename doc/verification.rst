@@ -65,7 +65,8 @@ Every run ends with a watchdog.
        offers a wrong lock that the next pair would confirm. A frame's first cell followed by a bad
        cell or by an input-path reset, after which the blocks from the relock on must be read
        under seeds that count the discarded block's frame (``CH_SEED`` 0xFFFF), and followed by a
-       disable and an enable, after which they must be read under seeds from ``CH_SEED`` again
+       disable and an enable, after which they must be read under seeds from ``CH_SEED`` again, also
+       on every channel in turn with cells of a discarded block queued behind a held last word
    * - ``overflow``
      - both FIFOs overflow, status set again after a clear, a drop pending while its acknowledge is
        held off, no status during the input-path reset, masked ``irq``

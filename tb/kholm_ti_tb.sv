@@ -974,7 +974,8 @@ module kholm_ti_tb;
     return int'($floor(1000.0 * total + 1.0e-9));
   endfunction
 
-  // synthetic streams, made by the bench: P_I 1 and seed 0 on every channel, table points shared by the channels
+  // synthetic streams, made by the bench: P_I 1 and seed 0 on every channel unless a case sets its own, table points
+  // shared by the channels
   localparam int SYNTH_POINTS = 8;
   localparam logic [15:0] SYNTH_GAIN = 16'h4000;
   localparam logic [15:0] SYNTH_ALPHA = 16'h8000;
@@ -982,6 +983,7 @@ module kholm_ti_tb;
   int          synth_rows [0:3];
   int          synth_columns [0:3];
   int          synth_stride [0:3];
+  int          synth_frames [0:3] = '{1, 1, 1, 1};
   bit          synth_qam [0:3];
   logic [31:0] synth_word [0:SYNTH_POINTS-1];
   int          chan_cell [0:4*MAX_EXPECT-1];
@@ -1010,7 +1012,7 @@ module kholm_ti_tb;
   task automatic synth_geometry(input int c);
     reg_write(CH_BASE + 8 * c + CH_NR, 16'(synth_rows[c]));
     reg_write(CH_BASE + 8 * c + CH_NC, 16'(synth_columns[c]));
-    reg_write(CH_BASE + 8 * c + CH_PI, 16'd0);
+    reg_write(CH_BASE + 8 * c + CH_PI, 16'(synth_frames[c] - 1));
     reg_write(CH_BASE + 8 * c + CH_STRIDE, 16'(synth_stride[c]));
     reg_write(CH_BASE + 8 * c + CH_SEED, 16'd0);
   endtask
@@ -1020,16 +1022,20 @@ module kholm_ti_tb;
       synth_rows[c] = rows[c];
       synth_columns[c] = columns[c];
       synth_stride[c] = stride[c];
+      synth_frames[c] = 1;
     end
   endfunction
 
-  // output cell n of a block reads cell read_index(n) of it, with every FEC block at the same seed
-  function automatic int read_index(input int n, input int c, input int seed = 0);
+  // FEC block that output cell n of a block is read from
+  function automatic int read_block(input int n, input int c);
     int row;
-    int k;
     row = n % synth_rows[c];
-    k = ((n / synth_rows[c] - row) % synth_columns[c] + synth_columns[c]) % synth_columns[c];
-    return k * synth_rows[c] + (synth_stride[c] * row + seed) % synth_rows[c];
+    return ((n / synth_rows[c] - row) % synth_columns[c] + synth_columns[c]) % synth_columns[c];
+  endfunction
+
+  // output cell n of a block reads cell read_index(n) of it, with the seed of its FEC block
+  function automatic int read_index(input int n, input int c, input int seed = 0);
+    return read_block(n, c) * synth_rows[c] + (synth_stride[c] * (n % synth_rows[c]) + seed) % synth_rows[c];
   endfunction
 
   function automatic logic [15:0] seed_step(input logic [15:0] value);
@@ -1145,7 +1151,8 @@ module kholm_ti_tb;
     end
   endtask
 
-  // label check of an output cell: positions in read order from the block's first cell, whole blocks only
+  // Label check of an output cell: positions in read order from the block's first cell, whole blocks only. With
+  // seeds, a block takes the next P_I values of the seed register at its first cell, one for each of its frames.
   int          label_offset [0:3];
   int          label_base [0:3];
   int          label_blocks [0:3];
@@ -1154,7 +1161,8 @@ module kholm_ti_tb;
   realtime     label_first_from;
   bit          label_seeded [0:3];
   logic [15:0] label_seed [0:3];
-  int          label_block_seed [0:3];
+  int          label_frame [0:3];
+  int          label_frame_seed [0:3][0:3];
   int          label_of [logic [27:0]];
 
   function automatic void label_cell(input int c);
@@ -1162,14 +1170,24 @@ module kholm_ti_tb;
     int labels;
     int position;
     int due;
+    int frames;
+    int next_frame;
+    int seed;
     size = block_size[c];
-    if (seen_frame_start) begin
+    frames = synth_frames[c];
+    next_frame = ((label_frame[c] + 1) * size + frames - 1) / frames;
+    if (seen_frame_start && label_offset[c] > 0 && label_frame[c] + 1 < frames && label_offset[c] == next_frame) begin
+      label_frame[c]++;
+    end else if (seen_frame_start) begin
       if (label_offset[c] > 0 && label_offset[c] < size)
         label_error(c, $sformatf("channel %0d: block ends after %0d of its %0d cells (cycle %0d)", c, label_offset[c],
                                  size, tx_cycle));
       label_offset[c] = 0;
-      label_block_seed[c] = label_seeded[c] ? int'(label_seed[c]) % synth_rows[c] : 0;
-      label_seed[c] = seed_step(label_seed[c]);
+      label_frame[c] = 0;
+      for (int f = 0; f < frames; f++) begin
+        label_frame_seed[c][f] = label_seeded[c] ? int'(label_seed[c]) % synth_rows[c] : 0;
+        label_seed[c] = seed_step(label_seed[c]);
+      end
     end else if (label_offset[c] < 0) begin
       return;
     end else if (label_offset[c] >= size) begin
@@ -1177,6 +1195,10 @@ module kholm_ti_tb;
                                c, label_offset[c], size, tx_cycle));
       label_offset[c] = -1;
       return;
+    end else if (label_offset[c] > 0 && label_frame[c] + 1 < frames && label_offset[c] == next_frame) begin
+      label_error(c, $sformatf("channel %0d: cell %0d of a %0d-cell block starts output frame %0d without txd_frame_start (cycle %0d)",
+                               c, label_offset[c], size, label_frame[c] + 1, tx_cycle));
+      label_frame[c]++;
     end
     label_cells[c]++;
     if (!label_of.exists({seen_i, seen_q})) begin
@@ -1194,10 +1216,11 @@ module kholm_ti_tb;
                                c, label_offset[c], (labels >> 8) * 16, (labels >> 8) * 16 + 15, tx_cycle));
     end else begin
       if (label_offset[c] == 0)
-        label_base[c] = (position - label_block_seed[c] + 256) % 256;
+        label_base[c] = (position - label_frame_seed[c][0] + 256) % 256;
       if (label_offset[c] == 0 && label_first[c] < 0 && $realtime >= label_first_from)
         label_first[c] = position;
-      due = (label_base[c] + read_index(label_offset[c], c, label_block_seed[c])) % 256;
+      seed = label_frame_seed[c][read_block(label_offset[c], c) * frames / synth_columns[c]];
+      due = (label_base[c] + read_index(label_offset[c], c, seed)) % 256;
       if (position != due)
         label_error(c, $sformatf("channel %0d cell %0d of a block is the cell of position %0d (mod 256), where %0d was due from the block's first cell (cycle %0d)",
                                  c, label_offset[c], position, due, tx_cycle));
@@ -1468,7 +1491,9 @@ module kholm_ti_tb;
       label_blocks[c] = 0;
       label_cells[c] = 0;
       label_seeded[c] = 1'b0;
-      label_block_seed[c] = 0;
+      label_frame[c] = 0;
+      for (int f = 0; f < 4; f++)
+        label_frame_seed[c][f] = 0;
       mismatches[c] = 0;
       if (c < channels && mask[c])
         expect_mode[c] = 3;
@@ -1712,6 +1737,102 @@ module kholm_ti_tb;
     stop_labelled(what);
   endtask
 
+  // Channel c alone. Block B is sent at one cell per core cycle right behind A, so its last word waits in the write
+  // queue while A is read, and the first cells of the next block (C) wait behind it. The channel is disabled and
+  // enabled again meanwhile. B must keep its own seeds, and the blocks from the next FEC start (D and E) must take
+  // seeds from CH_SEED, since C's words reach the banks after the enable and their frame takes no seed. An odd
+  // count of C's cells leaves an even cell waiting at the disable.
+  localparam int HELD_ROWS [0:3] = '{86, 64, 45, 113};
+  localparam int HELD_COLUMNS [0:3] = '{7, 8, 13, 6};
+  localparam int HELD_STRIDES [0:3] = '{37, 27, 13, 50};
+  localparam int HELD_FRAMES [0:3] = '{3, 2, 4, 4};
+  localparam logic [15:0] HELD_SEEDS [0:3] = '{16'h0940, 16'h3A5C, 16'h1D07, 16'h6B21};
+  localparam int HELD_QUEUED [0:3] = '{3, 2, 12, 7};
+
+  task automatic enable_behind_held_word(input int c);
+    int          rows [0:3];
+    int          columns [0:3];
+    int          strides [0:3];
+    int          first [0:3];
+    int          cells_due [0:3];
+    int          size;
+    int          queued;
+    int          resume;
+    int          read_before;
+    int          due;
+    logic [15:0] seed;
+    realtime     deadline;
+    realtime     enabled;
+    string       what;
+    queued = HELD_QUEUED[c];
+    what = $sformatf("channel %0d enabled again with %0d cells queued behind a held last word", c, queued);
+    reg_write(CH_EN, 16'h0000);
+    wait_not_busy(what);
+    rows = HELD_ROWS;
+    columns = HELD_COLUMNS;
+    strides = HELD_STRIDES;
+    synth_geometries(rows, columns, strides);
+    synth_frames[c] = HELD_FRAMES[c];
+    synth_geometry(c);
+    reg_write(CH_BASE + 8 * c + CH_SEED, HELD_SEEDS[c]);
+    size = rows[c] * columns[c];
+    resume = 2 * size + rows[c];
+    first = '{0, 0, 0, 0};
+    cells_due = '{0, 0, 0, 0};
+    cells_due[c] = 3 * size;
+
+    // A, B and the first cells of C at one cell per core cycle
+    start_labelled(1 << c, 1'b0, 1.0, 0, 0, first, resume + 2 * size);
+    read_before = cells_seen[c];
+    core_length = 2 * size + queued;
+    enh_length = 2 * size + queued;
+    while (!source_done())
+      @(posedge rx_clk_drive);
+
+    // disable and enable while A is read
+    reg_write(CH_EN, 16'h0000);
+    reg_write(CH_EN, 16'(1 << c));
+    enabled = $realtime;
+    if (cells_seen[c] - read_before > size - 8)
+      error($sformatf("%s: bench timing off, %0d cells of block A out at the enable", what,
+                      cells_seen[c] - read_before));
+
+    // judged from B on, with D and E sent from the next FEC start at the channel's share of the rate
+    deadline = $realtime + (channels * size + 1000) * core_period_ns;
+    while (cells_seen[c] - read_before < size - 2 && $realtime < deadline)
+      @(posedge core_clk_drive);
+    judge_labels_on(1 << c);
+    seed = HELD_SEEDS[c];
+    for (int f = 0; f < synth_frames[c]; f++)
+      seed = seed_step(seed);
+    label_seeded[c] = 1'b1;
+    label_seed[c] = seed;
+    pace_ps = longint'(core_period_ps * channels / 0.95);
+    core_position = resume;
+    enh_position = resume;
+    core_length = resume + 2 * size;
+    enh_length = resume + 2 * size;
+
+    // B has taken its seeds, so the model's seed register goes back to CH_SEED for D
+    deadline = $realtime + 1000 * core_period_ns;
+    while (label_offset[c] <= 0 && $realtime < deadline)
+      @(posedge core_clk_drive);
+    due = (size + int'(seed) % rows[c]) % 256;
+    if (label_first[c] != due)
+      error($sformatf("%s: block B starts with the cell of position %0d (mod 256), where seed 0x%04h gives %0d", what,
+                      label_first[c], seed, due));
+    label_seed[c] = HELD_SEEDS[c];
+    label_first[c] = -1;
+    label_first_from = $realtime;
+
+    judge_labels(what, "the enable", enabled, 1 << c, 4 * channels * size + 2000, cells_due);
+    due = (resume + int'(HELD_SEEDS[c]) % rows[c]) % 256;
+    if (label_first[c] != due)
+      error($sformatf("%s: block D starts with the cell of position %0d (mod 256), where CH_SEED 0x%04h gives %0d",
+                      what, label_first[c], HELD_SEEDS[c], due));
+    stop_labelled(what);
+  endtask
+
   task automatic skew_recovery();
     int rows [0:3];
     int columns [0:3];
@@ -1772,6 +1893,8 @@ module kholm_ti_tb;
     discarded_frame_seed(LONE_BAD_CELL);
     discarded_frame_seed(LONE_INPUT_RESET);
     discarded_frame_seed(LONE_DISABLE);
+    for (int c = 0; c < channels; c++)
+      enable_behind_held_word(c);
   endtask
 
   localparam int STREAM_FILL = 16;
@@ -3659,7 +3782,7 @@ module kholm_ti_tb;
     finish_run();
   end
 
-  // watchdog, in simulated time: about twice what each run needs
+  // watchdog, in simulated time: at least 1.3 times what each run needs
   initial begin
     #1.0;
     case (test_name)
