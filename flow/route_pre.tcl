@@ -1,5 +1,12 @@
 source [file join [file dirname [info script]] fastroute.tcl]
 
+# The routing stages derate Metal2 by 0.3, not 0.5. The nets across the top row have no other
+# way than its channel, which holds only their buffers. Run R6's placement put 421 nets across
+# it, and at 0.5 the global router needed 36 extra rounds and took many of them over the banks
+# and down the 10 um gap between two of them, up to 3.4 mm further each (4.57 m of wire). At
+# 0.3 the same database needed 6 rounds and 4.33 m, with Metal2 at 15% of its capacity.
+set_global_routing_layer_adjustment Metal2 0.3
+
 # The stage's main route accepts the overflow that is left after its rounds and leaves it to
 # the detailed router, but its last incremental route is called without -allow_congestion
 # and stops on that same overflow (GRT-0116), so it gets the same allowance here. That call
