@@ -26,7 +26,7 @@ set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set text [sta::redirect_string_end]
-set pins {}
+set slow_pins {}
 foreach line [split $text \n] {
   if { ![string match "*(VIOLATED)*" $line] } {
     continue
@@ -43,8 +43,8 @@ foreach line [split $text \n] {
        [string match bondpad* [$master getName]] } {
     continue
   }
-  if { [lsearch -exact $pins $name] < 0 } {
-    lappend pins $name
+  if { [lsearch -exact $slow_pins $name] < 0 } {
+    lappend slow_pins $name
     puts [format "ECO limits: %s at %.3f ns, limit %.3f ns" $name $slew $limit]
   }
 }
@@ -52,7 +52,7 @@ foreach line [split $text \n] {
 report_worst_slack -max
 report_worst_slack -min
 
-if { [llength $pins] == 0 } {
+if { [llength $slow_pins] == 0 } {
   puts "ECO limits: no load pin over its slew limit, database passed on."
   write_db $::env(ECO_OUT)
   exit
@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 }
 set touched {}
 set index 0
-foreach name $pins {
+foreach name $slow_pins {
   set pin [get_pins $name]
   set iterm [sta::sta_to_db_pin $pin]
   dict set touched [[$iterm getNet] getName] 1
@@ -131,7 +131,7 @@ foreach corner { slow fast } {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(RUN_LOG_NAME_STEM)_out_$corner.spef
 }
 puts "ECO limits after repair:"
-foreach name $pins {
+foreach name $slow_pins {
   report_check_types -max_slew -violators -net [get_nets -of_objects [get_pins $name]]
 }
 report_worst_slack -max
