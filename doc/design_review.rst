@@ -625,7 +625,7 @@ layout of R62's fix. R66 is a failing case at the pins of the RTL that mends R63
        assertion checks that no cell of a channel is on its way or waits for its partner at its
        enable, which the length of a ``CH_EN`` write frame ensures.
      - bench run ``test=align``: the case on every channel, with odd and even numbers of cells
-       queued behind the last word
+       queued behind the last word, and with a frame's first cell alone
 
 The reading of release 1.1 also checked the following and found them to hold: the core-side fill
 never exceeds the write side's count and neither exceeds 256, a full FIFO that the core does not

@@ -66,7 +66,8 @@ Every run ends with a watchdog.
        cell or by an input-path reset, after which the blocks from the relock on must be read
        under seeds that count the discarded block's frame (``CH_SEED`` 0xFFFF), and followed by a
        disable and an enable, after which they must be read under seeds from ``CH_SEED`` again, also
-       on every channel in turn with cells of a discarded block queued behind a held last word
+       on every channel in turn with cells of a discarded block queued behind a held last word, or
+       with its frame's first cell alone waiting for its partner
    * - ``overflow``
      - both FIFOs overflow, status set again after a clear, a drop pending while its acknowledge is
        held off, no status during the input-path reset, masked ``irq``

@@ -1741,15 +1741,17 @@ module kholm_ti_tb;
   // queue while A is read, and the first cells of the next block (C) wait behind it. The channel is disabled and
   // enabled again meanwhile. B must keep its own seeds, and the blocks from the next FEC start (D and E) must take
   // seeds from CH_SEED, since C's words reach the banks after the enable and their frame takes no seed. An odd
-  // count of C's cells leaves an even cell waiting at the disable.
-  localparam int HELD_ROWS [0:3] = '{86, 64, 45, 113};
-  localparam int HELD_COLUMNS [0:3] = '{7, 8, 13, 6};
-  localparam int HELD_STRIDES [0:3] = '{37, 27, 13, 50};
-  localparam int HELD_FRAMES [0:3] = '{3, 2, 4, 4};
-  localparam logic [15:0] HELD_SEEDS [0:3] = '{16'h0940, 16'h3A5C, 16'h1D07, 16'h6B21};
-  localparam int HELD_QUEUED [0:3] = '{3, 2, 12, 7};
+  // count of C's cells leaves an even cell waiting at the disable. In the second, smaller case C is its frame's
+  // first cell alone, which must be dropped at the disable.
+  localparam int HELD_ROWS [0:1][0:3] = '{'{86, 64, 45, 113}, '{40, 44, 36, 48}};
+  localparam int HELD_COLUMNS [0:1][0:3] = '{'{7, 8, 13, 6}, '{3, 3, 3, 3}};
+  localparam int HELD_STRIDES [0:1][0:3] = '{'{37, 27, 13, 50}, '{7, 5, 5, 5}};
+  localparam int HELD_FRAMES [0:1][0:3] = '{'{3, 2, 4, 4}, '{1, 1, 1, 1}};
+  localparam logic [15:0] HELD_SEEDS [0:1][0:3] = '{'{16'h0940, 16'h3A5C, 16'h1D07, 16'h6B21},
+                                                    '{16'h2B61, 16'h5A13, 16'h0C4E, 16'h71D9}};
+  localparam int HELD_QUEUED [0:1][0:3] = '{'{3, 2, 12, 7}, '{1, 1, 1, 1}};
 
-  task automatic enable_behind_held_word(input int c);
+  task automatic enable_behind_held_word(input int c, input int variant);
     int          rows [0:3];
     int          columns [0:3];
     int          strides [0:3];
@@ -1764,17 +1766,17 @@ module kholm_ti_tb;
     realtime     deadline;
     realtime     enabled;
     string       what;
-    queued = HELD_QUEUED[c];
+    queued = HELD_QUEUED[variant][c];
     what = $sformatf("channel %0d enabled again with %0d cells queued behind a held last word", c, queued);
     reg_write(CH_EN, 16'h0000);
     wait_not_busy(what);
-    rows = HELD_ROWS;
-    columns = HELD_COLUMNS;
-    strides = HELD_STRIDES;
+    rows = HELD_ROWS[variant];
+    columns = HELD_COLUMNS[variant];
+    strides = HELD_STRIDES[variant];
     synth_geometries(rows, columns, strides);
-    synth_frames[c] = HELD_FRAMES[c];
+    synth_frames[c] = HELD_FRAMES[variant][c];
     synth_geometry(c);
-    reg_write(CH_BASE + 8 * c + CH_SEED, HELD_SEEDS[c]);
+    reg_write(CH_BASE + 8 * c + CH_SEED, HELD_SEEDS[variant][c]);
     size = rows[c] * columns[c];
     resume = 2 * size + rows[c];
     first = '{0, 0, 0, 0};
@@ -1802,7 +1804,7 @@ module kholm_ti_tb;
     while (cells_seen[c] - read_before < size - 2 && $realtime < deadline)
       @(posedge core_clk_drive);
     judge_labels_on(1 << c);
-    seed = HELD_SEEDS[c];
+    seed = HELD_SEEDS[variant][c];
     for (int f = 0; f < synth_frames[c]; f++)
       seed = seed_step(seed);
     label_seeded[c] = 1'b1;
@@ -1821,15 +1823,15 @@ module kholm_ti_tb;
     if (label_first[c] != due)
       error($sformatf("%s: block B starts with the cell of position %0d (mod 256), where seed 0x%04h gives %0d", what,
                       label_first[c], seed, due));
-    label_seed[c] = HELD_SEEDS[c];
+    label_seed[c] = HELD_SEEDS[variant][c];
     label_first[c] = -1;
     label_first_from = $realtime;
 
     judge_labels(what, "the enable", enabled, 1 << c, 4 * channels * size + 2000, cells_due);
-    due = (resume + int'(HELD_SEEDS[c]) % rows[c]) % 256;
+    due = (resume + int'(HELD_SEEDS[variant][c]) % rows[c]) % 256;
     if (label_first[c] != due)
       error($sformatf("%s: block D starts with the cell of position %0d (mod 256), where CH_SEED 0x%04h gives %0d",
-                      what, label_first[c], HELD_SEEDS[c], due));
+                      what, label_first[c], HELD_SEEDS[variant][c], due));
     stop_labelled(what);
   endtask
 
@@ -1893,8 +1895,9 @@ module kholm_ti_tb;
     discarded_frame_seed(LONE_BAD_CELL);
     discarded_frame_seed(LONE_INPUT_RESET);
     discarded_frame_seed(LONE_DISABLE);
-    for (int c = 0; c < channels; c++)
-      enable_behind_held_word(c);
+    for (int variant = 0; variant < 2; variant++)
+      for (int c = 0; c < channels; c++)
+        enable_behind_held_word(c, variant);
   endtask
 
   localparam int STREAM_FILL = 16;
@@ -3782,7 +3785,7 @@ module kholm_ti_tb;
     finish_run();
   end
 
-  // watchdog, in simulated time: at least 1.3 times what each run needs
+  // watchdog, in simulated time: at least 1.2 times what each run needs
   initial begin
     #1.0;
     case (test_name)
