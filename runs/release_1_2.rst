@@ -431,3 +431,56 @@ their sign-off reports and own checks:
 
 The release run (``signoff run --release``) and ``make handoff`` have not run on run R5's database.
 The picture of the routed chip in runs/ is still run N's.
+
+Layout of the seed mend
+-----------------------
+
+Commit f8f8494 mends the seeds after a disable and an enable (design review R66): a count of stale
+words per channel in ``kh_ti_write``, 16 flip-flops and four clock gates in all.
+
+Run R6 (``make gds`` at f8f8494 in a clean clone, empty build folder, 8 threads) placed that RTL
+with 350 nets across the top row in the first channel-buffer pass and 63 in the second, against
+233 and 8 in runs R4 and R5. The first global placement had parted modules that earlier runs kept
+on one side of the row (registers north and south of it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - run R5
+     - run R6
+   * - ``g_chan[0].u_ti_addrgen``
+     - 244 / 69
+     - 172 / 141
+   * - ``g_chan[0].u_ti_ctrl``
+     - 165 / 25
+     - 92 / 107
+   * - ``g_chan[2].u_ti_ctrl``
+     - 181 / 9
+     - 53 / 137
+   * - ``u_combiner``, last stage (``alpha_3``, ``side_3``, ``sum_i_3``, ``sum_q_3``)
+     - 0 / 71
+     - 45 / 26
+
+The row's channel is the only way across it, since the bank SRAMs leave no Metal4 track over them
+(commit 300687e). With Metal2 derated by 0.5, the main route's global router needed 36 extra rounds
+(5 in run R5) to clear the overflow, and did so by taking nets west over the banks in Metal5 and
+down the 10 um gap between banks 1 and 2: ``channel_top_first_333_net`` has 5.5 mm of guide, 3.4 mm
+over its half-perimeter, and 63 nets ran over 1 mm further (98 mm in all). Total wire grew from
+4.08 m to 4.57 m. With propagated clocks at the slow corner the global route read -1.089 ns
+(TNS -53.3) where run R5's read 0.000. The detailed route ended with 0 violations, but the closure
+ECO's trim pass ended at -0.78 ns and its last pass at -0.58 ns with load pins over the 1.5 ns slew
+limit, and the limits stage then stopped (``TypeError in method 'sta_to_db_pin'``). Commit 300687e
+had added a variable ``pins`` to ``route_pre.tcl``, which ``eco_limits.tcl`` sources in the same
+scope, so the stage took the SRAM pin boxes for pin names; no run since had had a pin over its
+limit at that stage. Commit d2ae647 renames the stage's list; on run R6's database the stage then
+inserted 50 buffers and ended. Run R6 was not signed off.
+
+Commit a1aaf54 derates Metal2 by 0.3 in the routing stages (``route_pre.tcl``); placement and the
+tree stage keep 0.5. On run R6's tree database the global route then needed 6 extra rounds, laid
+4.33 m of wire with Metal2 at 15% of its capacity and no overflow, and read 0.000 ns at the slow and
+fast corners. Two other changes were tried and dropped. Groups for the second global placement by
+each module's majority side (a third try of register groups) put over 624 nets across the row, more
+than the channel's buffer sites, and placement stopped. A region adjustment of Metal2 outside the
+channels gave the global router negative capacities (Metal2 shown with a reduction of -15054%),
+and that run was stopped.

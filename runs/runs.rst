@@ -15,6 +15,57 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run R6: ``make gds`` at f8f8494 in a clean clone, 8 threads, empty build folder, and the
+       limits stage again at d2ae647 (``release_1_2``, Layout of the seed mend)
+     - limits stage; not signed off. 421 nets across the top row; global route 36 extra rounds,
+       4.57 m; closure ECO ended at -0.58 ns with pins over the slew limit
+     - -1.089 / -53.3 at global route (slow, propagated clocks); -0.58 after the ECO
+     - +0.05 (ECO)
+     - 0
+     - 0 (router)
+     - not read
+   * - run R5: ``make signoff`` at 300687e in a clean clone, 8 threads, synthesis to the tree
+       stage kept from run R4 (``release_1_2``)
+     - SIGNOFF PASS (28 checks), every own check and the floorplan check pass
+     - 0.000, on the queue latches' data pins, which borrow time (sign-off, every corner)
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 716,984, 53.9% (45,901 cells)
+   * - run R4: ``make signoff`` at 06d02b9 in a clean clone, 8 threads, empty build folder
+       (``release_1_2``)
+     - SIGNOFF PASS (28 checks), every own check and the floorplan check pass
+     - 0.000, the same
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 717,065, 53.9% (45,913 cells)
+   * - run R3: ``make signoff`` at 55fc4f9 in a clean clone, 8 threads, empty build folder
+       (``release_1_2``, ``write_queue``)
+     - SIGNOFF FAIL: routing and LVS on 20 Metal5 shorts from the closure ECO, and the goal on the
+       power outside the clock network (67.874 mW against 67.821)
+     - 0.000, the same
+     - +0.053 (sign-off, fast)
+     - 0
+     - 20 router violations (shorts), 0 DRC
+     - 720,856, 53.9% (46,124 cells)
+   * - run R2: ``make signoff`` at c74366f, 8 threads, synthesis and floorplan kept from run R
+       (``write_queue``)
+     - SIGNOFF FAIL: mutants (25 of 30 on that commit's testbench) and the goal on the power outside
+       the clock network (68.739 mW); the own checks and the floorplan check pass
+     - 0.000, the same
+     - +0.051 (closure ECO)
+     - 0
+     - 0 (router)
+     - 712,829, 53.8% (45,358 cells)
+   * - run R: ``make signoff`` at d875cad, 8 threads (``write_queue``)
+     - closure ECO, ended with the session after 100 minutes of setup repair on the queue latches'
+       data pins
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
    * - run P: ``make signoff`` at 7f9e406 in a clean clone, 8 threads, empty build folder
        (``release_1_2``)
      - SIGNOFF PASS (28 checks), every own check and the floorplan check pass, 110 min 44 s
