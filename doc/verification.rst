@@ -115,10 +115,10 @@ channel 0 and fails, where the other streams pass.
 Results
 -------
 
-The figures below are from run fn4, on the RTL of commit 55fc4f9 and the testbench as committed
-with this table::
+The figures below are from run fn5, on the RTL and the testbench of commit 72ff305, with a layout
+run on 8 threads beside it::
 
-    signoff run signoff/kholm_ti.toml --only design,bench,coverage,mutants
+    signoff run signoff/kholm_ti.toml --only design,bench,coverage,mutants -j 4
 
 .. list-table::
    :header-rows: 1
@@ -133,10 +133,10 @@ with this table::
      - 1000
      - at least 1000
    * - line coverage
-     - 100% (839 of 839)
+     - 100% (859 of 859)
      - 90%
    * - branch coverage
-     - 100% (350 of 350)
+     - 100% (358 of 358)
      - 90%
    * - mutants caught, all modules
      - 29 of 30
@@ -145,8 +145,10 @@ with this table::
      - 18 of 20
      - 14 of 20
    * - simulation time of all runs
-     - 30.8 s
-     - 40 s
+     - 45.8 s, over the 40 s that the sign-off command advises (its note: over 40 s makes the
+       gate-level and mutant checks slow). The align run takes 7.1 s of it, the longest; every run
+       simulated 270 to 370 us a second
+     - 40 s (advice, not a bar)
 
 Gate-level simulation of the synthesized netlist passes every run from three random starts and from
 all ones. Sign-off's gate-level check runs the routed chip's final netlist in the same way. On
