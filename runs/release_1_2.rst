@@ -477,10 +477,78 @@ limit at that stage. Commit d2ae647 renames the stage's list; on run R6's databa
 inserted 50 buffers and ended. Run R6 was not signed off.
 
 Commit a1aaf54 derates Metal2 by 0.3 in the routing stages (``route_pre.tcl``); placement and the
-tree stage keep 0.5. On run R6's tree database the global route then needed 6 extra rounds, laid
-4.33 m of wire with Metal2 at 15% of its capacity and no overflow, and read 0.000 ns at the slow and
+tree stage keep 0.5. On run R6's tree database the global route then needed 5 extra rounds (run
+R8, which repeats that route, logs rounds 1 to 5), laid 4.33 m of wire with Metal2 at 15% of its capacity and no overflow, and read 0.000 ns at the slow and
 fast corners. Two other changes were tried and dropped. Groups for the second global placement by
 each module's majority side (a third try of register groups) put over 624 nets across the row, more
 than the channel's buffer sites, and placement stopped. A region adjustment of Metal2 outside the
 channels gave the global router negative capacities (Metal2 shown with a reduction of -15054%),
 and that run was stopped.
+
+Run R8 (``make gds`` at 72ff305 in a clean clone, empty build folder, 8 threads, 18:47 to 21:45)
+is the seed mend's RTL on the flow with both fixes. Its synthesis, floorplan, placement and tree
+stage repeat run R6's (350, 63 and 8 nets across the top row). The global route needed 5 extra
+rounds and 4.33 m, the detailed route ended with 0 violations, the closure ECO's first pass at
+-0.15 ns, its trim pass and every later pass at 0.000, and the limits stage added one buffer. Run
+R7, the same stages at the same commit from run R6's tree database, had reached the same trim
+pass when the session ended. Sign-off (``signoff run signoff/kholm_ti.toml -j 8 --record``, 72
+minutes, the release run beside it for the last 12) read **SIGNOFF FAIL**: 28 checks passed and the goal ``power_without_clock_mw`` failed at
+67.867 mW against 67.821. The own checks (``scripts/checks.mk``) and the floorplan check on the
+final database passed. Figures from sign-off's report and the own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run R5 (300687e)
+     - run R8 (72ff305)
+   * - setup slack, every corner (ns)
+     - 0.000, on the queue latches' data pins, which borrow time
+     - 0.000, the same
+   * - hold slack slow / typical / fast (ns)
+     - +0.167 / +0.112 / +0.051
+     - +0.224 / +0.130 / +0.053 (fast: shift mode, ``read_gray[3]`` into its synchronizer)
+   * - clk_core insertion and skew, slow (own check)
+     - 2.322 to 2.743 ns, 0.421 ns (typical 0.260, fast 0.216)
+     - 2.194 to 2.633 ns, 0.440 ns (typical 0.280, fast 0.228)
+   * - clock-pin slew, typical
+     - not listed
+     - 126.4 ps (at most 150)
+   * - hold buffers (own check)
+     - 714 cells, 11,450.7 um2
+     - 663 cells, 10,626.9 um2 (1.47%)
+   * - power, clock network, the rest (mW, typical, workload)
+     - 74.202, 6.547, 67.655
+     - 74.665, 6.797, 67.867 (goal at most 67.821)
+   * - wire length (sign-off)
+     - 3.270 m
+     - 3.519 m
+   * - cells after synthesis (sign-off)
+     - 39,435
+     - 39,649
+   * - cells, standard-cell area, utilization (floorplan check)
+     - 45,901, 716,984 um2, 53.9%
+     - 46,381, 725,606 um2, 54.0% (53.95% before rounding; the limit is 54.0%)
+   * - scan
+     - 8 chains of 508 to 509 flops, 4,065 scan flops
+     - 8 chains of 510 to 511 flops, 4,081 scan flops
+
+The power outside the clock network rose by 0.212 mW from run R5. The mend itself adds 16
+flip-flops and four clock gates, which are clocked only while a channel is disabled, in a datapath
+reset and as stale words leave. The rest follows from the
+placement that run R6 first showed: 7.6% more wire, and 350 buffers in the top row's channel in
+the first pass, which draw 0.166 mW in run R8's power report (``power/instances.tsv``), against
+233 in run R5. Run R5's report per instance was not kept on this machine, so the rise was not
+split instance by instance. The goal is missed by 0.046 mW. The ways that remain are a placement
+that keeps each module on one side of the top row, as runs R4 and R5 had it (the register groups
+by majority side failed, see above), or a power recovery on the routed database that downsizes
+cells with setup slack to spare, in the closure ECO.
+
+In run R8's power report, outside the pads (53.8 mW), the SRAMs (5.9 mW) and the clock network,
+the largest group of cells that serve no function of their own are the repair's long-wire
+buffers (named ``wire<N>``): 886 ``sg13g2_buf_8`` at 0.797 mW and 822 ``sg13g2_buf_4`` at 0.258
+mW, against 0.166 mW for the channel buffers and 0.556 mW for 4,334 fan-out buffers. Their sizes
+were not read against their paths' slack; that is where a power recovery would start.
+
+The sign-off's check of the RTL against the netlist passed with a note that 35 of 17,390 compare
+points (bits of the combiner's fourth stage) rest on 20,000 random cycles rather than a proof.

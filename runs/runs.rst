@@ -15,6 +15,25 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run R8: ``make gds`` at 72ff305 in a clean clone, 8 threads, empty build folder, then
+       ``signoff run -j 8 --record`` and the own checks (``release_1_2``, Layout of the seed mend)
+     - SIGNOFF FAIL (28 passed): the goal on the power outside the clock network, 67.867 mW
+       against 67.821. Every own check and the floorplan check pass. Placement as run R6's (350,
+       63 and 8 nets across the top row); global route 5 extra rounds, 4.33 m
+     - 0.000 at sign-off, every corner (queue latches' data pins, which borrow time)
+     - +0.053 (sign-off, fast, shift)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 725,606, 54.0% (53.95%, 46,381 cells)
+   * - run R7: ``make gds`` at 72ff305, 8 threads, synthesis to the tree stage kept from run R6
+       (``release_1_2``)
+     - closure ECO, ended with the session: global route 5 extra rounds, 4.33 m (as run R8);
+       detailed route 0 violations; the ECO's first pass ended at -0.15 ns and its trim pass at 0.000
+     - 0.000 (ECO trim pass)
+     - not read
+     - 0
+     - 0 (router)
+     - not read
    * - run R6: ``make gds`` at f8f8494 in a clean clone, 8 threads, empty build folder, and the
        limits stage again at d2ae647 (``release_1_2``, Layout of the seed mend)
      - limits stage; not signed off. 421 nets across the top row; global route 36 extra rounds,
