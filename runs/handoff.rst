@@ -1,6 +1,40 @@
 Hand-off views
 ==============
 
+Release 1.2, run R8
+-------------------
+
+``make handoff`` (``NUM_CORES=4``) on run R8's final database, in run R8's checkout at 72ff305,
+against run R8's sign-off run (``signoff run -j 8 --record``), wrote every view and opened it, and
+ended with exit status 2: the fast Liberty view's check failed on one port. Every other view
+check, the clock and hold reports, the hold-buffer report and the pad list passed. The pad list
+equals release 1.1's row for row.
+
+.. code-block:: text
+
+    func setup worst 0.0000 ns, sign-off 0.0000 ns, difference +0.0000 ns
+    func hold  worst 0.2242 ns, sign-off 0.2242 ns, difference +0.0000 ns
+    handoff spef slow: PASS
+      output setup  sign-off    0.756 (txd_i[11]), model    0.563 (txd_i[11]), difference -0.193
+    handoff liberty slow: PASS
+    func hold  worst 0.0642 ns, sign-off 0.0642 ns, difference -0.0000 ns
+    handoff spef fast: PASS
+      output hold   sign-off    0.102 (txd_tag[1]), model   -0.002 (txd_tag[1]), difference -0.104
+      port txd_tag[1]: the model reads hold slack -0.002 ns where sign-off has 0.102 ns
+    handoff liberty fast: FAIL (1 findings)
+    handoff netlist: PASS
+    handoff gds: PASS
+    hold buffers: PASS
+    handoff-pads: the pad list equals release 1.1's, row for row
+
+The timing model reads the output bus's hold about 0.10 ns below sign-off at the fast corner, as
+it did for release 1.1 (``txd_q[6]``: 0.105 against 0.002). The closure ECO's output stage leaves
+``txd_tag[1]`` at +0.102 ns of hold at sign-off, so the model shows a miss of 2 ps that sign-off
+does not. The view is not fit to hand off until the output stage keeps at least the model's
+difference as margin, or the model's difference is explained; neither was done here. The clock
+report gives clk_core 2.176 to 2.607 ns at slow in func (skew 0.431 ns, from the pad pin of the
+clock's input pad), the hold-buffer report 663 cells, 1.47% of cell area.
+
 Release 1.1
 -----------
 

@@ -492,8 +492,8 @@ rounds and 4.33 m, the detailed route ended with 0 violations, the closure ECO's
 -0.15 ns, its trim pass and every later pass at 0.000, and the limits stage added one buffer. Run
 R7, the same stages at the same commit from run R6's tree database, had reached the same trim
 pass when the session ended. Sign-off (``signoff run signoff/kholm_ti.toml -j 8 --record``, 72
-minutes, the release run beside it for the last 12) read **SIGNOFF FAIL**: 28 checks passed and the goal ``power_without_clock_mw`` failed at
-67.867 mW against 67.821. The own checks (``scripts/checks.mk``) and the floorplan check on the
+minutes, the release run beside it for the last 12) read **SIGNOFF FAIL**: 28 checks passed and
+the goal ``power_without_clock_mw`` failed at 67.867 mW against 67.821. The own checks (``scripts/checks.mk``) and the floorplan check on the
 final database passed. Figures from sign-off's report and the own checks:
 
 .. list-table::
@@ -535,11 +535,11 @@ final database passed. Figures from sign-off's report and the own checks:
 
 The power outside the clock network rose by 0.212 mW from run R5. The mend itself adds 16
 flip-flops and four clock gates, which are clocked only while a channel is disabled, in a datapath
-reset and as stale words leave. The rest follows from the
-placement that run R6 first showed: 7.6% more wire, and 350 buffers in the top row's channel in
-the first pass, which draw 0.166 mW in run R8's power report (``power/instances.tsv``), against
-233 in run R5. Run R5's report per instance was not kept on this machine, so the rise was not
-split instance by instance. The goal is missed by 0.046 mW. The ways that remain are a placement
+reset and as stale words leave. The placement that run R6 first
+showed comes with 7.6% more wire, and 350 buffers in the top row's channel in the first pass,
+which draw 0.166 mW in run R8's power report (``power/instances.tsv``), against 233 in run R5.
+Run R5's report per instance was not kept on this machine, so the rise was not split instance by
+instance. The goal is missed by 0.046 mW. The ways that remain are a placement
 that keeps each module on one side of the top row, as runs R4 and R5 had it (the register groups
 by majority side failed, see above), or a power recovery on the routed database that downsizes
 cells with setup slack to spare, in the closure ECO.
@@ -547,8 +547,19 @@ cells with setup slack to spare, in the closure ECO.
 In run R8's power report, outside the pads (53.8 mW), the SRAMs (5.9 mW) and the clock network,
 the largest group of cells that serve no function of their own are the repair's long-wire
 buffers (named ``wire<N>``): 886 ``sg13g2_buf_8`` at 0.797 mW and 822 ``sg13g2_buf_4`` at 0.258
-mW, against 0.166 mW for the channel buffers and 0.556 mW for 4,334 fan-out buffers. Their sizes
-were not read against their paths' slack; that is where a power recovery would start.
+mW, against 0.166 mW for the channel buffers and 0.556 mW for 4,334 fan-out buffers. A reading of
+setup slack at their outputs (OpenROAD on run R8's final database with sign-off's slow parasitics
+and effective constraints of the functional mode, for planning, not a check) gives over 2 ns to
+824 of the 886 ``buf_8`` and 633 of the 822 ``buf_4``; their slews after a smaller size were not
+read. A power recovery in the closure ECO that sizes them down within the slew limit is where the
+next attempt would start.
+
+The release run (``signoff run signoff/kholm_ti.toml --release -j 6``, 82 minutes, from 22:46,
+beside the recording run's last 12 minutes, CI and ``make handoff``) on the same database read
+SIGNOFF FAIL with 29 checks passing, the record check against run R8's figures among them, and the
+same goal failing. ``make handoff`` wrote and opened every view; the fast Liberty view's check
+failed on the hold of output ``txd_tag[1]`` (record *Hand-off views*). ``make full-rate`` passed
+on the RTL of 72ff305.
 
 The sign-off's check of the RTL against the netlist passed with a note that 35 of 17,390 compare
 points (bits of the combiner's fourth stage) rest on 20,000 random cycles rather than a proof.

@@ -51,7 +51,10 @@ settings, the datapath reset's assertion and the seeds of discarded frames and o
 disabled while its words wait, and a write queue per channel takes a sustained input at one cell
 per core cycle in any channel order within the interface's burst bound (design review R45 to R66).
 Run R8 is a new layout, not an ECO on run R5's database, so no ECO or metal-change scripts belong
-to it. `signoff run --release` and `make handoff` on run R8's database have not ended yet (runs/release_1_2.rst).
+to it. `make handoff` on run R8's database wrote every view and passed every view check but the fast
+Liberty view's, whose model reads the hold of output `txd_tag[1]` 2 ps short where sign-off has
++0.102 ns (runs/handoff.rst). `signoff run --release` on the same database (82 minutes) failed only
+the same goal, with 29 checks passing under the release bars, the record check among them.
 
 ## Results
 
@@ -173,8 +176,8 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 
 | open | reason | record |
 |---|---|---|
-| Release 1.2 sign-off | run R8 fails the goal on the power outside the clock network: 67.867 mW against 67.821, 0.212 mW over run R5, with 7.6% more wire from a placement with 421 nets across the top row (241 in run R5) and 16 more flip-flops; the first attempt at this layout. The largest non-functional group is the long-wire buffers (886 `buf_8`, 0.797 mW). Next: keep each module on one side of the top row, or a power recovery on the routed database | runs/release_1_2.rst |
-| Release 1.2 release run and hand-off | not ended on run R8's database; the release run fails on the power goal as the recording run did | runs/release_1_2.rst |
+| Release 1.2 sign-off | run R8 fails the goal on the power outside the clock network: 67.867 mW against 67.821, 0.212 mW over run R5, with 7.6% more wire from a placement with 421 nets across the top row (241 in run R5) and 16 more flip-flops; the first attempt at this layout. The largest group of cells without a function of their own is the long-wire buffers (886 `buf_8`, 0.797 mW), 824 of them with over 2 ns of setup slack. Next: keep each module on one side of the top row, or a power recovery on the routed database | runs/release_1_2.rst |
+| Release 1.2 release run and hand-off | `signoff run --release` on run R8: SIGNOFF FAIL on the power goal alone, 29 checks passing. `make handoff` on run R8 wrote and opened every view; the fast Liberty view's check fails: the timing model reads `txd_tag[1]`'s hold at -0.002 ns where sign-off reads +0.102 (the model reads output hold about 0.10 ns low, as in release 1.1) | runs/release_1_2.rst, runs/handoff.rst |
 | Placement of the top row | the number of nets across the top row follows small RTL changes (233 to 350 in the first channel-buffer pass between runs R5 and R8) and sets the wire, the power and the global route's effort; the register groups by majority side put over 624 nets across it and stopped | runs/release_1_2.rst |
 | Utilization margin | 53.95% against the limit of 54.0% (run R8) with the write queue's latch array | runs/release_1_2.rst |
 | Bench time | the 12 runs take 45.8 s together (run fn5), over the 40 s that the sign-off command advises for its gate-level and mutant checks | doc/verification.rst |
