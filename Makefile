@@ -43,7 +43,7 @@ INPUTS_cts       = $(FLOW_COMMON) $(BUILD_DIR)/3_place.odb flow/cts_pre.tcl flow
 INPUTS_route     = $(FLOW_COMMON) $(BUILD_DIR)/4_cts.odb flow/route_pre.tcl flow/fastroute.tcl \
 	flow/route_post.tcl flow/fill_pre.tcl
 INPUTS_eco       = $(FLOW_COMMON) $(BUILD_DIR)/5_3_fillcell.odb $(BUILD_DIR)/reports/5_route_drc.rpt \
-	flow/eco.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_tx.tcl flow/port_pins.tcl \
+	flow/eco.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_power.tcl flow/eco_tx.tcl flow/port_pins.tcl \
 	flow/supplies.tcl flow/route_pre.tcl flow/fastroute.tcl flow/channel_buffers.tcl flow/route_post.tcl \
 	flow/clock_procs.tcl flow/flow_test.sdc flow/setup_margin.tcl
 INPUTS_limits    = $(FLOW_COMMON) $(STAMP_DIR)/eco flow/eco_limits.tcl flow/eco_extract.tcl flow/port_pins.tcl \
@@ -103,7 +103,8 @@ stage-route:
 
 # Timing is repaired on the routed database with its extracted parasitics, as one scripted
 # stage of four passes, always in this order. The first functional pass repairs the clock
-# tree, the electrical limits, setup and hold with the flow's constraints; the trim pass takes
+# tree, sizes down the long-wire buffers that have slack to spare (flow/eco_power.tcl), and
+# repairs the electrical limits, setup and hold with the flow's constraints; the trim pass takes
 # delay off the clock leaves that its route made late, mends clock pins over the slew bound
 # and repeats the functional repair; the test pass sets the output bus's hold at the fast
 # corner and repairs hold in the test modes' clocking; a last functional pass repairs what the
@@ -123,13 +124,19 @@ ECO_CLOCK_SLEW ?= 0.20
 ECO_SRAM_SPAN ?= 0.5
 ECO_MACRO_OUTPUT_CAP ?= 56
 ECO_TX_CELLS ?= 2
+# the output bus's hold as the hand-off timing model reads it (flow/eco_tx.tcl)
+TX_MODEL_HOLD_MARGIN ?= 0.05
+# power recovery of the first functional pass (flow/eco_power.tcl)
+ECO_POWER_SLACK ?= 1.0
+ECO_POWER_SLEW ?= 0.5
 ECO_ARGS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_MAX_TRANSITION=$(ECO_MAX_TRANSITION) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	ECO_REPAIR=$(ECO_REPAIR) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 	ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) ECO_CLOCK_TRIM=$(ECO_CLOCK_TRIM) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	ECO_SRAM_SPAN=$(ECO_SRAM_SPAN) ECO_MACRO_OUTPUT_CAP=$(ECO_MACRO_OUTPUT_CAP)
 eco: route
-	$(call stage,eco,$(ECO_ARGS) ECO_TX_CELLS=$(ECO_TX_CELLS))
+	$(call stage,eco,$(ECO_ARGS) ECO_TX_CELLS=$(ECO_TX_CELLS) TX_MODEL_HOLD_MARGIN=$(TX_MODEL_HOLD_MARGIN) \
+	  ECO_POWER_SLACK=$(ECO_POWER_SLACK) ECO_POWER_SLEW=$(ECO_POWER_SLEW))
 
 stage-eco:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_extract.tcl) EXTRACT_IN=$(BUILD_DIR)/5_3_fillcell.odb \
@@ -137,13 +144,15 @@ stage-eco:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=func ECO_SDC=$(abspath flow/flow.sdc) \
 	  ECO_IN=$(BUILD_DIR)/5_3_fillcell.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_4_eco_in ECO_EXTRA_NETS= \
 	  ECO_VIOLATIONS=$(BUILD_DIR)/reports/5_route_drc.rpt ECO_DRC=$(BUILD_DIR)/reports/5_4_eco_drc.rpt \
-	  ECO_OUT=$(BUILD_DIR)/5_4_eco.odb $(ECO_ARGS) ECO_CLOCK=1 RUN_LOG_NAME_STEM=5_4_eco
+	  ECO_OUT=$(BUILD_DIR)/5_4_eco.odb $(ECO_ARGS) ECO_CLOCK=1 ECO_POWER=1 ECO_POWER_SLACK=$(ECO_POWER_SLACK) \
+	  ECO_POWER_SLEW=$(ECO_POWER_SLEW) RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=func ECO_SDC=$(abspath flow/flow.sdc) \
 	  ECO_IN=$(BUILD_DIR)/5_4_eco.odb ECO_SPEF_STEM=$(BUILD_DIR)/5_4_eco_out ECO_EXTRA_NETS= \
 	  ECO_VIOLATIONS=$(BUILD_DIR)/reports/5_4_eco_drc.rpt ECO_DRC=$(BUILD_DIR)/reports/5_5_eco_drc.rpt \
 	  ECO_OUT=$(BUILD_DIR)/5_5_eco.odb $(ECO_ARGS) ECO_CLOCK=2 RUN_LOG_NAME_STEM=5_5_eco_trim
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco_tx.tcl) CORNERS=fast ECO_IN=$(BUILD_DIR)/5_5_eco.odb \
 	  ECO_SPEF_STEM=$(BUILD_DIR)/5_5_eco_trim_out ECO_TX_CELLS=$(ECO_TX_CELLS) \
+	  TX_MODEL_HOLD_MARGIN=$(TX_MODEL_HOLD_MARGIN) \
 	  ECO_TX_NETS=$(BUILD_DIR)/5_6_eco_tx_changed.txt ECO_OUT=$(BUILD_DIR)/5_6_eco_tx.odb \
 	  RUN_LOG_NAME_STEM=5_6_eco_tx
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=test ECO_SDC=$(abspath flow/flow_test.sdc) \

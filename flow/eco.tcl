@@ -331,6 +331,12 @@ if { $::env(ECO_CLOCK) } {
 # first, since the steps above leave nets with changed connections (EST-0104).
 
 ::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
+if { [info exists ::env(ECO_POWER)] && $::env(ECO_POWER) } {
+  source [file join [file dirname [info script]] eco_power.tcl]
+  if { [::kh::eco_power $block $::env(ECO_POWER_SLACK) $::env(ECO_POWER_SLEW)] > 0 } {
+    ::kh::eco_parasitics [dict keys [::kh::eco_touched $block]]
+  }
+}
 set passes [expr { $::env(ECO_MODE) eq "func" ? 2 : 0 }]
 for { set pass 1 } { $pass <= $passes } { incr pass } {
   # test_mode is held at 0 in the functional constraints, so its net from the pad, 0.7 pF

@@ -1,7 +1,15 @@
 # Output hold against the forwarded tx_clk on the routed chip, in a session with the fast
 # corner alone (see tx_balance.tcl). Delay cells go in front of each data pad that misses
-# TX_HOLD_MARGIN, at most ECO_TX_CELLS a pad, since the slow corner's setup at the receiver
-# had 0.6 ns to spare.
+# TX_HOLD_MARGIN, or TX_MODEL_HOLD_MARGIN with clock reconvergence pessimism removal off, at
+# most ECO_TX_CELLS a pad, since the slow corner's setup at the receiver had 0.6 ns to spare.
+#
+# The second margin is the hand-off timing model's. A data output and tx_clk share clk_core's
+# path from the core_clk pad to the branch that parts them. Timed flat, the on-chip variation
+# derates (5% early and late) cancel on that shared part; the model has one arc from core_clk
+# to each data output and another to tx_clk, so a board timed with it derates the shared part
+# early on the launch and late on the capture, about 0.10 ns of hold at the fast corner (the
+# output bus of releases 1.1 and 1.2). Removal of that pessimism off, this session reads the
+# hold that the model gives.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
@@ -31,12 +39,16 @@ proc read_parasitics { changed } {
 }
 read_parasitics $changed
 
-proc hold_slack { port } {
+proc hold_slack { port { crpr 1 } } {
+  set ::sta_crpr_enabled $crpr
   set paths [find_timing_paths -path_delay min -to [get_ports $port] -group_path_count 1]
-  return [get_property [lindex $paths 0] slack]
+  set slack [get_property [lindex $paths 0] slack]
+  set ::sta_crpr_enabled 1
+  return $slack
 }
 
 set margin $::env(TX_HOLD_MARGIN)
+set model_margin $::env(TX_MODEL_HOLD_MARGIN)
 set ports [lsort [lmap port [get_ports txd_*] { get_name $port }]]
 foreach port $ports {
   set count($port) 0
@@ -50,10 +62,11 @@ for { set round 0 } { $round < $::env(ECO_TX_CELLS) } { incr round } {
   set short 0
   foreach port $ports {
     set slack [hold_slack $port]
-    if { $slack >= $margin } {
+    set model_slack [hold_slack $port 0]
+    if { $slack >= $margin && $model_slack >= $model_margin } {
       continue
     }
-    puts [format "ECO tx: %s hold %.3f ns" $port $slack]
+    puts [format "ECO tx: %s hold %.3f ns, %.3f ns without pessimism removal" $port $slack $model_slack]
     incr short
     set c2p [[::kh::pad_of_port $block $port] findITerm c2p]
     set net [$c2p getNet]
@@ -94,7 +107,8 @@ for { set round 0 } { $round < $::env(ECO_TX_CELLS) } { incr round } {
 }
 
 foreach port $ports {
-  puts [format "ECO tx: %-18s hold %.3f" $port [hold_slack $port]]
+  puts [format "ECO tx: %-18s hold %.3f, without pessimism removal %.3f" $port [hold_slack $port] \
+    [hold_slack $port 0]]
 }
 puts "ECO tx: $added delay cells added."
 ::kh::connect_supplies $block
