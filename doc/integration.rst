@@ -62,7 +62,14 @@ every arc from an input. In the Liberty views ``tx_clk`` has one positive-unate 
 from ``core_clk``, so ``clk_tx`` must be defined on the board as a generated clock of ``core_clk``
 at that pin, as in the functional SDC. The model is optimistic at the inputs by up to 0.28 ns in
 setup and 0.18 ns in hold at the slow corner (run N, liberty check of ``make handoff``), mostly
-because its internal delays carry no derate, and should be used with that margin.
+because its internal delays carry no derate, and should be used with that margin. At the outputs
+it is pessimistic: the arc from ``core_clk`` to each data output and the arc to ``tx_clk`` both
+carry ``clk_core``'s path from the ``core_clk`` pad to the branch that parts them, and a board
+derates that shared path early in one arc and late in the other, where flat timing removes that
+pessimism. The output bus's hold reads about 0.10 ns lower in the fast view than at sign-off, and
+its setup about 0.19 ns lower in the slow view (run R8). The closure ECO therefore gives each data
+output a delay cell until its fast-corner hold, timed without pessimism removal, is at least 0.05
+ns (``flow/eco_tx.tcl``).
 
 .. list-table::
    :header-rows: 1

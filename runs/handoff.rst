@@ -1,6 +1,50 @@
 Hand-off views
 ==============
 
+Release 1.2, run R9
+-------------------
+
+``make handoff`` (``NUM_CORES=4``) on run R9's final database, in run R9's checkout at e711e3a,
+against run R9's sign-off run (``signoff run -j 8 --record``), 11:59 to 12:06 beside the release
+run, wrote every view and opened it, and every view check passed: both Liberty views, both SPEFs,
+the netlist, the GDS, the clock and hold reports and the hold-buffer report. The pad list equals
+release 1.1's row for row.
+
+.. code-block:: text
+
+    func setup worst 0.0000 ns, sign-off 0.0000 ns, difference +0.0000 ns
+    func hold  worst 0.2186 ns, sign-off 0.2186 ns, difference +0.0000 ns
+    handoff spef slow: PASS
+      input setup   sign-off    0.954 (spi_mosi), model    1.247 (spi_mosi), difference +0.293
+      input hold    sign-off    0.288 (rxc_fec_start), model    0.445 (rxc_fec_start), difference +0.157
+      output setup  sign-off    0.581 (txd_i[4]), model    0.388 (txd_i[4]), difference -0.193
+      output hold   sign-off    2.630 (txd_q[9]), model    2.415 (txd_q[9]), difference -0.215
+    handoff liberty slow: PASS
+    func setup worst 0.0000 ns, sign-off 0.0000 ns, difference +0.0000 ns
+    func hold  worst 0.0620 ns, sign-off 0.0620 ns, difference +0.0000 ns
+    handoff spef fast: PASS
+      input setup   sign-off    0.968 (spi_mosi), model    1.119 (spi_mosi), difference +0.151
+      input hold    sign-off    0.666 (rxc_fec_start), model    0.729 (rxc_fec_start), difference +0.063
+      output setup  sign-off    3.825 (txd_q[3]), model    3.723 (txd_q[8]), difference -0.102
+      output hold   sign-off    0.164 (txd_i[11]), model    0.086 (txd_i[11]), difference -0.078
+    handoff liberty fast: PASS
+    handoff netlist: PASS
+    handoff gds: PASS
+    hold buffers: PASS
+    handoff-pads: the pad list equals release 1.1's, row for row
+
+The model reads the outputs lower than sign-off because the arc from ``core_clk`` to each data
+output and the arc to ``tx_clk`` both carry ``clk_core``'s path from the pad to the branch that
+parts them, which a board derates early in one arc and late in the other, where flat timing
+removes that pessimism. The closure ECO's output stage now keeps each data output's fast-corner
+hold at 0.05 ns or more with that removal off (``flow/eco_tx.tcl``); it left ``txd_i[11]`` at
++0.052 ns so, and the fast view reads +0.086 ns there (sign-off +0.164). The output setup at slow
+costs the same: the worst output, ``txd_i[4]``, reads +0.388 ns in the model and +0.581 at
+sign-off (run R8: +0.563 and +0.756 at ``txd_i[11]``). The clock report gives clk_core 2.169 to
+2.606 ns at slow in func (skew 0.438 ns, from the pad pin of the clock's input pad), and
+``tx_clk`` leaves 4.087 to 4.258 ns after the 32 output registers are clocked; the netlist has 46,618
+instances.
+
 Release 1.2, run R8
 -------------------
 

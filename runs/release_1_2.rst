@@ -563,3 +563,90 @@ on the RTL of 72ff305.
 
 The sign-off's check of the RTL against the netlist passed with a note that 35 of 17,390 compare
 points (bits of the combiner's fourth stage) rest on 20,000 random cycles rather than a proof.
+
+Power recovery and the output bus's margin (run R9)
+---------------------------------------------------
+
+Commit e711e3a changes the closure ECO alone; synthesis to the main route are those of run R8.
+
+- ``flow/eco_power.tcl``, in the ECO's first functional pass: each long-wire buffer of the
+  placement's repair (``wire<N>``) takes the next smaller buffer (``buf_16`` to ``buf_8``, ``buf_8``
+  to ``buf_4``, ``buf_4`` to ``buf_2``) where, after the change, the worst setup slack through its
+  output is at least 1.0 ns and the slew at its output and at every load at most 0.5 ns, with the
+  slow and fast corners loaded; otherwise it keeps its cell. The pass then estimates, repairs and
+  routes the changed nets with the rest. On run R9's placed database (scratch session, placement
+  parasitics, for planning) it sized down 1,171 of 1,230 candidates, and the typical corner's
+  combinational power at default activity fell from 33.9 to 32.5 mW.
+- ``flow/eco_tx.tcl``: a data output also takes a delay cell while its fast-corner hold, timed
+  with clock reconvergence pessimism removal off, is under 0.05 ns. That is the hold that the
+  hand-off timing model gives: the arc from ``core_clk`` to a data output and the arc to
+  ``tx_clk`` each carry ``clk_core``'s path from the pad to the branch that parts them, and a
+  board derates that shared part early in one and late in the other. On run R9's tree database
+  (scratch session, placement parasitics) the removal was worth 0.127 to 0.158 ns on the 32
+  outputs; in the ECO's own session, 0.11 to 0.14 ns.
+
+Run R9 (``make gds`` at e711e3a in a clean clone, 8 threads, empty build folder; started at
+c633be1 and stopped during the tree stage, then continued at e711e3a with synthesis, floorplan and
+placement kept on their checksums; 07:08 to 10:29) repeats run R8's placement (350, 63 and 8 nets
+across the top row). Its global route took 3 min 28 s and the detailed route 38 min. The closure
+ECO's first pass sized down 1,559 of 1,601 candidates (831 ``buf_8`` to ``buf_4``, 724 ``buf_4``
+to ``buf_2``, 4 ``buf_16`` to ``buf_8``), routed 2,700 nets again and ended at -0.02 ns; the
+antenna repair's three rounds took its 398 violations to 2. The trim pass (94 nets) and the later
+passes ended at 0.000 ns. The output stage added 35 delay cells, one or two a port, and left every
+data output at +0.164 ns of hold or more at the fast corner, and at +0.052 ns or more with the
+removal off (``txd_i[11]``). The limits stage found no load pin over its slew limit.
+
+Sign-off (``signoff run signoff/kholm_ti.toml -j 8 --record`` on run R9's database, 10:30 to
+11:56, beside CI, the own checks and, for its last 23 minutes, the release run) read **SIGNOFF
+PASS** with 29 checks passing, and wrote its 15 figures to ``runs/signoff.csv``. The own checks
+(``scripts/checks.mk``) and the floorplan check on the final database passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run R8 (72ff305)
+     - run R9 (e711e3a)
+   * - setup slack, every corner (ns)
+     - 0.000, on the queue latches' data pins, which borrow time
+     - 0.000, the same
+   * - hold slack slow / typical / fast (ns)
+     - +0.224 / +0.130 / +0.053
+     - +0.219 / +0.127 / +0.053 (fast: shift mode)
+   * - power, clock network, the rest (mW, typical, workload)
+     - 74.665, 6.797, 67.867
+     - 74.507, 6.799, 67.708 (goal at most 67.821)
+   * - combinational power (mW, sign-off)
+     - not listed
+     - 3.504
+   * - clk_core insertion and skew, slow (own check)
+     - 2.194 to 2.633 ns, 0.440 ns (typical 0.280, fast 0.228)
+     - 2.186 to 2.633 ns, 0.446 ns (typical 0.286, fast 0.228)
+   * - clock-pin slew, typical
+     - 126.4 ps
+     - 123.5 ps
+   * - hold buffers (own check)
+     - 663 cells, 10,626.9 um2 (1.47%)
+     - 745 cells, 11,871.6 um2 (1.67%), of them 422 named ``hold<N>``
+   * - wire length (sign-off)
+     - 3.519 m
+     - 3.521 m
+   * - cells, standard-cell area, utilization (floorplan check)
+     - 46,381, 725,606 um2, 54.0% (53.95%)
+     - 46,524, 715,685 um2, 53.8%
+   * - scan
+     - 8 chains of 510 to 511 flops, 4,081 scan flops
+     - the same
+
+The power outside the clock network fell by 0.159 mW from run R8 and meets the goal with 0.113 mW
+to spare; the clock network's power is unchanged. Sign-off's notes are those of run R8: the kit's
+extra DRC rules were not run (over 10,000 cells), 34 of 17,390 compare points of
+the RTL against the netlist rest on 20,000 random cycles, and mutants 11, 91 and 102 survive (29 of
+30 and 18 of 20 caught). The bench's runs took 57 s in all beside the other jobs (45.8 s alone in
+run fn5).
+
+``make handoff`` on the same database (record *Hand-off views*, section Release 1.2, run R9) wrote
+and opened every view, and every view check passed: the fast Liberty view reads the output bus's
+hold at +0.086 ns or more (``txd_i[11]``, +0.164 at sign-off) and the slow view its setup at
++0.388 ns or more (``txd_i[4]``, +0.581 at sign-off). CI (``bash .ci/run``) passed from a clean
+clone at e711e3a in 22 min 11 s, beside the sign-off run.

@@ -15,6 +15,18 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run R9: ``make gds`` at e711e3a in a clean clone, 8 threads, empty build folder, then
+       ``signoff run -j 8 --record``, the own checks and ``make handoff`` (``release_1_2``, Power
+       recovery and the output bus's margin)
+     - SIGNOFF PASS (29 checks), the power outside the clock network at 67.708 mW against 67.821.
+       Every own check, the floorplan check and every hand-off view check pass. Placement as run
+       R8's; the closure ECO sized down 1,559 long-wire buffers and gave the output bus 35 delay
+       cells
+     - 0.000 at sign-off, every corner (queue latches' data pins, which borrow time)
+     - +0.053 (sign-off, fast, shift)
+     - 0
+     - 0 (sign-off DRC and LVS pass)
+     - 715,685, 53.8% (46,524 cells)
    * - run R8: ``make gds`` at 72ff305 in a clean clone, 8 threads, empty build folder, then
        ``signoff run -j 8 --record`` and the own checks (``release_1_2``, Layout of the seed mend)
      - SIGNOFF FAIL (28 passed): the goal on the power outside the clock network, 67.867 mW

@@ -1,19 +1,19 @@
 name,figure,value
 kholm_ti,bench_cells_per_kcycle,1000
-kholm_ti,cell_area_um2,725606
+kholm_ti,cell_area_um2,715685
 kholm_ti,core_area_um2,9.2305e+06
 kholm_ti,die_area_um2,1.38224e+07
 kholm_ti,excepted_endpoints,331
 kholm_ti,exceptions,27
-kholm_ti,hold_slack_ns,0.053232
+kholm_ti,hold_slack_ns,0.053362
 kholm_ti,max_delays_ns,21.428
 kholm_ti,period_ns,11.428
-kholm_ti,power_mw,74.6647
-kholm_ti,power_without_clock_mw,67.8673
+kholm_ti,power_mw,74.5072
+kholm_ti,power_without_clock_mw,67.7085
 kholm_ti,setup_slack_ns,0
 kholm_ti,synth_cells,39649
 kholm_ti,timed_endpoints,51438
-kholm_ti,wire_length_um,3.51899e+06
+kholm_ti,wire_length_um,3.52131e+06
 kholm_ti_eco,bench_cells_per_kcycle,1000
 kholm_ti_eco,cell_area_um2,688706
 kholm_ti_eco,core_area_um2,9.2305e+06

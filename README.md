@@ -10,11 +10,11 @@ core with 11 SRAMs and 40,039 standard cells after routing, seal ring and fill. 
 two registers, the fill high-water marks of the input FIFOs, as an ECO on release 1.0's layout.
 Release 1.2, on main, puts release 1.1's function, with the aligner, the write path and the
 interleaver control mended, on a new layout with a designed `clk_core` tree and spare cells, for a
-third less clock power and a next change in metal alone. Release 1.2 is not signed off: its layout
-of main's RTL, run R8, passes every check but the goal on the power outside the clock network,
-which it misses by 0.046 mW.
+third less clock power and a next change in metal alone. Release 1.2's layout of main's RTL, run
+R9 at e711e3a, passes sign-off with every goal met, and its hand-off views pass every view check.
+The release run (`signoff run --release`) on the same database has no result recorded yet.
 
-<img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring and fill, from the final GDS of run R8 (release 1.2's RTL at 72ff305)">
+<img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring and fill, from the final GDS of run R9 (release 1.2 at e711e3a)">
 
 **Release 1.0 is signed off and is commit 73cffb0**. Run N, a `make signoff` in a
 clean clone at commit a10af42 from an empty build folder, ended in SIGNOFF PASS with 29 checks
@@ -38,45 +38,45 @@ passing, and `signoff run signoff/kholm_ti_eco.toml --release` at the same commi
 PASS with 31 checks under the release bars, nothing open (runs/signoff.rst). The commits after
 5521af1 change README.md, doc/ and runs/ only.
 
-**Release 1.2 is not signed off.** Run R8, `make gds` of commit 72ff305 in a clean clone from an
-empty build folder and `signoff run signoff/kholm_ti.toml -j 8 --record` on its database, ended in
-SIGNOFF FAIL: 28 checks passed and the goal `power_without_clock_mw` read 67.867 mW against 67.821
-(runs/release_1_2.rst, section Layout of the seed mend). Every own check and the floorplan check
-passed on the same database. Since run R5 (300687e, SIGNOFF PASS with 67.655 mW), commit f8f8494
-mended the seeds after a disable and an enable (design review R66), and that RTL placed with more
-nets across the top row (421 against 241) and 7.6% more wire, and the power outside the clock
-network rose by 0.212 mW (not split by instance, since run R5's power report was not kept). Run R5's sign-off stands for the RTL of 300687e only. The
-RTL of release 1.2 mends the aligner's hunt and lock confirmation, the recovery from out-of-range
-settings, the datapath reset's assertion and the seeds of discarded frames and of a channel
-disabled while its words wait, and a write queue per channel takes a sustained input at one cell
-per core cycle in any channel order within the interface's burst bound (design review R45 to R66).
-Run R8 is a new layout, not an ECO on run R5's database, so no ECO or metal-change scripts belong
-to it. `make handoff` on run R8's database wrote every view and passed every view check but the fast
-Liberty view's, whose model reads the hold of output `txd_tag[1]` 2 ps short where sign-off has
-+0.102 ns (runs/handoff.rst). `signoff run --release` on the same database (82 minutes) failed only
-the same goal, with 29 checks passing under the release bars, the record check among them.
+**Release 1.2: run R9 at e711e3a, SIGNOFF PASS.** Run R9, `make gds` of commit e711e3a in a
+clean clone from an empty build folder and `signoff run signoff/kholm_ti.toml -j 8 --record` on
+its database, ended in SIGNOFF PASS with 29 checks passing, the goal `power_without_clock_mw` at
+67.708 mW against 67.821 among them (runs/release_1_2.rst, section Power recovery and the output
+bus's margin). Every own check and the floorplan check passed on the same database. The
+release run on it (`signoff run --release -j 6`) has no result recorded yet.
+`make handoff` on the same database wrote and opened every view, and every view check passed, the fast Liberty view's among them, whose model reads the output bus's hold at +0.086 ns or more (runs/handoff.rst). The RTL of release 1.2 mends the aligner's hunt and lock confirmation, the recovery
+from out-of-range settings, the datapath reset's assertion and the seeds of discarded frames and
+of a channel disabled while its words wait, and a write queue per channel takes a sustained input
+at one cell per core cycle in any channel order within the interface's burst bound (design review
+R45 to R66). Its closure ECO sizes down the long-wire buffers that keep setup slack to spare, and
+gives each data output the hold margin that the hand-off timing model needs (flow/eco_power.tcl,
+flow/eco_tx.tcl). Run R9 is a new layout, not an ECO on an earlier database, so no ECO or
+metal-change scripts belong to it.
 
 ## Results
 
-### Release 1.2 (not signed off)
+### Release 1.2
 
-Figures from run R8, `make gds` of 72ff305 and `signoff run -j 8 --record` on its database, slow
-corner unless stated (runs/release_1_2.rst, section Layout of the seed mend).
+Figures from run R9, `make gds` of e711e3a and `signoff run -j 8 --record` on its database, slow
+corner unless stated (runs/release_1_2.rst, section Power recovery and the output bus's margin).
 
 | target | specification | result | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **FAIL**: 28 checks pass (func, shift, capture at slow, typical, fast), the power goal fails | sign-off, run R8 |
+| sign-off | SIGNOFF PASS | **PASS**, 29 checks (func, shift, capture at slow, typical, fast) | sign-off, run R9 |
+| release bars | SIGNOFF PASS with `--release` | no result recorded yet | sign-off `--release`, run R9 |
+| hand-off views | every view check passes | pass: every view opened and checked, pad list equal to release 1.1's | `make handoff`, run R9 |
 | throughput | 1000 cells per 1000 core cycles | 1000 | sign-off bench |
 | setup slack | >= 0 | 0.000 ns at every corner, on the write queue's latch data pins, which borrow time; every other path keeps the flow's setup margin | sign-off slack |
-| hold slack | >= 0 | +0.224 ns slow, +0.130 typical, +0.053 fast | sign-off slack |
-| `clock_power_mw`, typical, workload | at most 8.894 mW | 6.797 mW | sign-off goals |
-| `power_mw - clock_power_mw` | at most 67.821 mW | **67.867 mW, missed by 0.046** (power 74.665) | sign-off goals |
-| clk_core insertion and skew over registers and SRAM pins | at most 3.5 ns and 0.6 ns | 2.194 to 2.633 ns, skew 0.440 ns (typical 0.280, fast 0.228) | own clock check |
-| clock-pin slew | 150 ps at typical | 126.4 ps | sign-off clocks |
-| hold buffers | under 10% of cell area | 663 cells, 10,626.9 um2 (1.47%) | own hold-buffer check |
-| utilization | about 53%, at most 54.0%, outline fixed | 54.0% (53.95%, 46,381 cells, 725,606 um2) | floorplan check, final database |
+| hold slack | >= 0 | +0.219 ns slow, +0.127 typical, +0.053 fast | sign-off slack |
+| output hold at the receiver, fast | >= 0 at sign-off and in the fast timing model | +0.164 ns at sign-off, +0.086 in the fast timing model (`txd_i[11]`); output setup +0.581 at sign-off, +0.388 in the slow model (`txd_i[4]`) | `make handoff`, run R9 |
+| `clock_power_mw`, typical, workload | at most 8.894 mW | 6.799 mW | sign-off goals |
+| `power_mw - clock_power_mw` | at most 67.821 mW | 67.708 mW (power 74.507) | sign-off goals |
+| clk_core insertion and skew over registers and SRAM pins | at most 3.5 ns and 0.6 ns | 2.186 to 2.633 ns, skew 0.446 ns (typical 0.286, fast 0.228) | own clock check |
+| clock-pin slew | 150 ps at typical | 123.5 ps | sign-off clocks |
+| hold buffers | under 10% of cell area | 745 cells, 11,871.6 um2 (1.67%) | own hold-buffer check |
+| utilization | about 53%, at most 54.0%, outline fixed | 53.8% (46,524 cells, 715,685 um2) | floorplan check, final database |
 | scan | 8 chains | 8 chains of 510 to 511 flops, 4,081 scan flops, 585 spare cells on none | floorplan check |
-| full-rate input in a free channel order | no FIFO overflow | pass | `make full-rate` on the RTL of 72ff305 |
+| full-rate input in a free channel order | no FIFO overflow | pass | `make full-rate` on the RTL of 72ff305, which is main's |
 | routing, DRC, LVS, antennas | clean | pass | sign-off |
 
 ### Release 1.0 (signed off)
@@ -157,7 +157,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Specification, interface, design review (R1 to R66), with release 1.1's registers, release 1.2's tree and spare cells, and the hunt, recovery and assertion mended after freeze | doc/plan.rst, doc/interface.rst, doc/design_review.rst |
 | `make signoff` of release 1.2's flow from an empty build folder with SIGNOFF PASS and every own check (run P at 7f9e406, release 1.1's RTL), with the keep-out margin that run O's GDS stage lacked | runs/release_1_2.rst |
 | Floorplan check holds the chains to the statement of work's eight, and fails on a flow set to four (`make flow-check-fail`) | scripts/check_floorplan.tcl |
-| Bit-exact model and vectors. 12 testbench runs pass on main's RTL with line and branch coverage 100% (859 lines, 358 branches) and mutants caught 29 of 30 and 18 of 20 (run fn5 at 72ff305, and run R8's sign-off). Sign-off's gate-level check passes all 12 runs from four starts on run R8's synthesized and final netlists | doc/verification.rst |
+| Bit-exact model and vectors. 12 testbench runs pass on main's RTL with line and branch coverage 100% (859 lines, 358 branches) and mutants caught 29 of 30 and 18 of 20 (run fn5 at 72ff305, and run R9's sign-off). Sign-off's gate-level check passes all 12 runs from four starts on run R9's synthesized and final netlists | doc/verification.rst |
 | N_CH = 4, with 25,842 logic cells (run N) against 19,692 at N_CH = 2, nearest the 30,000-cell estimate | runs/channel_count.rst |
 | Locked limits copied byte for byte, die-area goal met | signoff/kholm_ti.limits.toml |
 | Stages run on a checksum of their inputs, not file dates, at 8 pinned threads. Run N, stopped and continued in a second session, gave run M's database | doc/floorplan.rst, section Flow stages, and runs/rebuild.rst |
@@ -172,23 +172,23 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Release 1.1's power measured by sign-off's power check on its final database: 80.855 mW, 13.342 mW of it in the clock network | runs/clock_tree_plan.rst |
 | Release 1.2's plan of the clk_core tree and the spare cells, read by the design review (R37 to R44) | runs/clock_tree_plan.rst, doc/design_review.rst |
 | Release 1.1 at 5521af1: `make signoff` with SIGNOFF PASS for both configurations (91 min) and every own check passing, and `signoff run --release` on the ECO configuration with SIGNOFF PASS (31 checks) | runs/signoff.rst, runs/eco_fill_marks.rst |
+| Release 1.2 at e711e3a: run R9 (`make gds` from an empty build folder) with SIGNOFF PASS (29 checks), the power outside the clock network at 67.708 mW against 67.821 after the closure ECO's power recovery, and every own check and the floorplan check passing | runs/release_1_2.rst |
 | Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
-| Release 1.2 sign-off | run R8 fails the goal on the power outside the clock network: 67.867 mW against 67.821, 0.212 mW over run R5, with 7.6% more wire from a placement with 421 nets across the top row (241 in run R5) and 16 more flip-flops; the first attempt at this layout. The largest group of cells without a function of their own is the long-wire buffers (886 `buf_8`, 0.797 mW), 824 of them with over 2 ns of setup slack. Next: keep each module on one side of the top row, or a power recovery on the routed database | runs/release_1_2.rst |
-| Release 1.2 release run and hand-off | `signoff run --release` on run R8: SIGNOFF FAIL on the power goal alone, 29 checks passing. `make handoff` on run R8 wrote and opened every view; the fast Liberty view's check fails: the timing model reads `txd_tag[1]`'s hold at -0.002 ns where sign-off reads +0.102 (the model reads output hold about 0.10 ns low, as in release 1.1) | runs/release_1_2.rst, runs/handoff.rst |
-| Placement of the top row | the number of nets across the top row follows small RTL changes (233 to 350 in the first channel-buffer pass between runs R5 and R8) and sets the wire, the power and the global route's effort; the register groups by majority side put over 624 nets across it and stopped | runs/release_1_2.rst |
-| Utilization margin | 53.95% against the limit of 54.0% (run R8) with the write queue's latch array | runs/release_1_2.rst |
+| Release 1.2 release run | `signoff run --release` on run R9's database has no result recorded yet | runs/release_1_2.rst |
+| Placement of the top row | the number of nets across the top row follows small RTL changes (233 to 350 in the first channel-buffer pass between runs R5 and R8, and 350 in run R9) and sets the wire, the power and the global route's effort; the register groups by majority side put over 624 nets across it and stopped | runs/release_1_2.rst |
+| Utilization margin | 53.8% against the limit of 54.0% (run R9) with the write queue's latch array | runs/release_1_2.rst |
 | Bench time | the 12 runs take 45.8 s together (run fn5), over the 40 s that the sign-off command advises for its gate-level and mutant checks | doc/verification.rst |
 | Hunt limits (R49) | a lock whole FEC blocks off, where a shift moves every channel by whole FEC blocks with the tags in place, passes every check. The cases of R50 and R51 ran only in a bench outside the tree | doc/plan.rst, section Layer alignment |
-| Release 1.2's margins | setup 0.000 ns on the latch data pins (time borrowing) and hold +0.053 ns at fast; the worst flip-flop setup path was not read | runs/release_1_2.rst |
+| Release 1.2's margins | setup 0.000 ns on the latch data pins (time borrowing) and hold +0.053 ns at fast (run R9); the worst flip-flop setup path was not read | runs/release_1_2.rst |
 | Memory of `make signoff` | at 5521af1 its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. Release 1.2's `make signoff` runs one | runs/signoff.rst |
 | Release 1.1 setup | +0.147 ns at slow, 0.013 ns below release 1.0, from the ECO's wiring near the north clk_core branch | runs/eco_fill_marks.rst |
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | clk_core's new tree has none. The builder's clk_rx and clk_spi trees keep delay cells on early leaves (10 leaves), and the closure ECO may add them on clk_core leaves that the route made early | runs/release_1_2.rst |
-| Three mutants survive | 29 of 30 and 18 of 20 caught (run fn5, run R8's sign-off), above the bars; the three are release 1.1's, in `kh_ti_seed_mod` and `kh_regfile`, each analysed | doc/verification.rst |
-| RTL against netlist | sign-off's check passes, with 35 of 17,390 compare points (the combiner's fourth stage) resting on 20,000 random cycles, not a proof (run R8) | runs/release_1_2.rst |
+| Three mutants survive | 29 of 30 and 18 of 20 caught (run fn5, run R9's sign-off), above the bars; the three are release 1.1's, in `kh_ti_seed_mod` and `kh_regfile`, each analysed | doc/verification.rst |
+| RTL against netlist | sign-off's check passes, with 34 of 17,390 compare points (the combiner's fourth stage) resting on 20,000 random cycles, not a proof (run R9; 35 in run R8) | runs/release_1_2.rst |
 | The kit's extra DRC rules | left out, as sign-off does at over 10,000 cells | doc/integration.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
 | `spi_mosi` input budget | met only through the SCLK tree's insertion | doc/integration.rst |
@@ -211,7 +211,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 18 min 48 s on 8 threads from a clean clone at commit 7014185, with an empty HOME and run R8's release run beside it, and passed. Later commits change README.md and runs/ only.
+`make ci` (`bash .ci/run`) took 22 min 11 s on 8 threads from a clean clone at commit e711e3a, with an empty HOME and run R9's sign-off beside it, and passed. Later commits change README.md, doc/ and runs/ only.
 
 ## Layout of the repository
 
