@@ -180,7 +180,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Release 1.2 release run | `signoff run --release` on run R9's database has no result recorded yet | runs/release_1_2.rst |
 | Placement of the top row | the number of nets across the top row follows small RTL changes (233 to 350 in the first channel-buffer pass between runs R5 and R8, and 350 in run R9) and sets the wire, the power and the global route's effort; the register groups by majority side put over 624 nets across it and stopped | runs/release_1_2.rst |
 | Utilization margin | 53.8% against the limit of 54.0% (run R9) with the write queue's latch array | runs/release_1_2.rst |
-| Bench time | the 12 runs take 45.8 s together (run fn5), over the 40 s that the sign-off command advises for its gate-level and mutant checks | doc/verification.rst |
+| Bench time | the 12 runs take 45.8 s together (run fn5), and 57 s in run R9's sign-off beside other jobs, over the 40 s that the sign-off command advises for its gate-level and mutant checks | doc/verification.rst |
 | Hunt limits (R49) | a lock whole FEC blocks off, where a shift moves every channel by whole FEC blocks with the tags in place, passes every check. The cases of R50 and R51 ran only in a bench outside the tree | doc/plan.rst, section Layer alignment |
 | Release 1.2's margins | setup 0.000 ns on the latch data pins (time borrowing) and hold +0.053 ns at fast (run R9); the worst flip-flop setup path was not read | runs/release_1_2.rst |
 | Memory of `make signoff` | at 5521af1 its two sign-off runs side by side reached 47.3 GB on this 47 GB machine. Release 1.2's `make signoff` runs one | runs/signoff.rst |
