@@ -650,3 +650,8 @@ and opened every view, and every view check passed: the fast Liberty view reads 
 hold at +0.086 ns or more (``txd_i[11]``, +0.164 at sign-off) and the slow view its setup at
 +0.388 ns or more (``txd_i[4]``, +0.581 at sign-off). CI (``bash .ci/run``) passed from a clean
 clone at e711e3a in 22 min 11 s, beside the sign-off run.
+
+The release run (``signoff run signoff/kholm_ti.toml --release -j 6 --out build/signoff/release``,
+11:33 to 13:05, in a second checkout of e711e3a over the same build folder, whose
+``runs/signoff.csv`` took run R9's record when the recording run ended) read **SIGNOFF PASS** with
+30 checks under the release bars, the record check (17 of 17 items) among them.

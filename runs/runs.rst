@@ -16,9 +16,9 @@ Overflow is from a global route of the placed database.
      - DRC
      - cell area (um2), utilization
    * - run R9: ``make gds`` at e711e3a in a clean clone, 8 threads, empty build folder, then
-       ``signoff run -j 8 --record``, the own checks and ``make handoff`` (``release_1_2``, Power
-       recovery and the output bus's margin)
-     - SIGNOFF PASS (29 checks), the power outside the clock network at 67.708 mW against 67.821.
+       ``signoff run -j 8 --record``, the own checks, ``make handoff`` and ``signoff run --release``
+       (``release_1_2``, Power recovery and the output bus's margin)
+     - SIGNOFF PASS (29 checks; the release run 30), the power outside the clock network at 67.708 mW against 67.821.
        Every own check, the floorplan check and every hand-off view check pass. Placement as run
        R8's; the closure ECO sized down 1,559 long-wire buffers and gave the output bus 35 delay
        cells

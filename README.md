@@ -12,7 +12,8 @@ Release 1.2, on main, puts release 1.1's function, with the aligner, the write p
 interleaver control mended, on a new layout with a designed `clk_core` tree and spare cells, for a
 third less clock power and a next change in metal alone. Release 1.2's layout of main's RTL, run
 R9 at e711e3a, passes sign-off with every goal met, and its hand-off views pass every view check.
-The release run (`signoff run --release`) on the same database has no result recorded yet.
+`signoff run --release` on the same database ended in SIGNOFF PASS with 30 checks under the
+release bars. **Release 1.2 is signed off at e711e3a.**
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring and fill, from the final GDS of run R9 (release 1.2 at e711e3a)">
 
@@ -43,7 +44,8 @@ clean clone from an empty build folder and `signoff run signoff/kholm_ti.toml -j
 its database, ended in SIGNOFF PASS with 29 checks passing, the goal `power_without_clock_mw` at
 67.708 mW against 67.821 among them (runs/release_1_2.rst, section Power recovery and the output
 bus's margin). Every own check and the floorplan check passed on the same database. The
-release run on it (`signoff run --release -j 6`) has no result recorded yet.
+release run on it (`signoff run --release -j 6`, 92 minutes) ended in SIGNOFF PASS with 30 checks,
+the record check against runs/signoff.csv among them.
 `make handoff` on the same database wrote and opened every view, and every view check passed, the fast Liberty view's among them, whose model reads the output bus's hold at +0.086 ns or more (runs/handoff.rst). The RTL of release 1.2 mends the aligner's hunt and lock confirmation, the recovery
 from out-of-range settings, the datapath reset's assertion and the seeds of discarded frames and
 of a channel disabled while its words wait, and a write queue per channel takes a sustained input
@@ -63,7 +65,7 @@ corner unless stated (runs/release_1_2.rst, section Power recovery and the outpu
 | target | specification | result | from |
 |---|---|---|---|
 | sign-off | SIGNOFF PASS | **PASS**, 29 checks (func, shift, capture at slow, typical, fast) | sign-off, run R9 |
-| release bars | SIGNOFF PASS with `--release` | no result recorded yet | sign-off `--release`, run R9 |
+| release bars | SIGNOFF PASS with `--release` | **PASS**, 30 checks, the record check among them | sign-off `--release`, run R9 |
 | hand-off views | every view check passes | pass: every view opened and checked, pad list equal to release 1.1's | `make handoff`, run R9 |
 | throughput | 1000 cells per 1000 core cycles | 1000 | sign-off bench |
 | setup slack | >= 0 | 0.000 ns at every corner, on the write queue's latch data pins, which borrow time; every other path keeps the flow's setup margin | sign-off slack |
@@ -172,12 +174,11 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Release 1.1's power measured by sign-off's power check on its final database: 80.855 mW, 13.342 mW of it in the clock network | runs/clock_tree_plan.rst |
 | Release 1.2's plan of the clk_core tree and the spare cells, read by the design review (R37 to R44) | runs/clock_tree_plan.rst, doc/design_review.rst |
 | Release 1.1 at 5521af1: `make signoff` with SIGNOFF PASS for both configurations (91 min) and every own check passing, and `signoff run --release` on the ECO configuration with SIGNOFF PASS (31 checks) | runs/signoff.rst, runs/eco_fill_marks.rst |
-| Release 1.2 at e711e3a: run R9 (`make gds` from an empty build folder) with SIGNOFF PASS (29 checks), the power outside the clock network at 67.708 mW against 67.821 after the closure ECO's power recovery, and every own check and the floorplan check passing | runs/release_1_2.rst |
+| Release 1.2 at e711e3a: run R9 (`make gds` from an empty build folder) with SIGNOFF PASS (29 checks) and `signoff run --release` with SIGNOFF PASS (30 checks), the power outside the clock network at 67.708 mW against 67.821 after the closure ECO's power recovery, and every own check and the floorplan check passing | runs/release_1_2.rst |
 | Own checks, each seen to fail on a planted fault, for clock insertion and skew per domain, mode and corner, hold-buffer area, TopMetal2 spacing, scan shift through every chain, four-state reset simulation of the RTL and the netlist, keep-out in the GDS, floorplan and utilization | scripts/checks.mk |
 
 | open | reason | record |
 |---|---|---|
-| Release 1.2 release run | `signoff run --release` on run R9's database has no result recorded yet | runs/release_1_2.rst |
 | Placement of the top row | the number of nets across the top row follows small RTL changes (233 to 350 in the first channel-buffer pass between runs R5 and R8, and 350 in run R9) and sets the wire, the power and the global route's effort; the register groups by majority side put over 624 nets across it and stopped | runs/release_1_2.rst |
 | Utilization margin | 53.8% against the limit of 54.0% (run R9) with the write queue's latch array | runs/release_1_2.rst |
 | Bench time | the 12 runs take 45.8 s together (run fn5), and 57 s in run R9's sign-off beside other jobs, over the 40 s that the sign-off command advises for its gate-level and mutant checks | doc/verification.rst |
