@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
 	$(if $(N_CH),VERILOG_TOP_PARAMS="N_CH $(N_CH)")
 
 .PHONY: all ci synth floorplan place early flow-check flow-check-fail full-rate pad-list supply-drop \
-	picture picture-units picture-routed cts route gds signoff timing-report clean
+	picture picture-units picture-routed cts route gds signoff timing-report drc-clip clean
 
 all: place
 
@@ -295,6 +295,14 @@ picture-units: place
 # the routed chip from its GDS
 picture-routed:
 	klayout -zz -r scripts/picture.py -rd gds=$(BUILD_DIR)/final.gds -rd png=$(BUILD_DIR)/routed.png
+
+# The kit's main deck and extra rules on a cut-out of a GDS, to look at one place without a
+# whole sign-off run: make drc-clip BOX="X1 Y1 X2 Y2" (um); scripts/drc_clip.py says more.
+PYTHON_EXE ?= python3
+DRC_CLIP_GDS ?= $(BUILD_DIR)/final.gds
+DRC_CLIP_DIR ?= $(BUILD_DIR)/drc_clip
+drc-clip:
+	$(PYTHON_EXE) scripts/drc_clip.py $(DRC_CLIP_GDS) $(BOX) $(DRC_CLIP_DIR) $(NUM_CORES)
 
 clean:
 	rm -rf $(BUILD_DIR)

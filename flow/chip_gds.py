@@ -116,9 +116,13 @@ metal2 = [('', 3.5, 3.5, 0.8, False), ('_bar', 2.4, 5.0, 0.8, False), ('_narrow'
           ('_small', 1.0, 1.0, 0.8, False)]
 # Metal3 to Metal5 take the squares alone, because with the routing they already come near
 # 60% in the windows at the pad ring's corners.
-# Activ fill within 800 um of the keep-out is drawn at 0.5 um spacing (AFil.b is 0.42) on a
-# grid set per free polygon, because with the 3.4 um squares the density windows over the
-# keep-out stay under the 25% of AFil.g2.
+# Activ fill within 800 um of the keep-out is drawn at 0.5 um spacing (AFil.b is 0.42) on
+# grids that fill_region fits to each free polygon, because with the 3.4 um squares the density
+# windows over the keep-out stay under the 25% of AFil.g2. fill_region may then put boxes of
+# several grids into one polygon, and keeps the step's gap only between boxes of one grid. So
+# each box is placed with half the spacing around it (its placement box), which no other
+# placement box may overlap, and the free area is grown by that half first, so that the boxes
+# reach as far as before: boxes of any grid stand at least the spacing apart.
 crowded = inside & pya.Region(keepout_box.enlarged(um(800.0), um(800.0)))
 areas = {'activ': inside - crowded, 'activ_dense': crowded}
 dense_activ = [('', 5.0, 5.0, 0.5, False), ('_bar', 5.0, 2.4, 0.5, False), ('_column', 2.4, 5.0, 0.5, False),
@@ -140,6 +144,10 @@ rules = [
 tile = um(200.0)
 frame = inside.bbox()
 for name, number, patterns, clearance, sram_blocked, fill_space in rules:
+    local_grids = name == 'activ_dense'
+    if local_grids and len({space for _, _, _, space, _ in patterns}) != 1:
+        sys.exit(f'chip_gds: the patterns of {name} need one spacing')
+    grow = 0
     cells = []
     for suffix, width, height, space, rows in patterns:
         cell = pattern(f'fill_{name}{suffix}', number, width, height)
@@ -147,10 +155,15 @@ for name, number, patterns, clearance, sram_blocked, fill_space in rules:
             origin = pya.Point(0, row.bottom + (row.height() - um(height)) // 2)
             pitch_y = pya.Vector(0, row.height())
         else:
-            origin = None if name == 'activ_dense' else pya.Point(0, 0)
+            origin = None if local_grids else pya.Point(0, 0)
             pitch_y = pya.Vector(0, um(height + space))
-        cells.append((cell, pya.Box(0, 0, um(width), um(height)), pya.Vector(um(width + space), 0), pitch_y,
-                      origin, pya.Vector(um(space), um(space))))
+        cell_box = pya.Box(0, 0, um(width), um(height))
+        margin = pya.Vector(um(space), um(space))
+        if local_grids:
+            cell_box = cell_box.enlarged(um(space / 2), um(space / 2))
+            margin = pya.Vector(0, 0)
+            grow = um(space / 2)
+        cells.append((cell, cell_box, pya.Vector(um(width + space), 0), pitch_y, origin, margin))
     region = areas.get(name, inside)
     for x in range(frame.left, frame.right, tile):
         for y in range(frame.bottom, frame.top, tile):
@@ -193,6 +206,8 @@ for name, number, patterns, clearance, sram_blocked, fill_space in rules:
             # fill of the tiles done before reaches up to this tile's edge
             blocked += pya.Region(top.begin_shapes_rec_touching(layer(number, 22), reach)).sized(um(fill_space))
             area -= blocked
+            if grow:
+                area = area.sized(grow)
             for cell, cell_box, pitch_x, pitch_y, origin, margin in cells:
                 if area.is_empty():
                     break

@@ -145,11 +145,11 @@ what = "latch"
 names = ["u_core.u_interleaver.u_ti_write.g_chan*.u_even.g_word*.row*", "u_core.u_interleaver.u_ti_write.g_chan*.u_odd.g_word*.row*"]
 reason = "each channel's write queue is a latch array (kh_latch_ram), rows of sg13g2_dlhrq_1 behind their own clock gates, written from a register in the cycle after the request"
 
-# The kit's extra DRC rules run single-threaded on the flat chip; on the first routed chip one of
-# their decks took 1.9 hours and another had not ended after 2. A release of over 10,000 cells
-# leaves them out, and so does this run; the main rules, density and the pad rules all run.
+# The kit's extra DRC rules run with the main rules, density and the pad rules. They hold the
+# fill's own rules (AFil, GFil, M1Fil to M5Fil: width and space between fill shapes), which the
+# main deck leaves out. A release run of over 10,000 cells leaves them out whatever this says.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Power of release 1.2 against release 1.1's power check on its final database (typical corner,
 # workload): 13.342 mW in the clock network and 67.513 mW in the rest (runs/clock_tree_plan.rst).
