@@ -3,7 +3,9 @@
 # flattens the cut-out and runs the kit's DRC on it through the kit's run_drc.py: its main deck
 # (ihp-sg13g2.drc) and its extra rules (sg13g2_maximal.drc). The density rules are left out,
 # since their windows are wider than a cut-out. Markers inside the box count; those that reach
-# into the halo are listed apart, since the cut makes shapes there narrower than drawn. Prints
+# into the halo are listed apart, since the cut makes shapes there narrower than drawn, and so are
+# those that lie wholly inside one of the kit's SRAMs, I/O cells, corners, I/O fillers or bond
+# pads, which sign-off takes as black boxes (their pins and the shapes around them count). Prints
 # the markers of each rule and fails on any marker that counts, and on a run that writes no
 # report, a report that cannot be read or a marker whose place cannot be read.
 import glob
@@ -49,6 +51,9 @@ if len(tops) != 1:
     finish(f"{gds_path} has {len(tops)} top cells")
 HALO = 10.0
 box = db.DBox(x1, y1, x2, y2)
+KIT_CELLS = ('RM_IHPSG13', 'sg13g2_IOPad', 'sg13g2_Corner', 'sg13g2_Filler', 'bondpad')
+kit_boxes = [instance.dbbox() for instance in tops[0].each_overlapping_inst(box.enlarged(HALO, HALO))
+             if instance.cell.name.startswith(KIT_CELLS)]
 clip_index = layout.clip(tops[0].cell_index(), box.enlarged(HALO, HALO).to_itype(layout.dbu))
 clip = layout.cell(clip_index)
 clip.name = f"{tops[0].name}_clip"
@@ -82,6 +87,7 @@ for name in ("sg13g2_maximal", "activfiller", "metal1"):
 NUMBER = re.compile(r"-?[0-9]+(?:\.[0-9]+)?(?:e-?[0-9]+)?")
 counted = {}
 halo = {}
+kit = {}
 examples = {}
 for path in reports:
     try:
@@ -98,13 +104,17 @@ for path in reports:
         if not numbers or len(numbers) % 2:
             finish(f"cannot read the place of a {category} marker: {text!r}")
         xs, ys = numbers[0::2], numbers[1::2]
-        inside = box.contains(db.DPoint(min(xs), min(ys))) and box.contains(db.DPoint(max(xs), max(ys)))
-        target = counted if inside else halo
+        place = db.DBox(min(xs), min(ys), max(xs), max(ys))
+        inside = box.contains(place.p1) and box.contains(place.p2)
+        in_kit_cell = any(cell_box.contains(place.p1) and cell_box.contains(place.p2) for cell_box in kit_boxes)
+        target = kit if in_kit_cell else counted if inside else halo
         target[category] = target.get(category, 0) + 1
         if inside:
             examples.setdefault(category, text)
 for category, count in sorted(halo.items()):
     print(f"drc_clip: {category}: {count} in the halo, not counted")
+for category, count in sorted(kit.items()):
+    print(f"drc_clip: {category}: {count} inside the kit's SRAM or pad cells, not counted")
 for category, count in sorted(counted.items()):
     print(f"drc_clip: {category}: {count}, first {examples[category]}")
 total = sum(counted.values())
