@@ -816,7 +816,11 @@ Chip finishing
 ``flow/chip_gds.py`` adds the kit's seal ring along the die edge to the top cell of the flow's
 GDS, and fill on every layer inside it. Activ and GatPoly fill is kept off every cell, and metal
 fill is drawn on Metal1 to TopMetal2. Each layer takes the kit's fill sizes and clearances, drawn
-in tiles of 200 um.
+in tiles of 200 um. Activ fill is 3.4 um squares 1.6 um apart on one grid, and within 800 um of the
+keep-out 5 um squares, bars and 1.2 um squares 0.5 um apart on grids fitted to each free area, for
+the density windows over the keep-out; there each box is placed with 0.25 um around it that no
+other box's may overlap, so that boxes of different grids also stand 0.5 um apart (AFil.b is 0.42
+um).
 
 .. list-table:: metal fill shapes
    :header-rows: 1

@@ -15,6 +15,18 @@ Overflow is from a global route of the placed database.
      - overflow
      - DRC
      - cell area (um2), utilization
+   * - run R10: ``make limits`` at c5ecebc (e711e3a's flow and RTL) in a new build folder, 8
+       threads, empty build folder, ``make gds`` with the mended fill of 1084668, then ``make
+       signoff`` and ``signoff run --release`` (``fill_spacing``)
+     - GDS with the mended Activ fill; the old fill drawn on the same layout repeats run R9's
+       AFil.b fault at (940.655, 1953.918) um. Sign-off with the kit's extra rules: every check but
+       DRC passed; the extra rules' front-end and fill part had not ended when recorded
+     - sign-off slack passed, 63 of 63 items (figures not read before the run ended)
+     - sign-off slack passed
+     - 0
+     - main rules, density, latch-up and metal extra rules 0; front-end and fill extra rules not
+       ended
+     - not read
    * - run R9: ``make gds`` at e711e3a in a clean clone, 8 threads, empty build folder, then
        ``signoff run -j 8 --record``, the own checks, ``make handoff`` and ``signoff run --release``
        (``release_1_2``, Power recovery and the output bus's margin)

@@ -1,0 +1,128 @@
+Activ fill spacing (AFil.b) and the kit's extra rules
+=====================================================
+
+Release 1.2's final GDS (run R9, commit e711e3a) broke the kit's rule AFil.b (least space between
+Activ fill shapes, 0.42 um) at (940.655, 1953.918) um. The rule belongs to the kit's extra rules
+(``sg13g2_maximal.drc``), which sign-off left out on this design (``[decks] extra_rules =
+false``), so run R9 passed sign-off with it. This record follows run R10, which rebuilt the chip
+and mended the fill.
+
+Run R10
+-------
+
+``make limits`` at c5ecebc (whose flow and RTL are e711e3a's) in a new build folder, 8 threads,
+from an empty folder (19:27 to 22:20), then ``make gds`` with the mended ``flow/chip_gds.py`` of
+commit 1084668 (22:20 to 22:43). Every stage before the GDS stage has the inputs of run R9.
+
+The old fill was drawn a second time on the same ``6_final.gds`` with ``flow/chip_gds.py`` of
+c5ecebc, into a GDS outside the build folder, to compare the two fills on one routed layout.
+
+Cause
+-----
+
+The Activ fill within 800 um of the keep-out is drawn with KLayout's ``fill_region`` without an
+origin, so that it fits a grid to each free polygon (5 x 5, 5 x 2.4, 2.4 x 5 and 1.2 x 1.2 um boxes
+0.5 um apart, for the density windows over the keep-out). ``fill_region`` then put boxes of more
+than one grid into one polygon, and kept the step's 0.5 um only between boxes of one grid. In a
+small test layout (400 x 400 um of random blockages, six seeds) this gave 0 to 3 pairs under
+0.42 um per seed, the closest 0.182 um apart. With a fixed origin no pair came under 0.42 um.
+
+KLayout space check of each fill layer of the whole chip (layer/22, merged with touching corners
+kept apart, as the extra-rules deck reads fill), run R10's routed layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill
+     - old fill (c5ecebc)
+     - new fill (1084668)
+   * - Activ, pairs under 0.42 um
+     - 1, at (940.305 to 941.005, 1953.745 to 1954.09) um, 0.345 um apart
+     - 0
+   * - Activ shapes, area
+     - 48,082, 632,391 um2
+     - 47,973, 632,171 um2
+   * - GatPoly (0.8 um), Metal1 to Metal5 (0.42 um), pairs under the space
+     - 0
+     - 0
+
+The old fill's one pair is the place given in the fault report, so run R10 repeats run R9's GDS
+there.
+
+Mend (commit 1084668)
+---------------------
+
+Each box of the Activ patterns near the keep-out is placed with 0.25 um around it (its placement
+box), which no other placement box may overlap, so boxes of any grid stand at least 0.5 um apart.
+The free area is grown by 0.25 um before these patterns, so that the boxes reach as far as
+before. A box can then reach past the free area only into a blocked shape narrower than 0.5 um;
+the blocked shapes are cells and SRAMs with 1.5 um around them, the seal ring's shapes with their
+clearances and earlier fill with 0.42 um around it, all wider (run R10's GDS has no Activ
+no-fill shapes, layers 1/23 and 1/24). The clearances of Activ fill to the cells' shapes (AFil.c, c1, d) are rules of the
+kit's main deck, which sign-off runs. In the test layout: no pair under 0.42 um in six seeds, no fill
+outside the free area, fill area within 1.5% of the old.
+
+The kit's decks on the cut-out
+------------------------------
+
+``make drc-clip BOX="900 1915 980 1995"`` (``scripts/drc_clip.py``: the kit's ``run_drc.py``, main
+deck and extra rules, density left out, on the flat cut-out with a 10 um halo, 3 threads, about
+4 minutes each). Markers wholly inside the kit's SRAM beside the box (its own drawing, which
+sign-off takes as a black box) and in the halo are listed apart and not counted.
+
+- old fill: ``AFil.b: 1, first edge-pair: (940.545,1953.745;941.005,1953.745)|(940.765,1954.09;940.305,1954.09)``,
+  ``FAIL (1 markers)``
+- new fill: ``0 markers inside the box``, ``PASS``
+
+Sign-off with the extra rules
+-----------------------------
+
+``signoff/kholm_ti.toml`` now sets ``[decks] extra_rules = true`` (commit 1084668).
+
+``make signoff`` on run R10's database at 1084668 (``signoff run signoff/kholm_ti.toml -j 8
+--record``, started 22:43), with ``signoff run --release -j 6`` on the same database from a second
+checkout of 4700b64 beside it (the 16 GB swap file added for the two runs; 2 GB of it in use at the
+most). State of the recording run when this record was written (00:50, 127 minutes in): every
+check but ``drc`` passed, the same as in run R9 (lock, design, size, structure, antenna,
+placement, crossings, equiv, grid, parasitics, electrical, bench, slack, corners, routing,
+constrained, clocks, exceptions, sdc, coverage, macros, gatesim, power, ir, rtl, mutants, lvs).
+
+Sign-off's DRC, parts and markers (build/signoff/kholm_ti/drc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - rules
+     - markers
+     - time
+   * - main deck, front end, back end, wells (tiled)
+     - the kit's main rules
+     - 0 (back end: the 1,124 Pad.fR markers inside the kit's I/O cells, noted and not counted, as
+       in run R9)
+     - ended 00:01 to 00:17
+   * - density
+     - the kit's density rules
+     - 0
+     - ended 00:06
+   * - extra rules, part 1, 2, 3
+     - LU.a, LU.d, LU.d1
+     - 0
+     - 1,356 s, 1,325 s, 1,285 s
+   * - extra rules, part 5
+     - Metal1 to Metal5 extra rules, M1Fil to M5Fil, TM1Fil, TM2Fil, slits
+     - 0
+     - 1,202 s
+   * - extra rules, part 0
+     - 181 rules: NWell, PWell:block, nBuLay, Activ, AFil (AFil.b among them), TGO, GatPoly, GFil,
+       pSD, nSD:block, salicide and the rest of the front end
+     - not ended (started 23:20, running at 00:50)
+     - 
+   * - extra rules, part 4
+     - LU.c, LU.c1
+     - not ended (started 23:20, running at 00:50)
+     - 
+
+So the whole chip has not yet passed the extra rules' front-end and fill part: the rule that
+failed in run R9 is in the part that had not ended. Its result, the own checks and the floorplan
+check of ``make signoff``, the new runs/signoff.csv and the release run are open.

@@ -13,7 +13,16 @@ interleaver control mended, on a new layout with a designed `clk_core` tree and 
 third less clock power and a next change in metal alone. Release 1.2's layout of main's RTL, run
 R9 at e711e3a, passes sign-off with every goal met, and its hand-off views pass every view check.
 `signoff run --release` on the same database ended in SIGNOFF PASS with 30 checks under the
-release bars. **Release 1.2 is signed off at e711e3a.**
+release bars. That sign-off left out the kit's extra DRC rules, and run R9's GDS breaks one of them:
+two Activ fill shapes stand 0.345 um apart at (940.655, 1953.918) um, against AFil.b's 0.42 um.
+**Release 1.2's GDS of e711e3a is therefore not clean under the kit's full rules.** The fill is
+mended at 1084668, and sign-off now runs the extra rules (`[decks] extra_rules = true`). Run R10
+rebuilt the chip from an empty folder with the mended fill: the cut-out around that place passes
+the kit's main deck and extra rules, no pair of fill shapes on any layer stands closer than its
+rule in a space check of the whole chip, and its sign-off run with the extra rules had passed every
+check but DRC, with the main rules, density and four of the six parts of the extra rules clean,
+when this was written; the two other parts, one of which holds the fill rules, had not ended
+(runs/fill_spacing.rst).
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring and fill, from the final GDS of run R9 (release 1.2 at e711e3a)">
 
@@ -79,7 +88,9 @@ corner unless stated (runs/release_1_2.rst, section Power recovery and the outpu
 | utilization | about 53%, at most 54.0%, outline fixed | 53.8% (46,524 cells, 715,685 um2) | floorplan check, final database |
 | scan | 8 chains | 8 chains of 510 to 511 flops, 4,081 scan flops, 585 spare cells on none | floorplan check |
 | full-rate input in a free channel order | no FIFO overflow | pass | `make full-rate` on the RTL of 72ff305, which is main's |
-| routing, DRC, LVS, antennas | clean | pass | sign-off |
+| routing, DRC, LVS, antennas | clean | pass (the kit's extra rules left out) | sign-off |
+| the kit's extra DRC rules | clean | **fail**: AFil.b, two Activ fill shapes 0.345 um apart at (940.655, 1953.918) um | `make drc-clip` on run R10's copy of run R9's fill (runs/fill_spacing.rst) |
+| the kit's extra DRC rules, mended fill (1084668) | clean | cut-out at the AFil.b place: pass. Whole chip: latch-up and metal parts of sign-off's extra rules 0 markers; the part with the Activ and GatPoly fill rules had not ended (run R10) | `make drc-clip`, sign-off drc, run R10 |
 
 ### Release 1.0 (signed off)
 
@@ -190,7 +201,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Delay cells | clk_core's new tree has none. The builder's clk_rx and clk_spi trees keep delay cells on early leaves (10 leaves), and the closure ECO may add them on clk_core leaves that the route made early | runs/release_1_2.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught (run fn5, run R9's sign-off), above the bars; the three are release 1.1's, in `kh_ti_seed_mod` and `kh_regfile`, each analysed | doc/verification.rst |
 | RTL against netlist | sign-off's check passes, with 34 of 17,390 compare points (the combiner's fourth stage) resting on 20,000 random cycles, not a proof (run R9; 35 in run R8) | runs/release_1_2.rst |
-| The kit's extra DRC rules | left out, as sign-off does at over 10,000 cells | doc/integration.rst |
+| Release 1.2's GDS and the kit's extra rules | run R9's GDS (e711e3a) breaks AFil.b at one place. The mended fill (1084668) passes the kit's decks on that cut-out, but sign-off with the extra rules has not ended on it: in run R10 the parts holding the front-end and fill rules (181 rules) and LU.c/LU.c1 were still running after 90 minutes, all other checks of that run passing. Run R10's `make signoff` own checks, floorplan check, record of runs/signoff.csv and release run were not completed. A release run leaves the extra rules out at over 10,000 cells | runs/fill_spacing.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
 | `spi_mosi` input budget | met only through the SCLK tree's insertion | doc/integration.rst |
 
@@ -208,11 +219,12 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make signoff` | the flow to GDS, then the sign-off run with its figures recorded in runs/signoff.csv, the own checks and the floorplan check |
 | `make spare-list` | the spare cells of the final database with place and tie nets, for a change in metal alone |
 | `make handoff` | the hand-off views, each opened by its integration tool, and the clock and hold reports, into build/kholm_ti/handoff |
+| `make drc-clip BOX="X1 Y1 X2 Y2"` | the kit's main deck and extra rules on a flat cut-out of the final GDS (um), to look at one place |
 | `make pad-list`, `make pad-table` | the pad list with bond order from the final database, and its table in doc/pads.rst |
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 22 min 11 s on 8 threads from a clean clone at commit e711e3a, with an empty HOME and run R9's sign-off beside it, and passed. Later commits change README.md, doc/ and runs/ only.
+`make ci` (`bash .ci/run`) took 22 min 11 s on 8 threads from a clean clone at commit e711e3a, with an empty HOME and run R9's sign-off beside it, and passed. It was not run by hand at the later commits, which change the GDS stage's fill (flow/chip_gds.py), the sign-off configuration's `[decks]`, add `make drc-clip` with scripts/drc_clip.py, and change README.md, doc/ and runs/.
 
 ## Layout of the repository
 
