@@ -125,4 +125,11 @@ Sign-off's DRC, parts and markers (build/signoff/kholm_ti/drc):
 
 So the whole chip has not yet passed the extra rules' front-end and fill part: the rule that
 failed in run R9 is in the part that had not ended. Its result, the own checks and the floorplan
-check of ``make signoff``, the new runs/signoff.csv and the release run are open.
+check of ``make signoff``, the new runs/signoff.csv are open.
+
+The release run beside it (``signoff run --release -j 6``, second checkout of 4700b64, whose
+sign-off configuration and flow are 1084668's) ended at about 01:00 in SIGNOFF PASS with 30 checks,
+the record check 17 of 17 against run R9's runs/signoff.csv among them. Its DRC ran the main rules,
+density and the pad rules with no marker and noted "the kit's extra rules were not run: this is a
+release of over 10,000 cells". Its figures equal run R9's: power 74.507 mW, clock 6.799 mW, hold
++0.053 ns, setup 0.000 ns, 46,524 cells, 715,685 um2, wire 3,521,309 um.

@@ -20,7 +20,8 @@ Overflow is from a global route of the placed database.
        signoff`` and ``signoff run --release`` (``fill_spacing``)
      - GDS with the mended Activ fill; the old fill drawn on the same layout repeats run R9's
        AFil.b fault at (940.655, 1953.918) um. Sign-off with the kit's extra rules: every check but
-       DRC passed; the extra rules' front-end and fill part had not ended when recorded
+       DRC passed; the extra rules' front-end and fill part had not ended when recorded. The
+       release run (extra rules left out): SIGNOFF PASS, 30 checks, run R9's figures
      - sign-off slack passed, 63 of 63 items (figures not read before the run ended)
      - sign-off slack passed
      - 0

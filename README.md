@@ -22,7 +22,8 @@ the kit's main deck and extra rules, no pair of fill shapes on any layer stands 
 rule in a space check of the whole chip, and its sign-off run with the extra rules had passed every
 check but DRC, with the main rules, density and four of the six parts of the extra rules clean,
 when this was written; the two other parts, one of which holds the fill rules, had not ended
-(runs/fill_spacing.rst).
+(runs/fill_spacing.rst). The release run on run R10's database, which leaves the extra rules out
+at over 10,000 cells, ended in SIGNOFF PASS with 30 checks and run R9's figures.
 
 <img src="runs/kholm_ti_routed.png" width="480" alt="routed chip with seal ring and fill, from the final GDS of run R9 (release 1.2 at e711e3a)">
 
@@ -201,7 +202,7 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Delay cells | clk_core's new tree has none. The builder's clk_rx and clk_spi trees keep delay cells on early leaves (10 leaves), and the closure ECO may add them on clk_core leaves that the route made early | runs/release_1_2.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught (run fn5, run R9's sign-off), above the bars; the three are release 1.1's, in `kh_ti_seed_mod` and `kh_regfile`, each analysed | doc/verification.rst |
 | RTL against netlist | sign-off's check passes, with 34 of 17,390 compare points (the combiner's fourth stage) resting on 20,000 random cycles, not a proof (run R9; 35 in run R8) | runs/release_1_2.rst |
-| Release 1.2's GDS and the kit's extra rules | run R9's GDS (e711e3a) breaks AFil.b at one place. The mended fill (1084668) passes the kit's decks on that cut-out, but sign-off with the extra rules has not ended on it: in run R10 the parts holding the front-end and fill rules (181 rules) and LU.c/LU.c1 were still running after 90 minutes, all other checks of that run passing. Run R10's `make signoff` own checks, floorplan check, record of runs/signoff.csv and release run were not completed. A release run leaves the extra rules out at over 10,000 cells | runs/fill_spacing.rst |
+| Release 1.2's GDS and the kit's extra rules | run R9's GDS (e711e3a) breaks AFil.b at one place. The mended fill (1084668) passes the kit's decks on that cut-out, but sign-off with the extra rules has not ended on it: in run R10 the parts holding the front-end and fill rules (181 rules) and LU.c/LU.c1 were still running after 90 minutes, all other checks of that run passing. Run R10's `make signoff` own checks, floorplan check, record of runs/signoff.csv were not completed. Its release run, which leaves the extra rules out at over 10,000 cells, passed (30 checks) | runs/fill_spacing.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
 | `spi_mosi` input budget | met only through the SCLK tree's insertion | doc/integration.rst |
 
