@@ -225,7 +225,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 22 min 11 s on 8 threads from a clean clone at commit e711e3a, with an empty HOME and run R9's sign-off beside it, and passed. It was not run by hand at the later commits, which change the GDS stage's fill (flow/chip_gds.py), the sign-off configuration's `[decks]`, add `make drc-clip` with scripts/drc_clip.py, and change README.md, doc/ and runs/.
+`make ci` (`bash .ci/run`) took 22 min 11 s on 8 threads from a clean clone at commit e711e3a, with an empty HOME and run R9's sign-off beside it, and passed. At 4451786, which changes the GDS stage's fill (flow/chip_gds.py) and the sign-off configuration's `[decks]` and adds `make drc-clip`, it passed from a clean clone with an empty HOME in about 26 minutes, beside run R10's two sign-off runs. Later commits change README.md and runs/ only.
 
 ## Layout of the repository
 
