@@ -77,17 +77,36 @@ sign-off takes as a black box) and in the halo are listed apart and not counted.
 Sign-off with the extra rules
 -----------------------------
 
-``signoff/kholm_ti.toml`` now sets ``[decks] extra_rules = true`` (commit 1084668).
+``signoff/kholm_ti.toml`` sets ``[decks] extra_rules = true`` (commit 1084668).
+
+First recording run, 1 January
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` on run R10's database at 1084668 (``signoff run signoff/kholm_ti.toml -j 8
 --record``, started 22:43), with ``signoff run --release -j 6`` on the same database from a second
-checkout of 4700b64 beside it (the 16 GB swap file added for the two runs; 2 GB of it in use at the
-most). State of the recording run when this record was written (00:50, 127 minutes in): every
-check but ``drc`` passed, the same as in run R9 (lock, design, size, structure, antenna,
-placement, crossings, equiv, grid, parasitics, electrical, bench, slack, corners, routing,
-constrained, clocks, exceptions, sdc, coverage, macros, gatesim, power, ir, rtl, mutants, lvs).
+checkout of 4700b64 beside it. Every check but ``drc`` passed, the same as in run R9 (lock,
+design, size, structure, antenna, placement, crossings, equiv, grid, parasitics, electrical,
+bench, slack, corners, routing, constrained, clocks, exceptions, sdc, coverage, macros, gatesim,
+power, ir, rtl, mutants, lvs). In ``drc``, the main rules, density and the extra rules' parts 1, 2,
+3 and 5 found 0 markers; parts 0 and 4 had not ended after about two hours when the session ended,
+and the run with them.
 
-Sign-off's DRC, parts and markers (build/signoff/kholm_ti/drc):
+The release run beside it (``signoff run --release -j 6``, second checkout of 4700b64, whose
+sign-off configuration and flow are 1084668's) ended in SIGNOFF PASS with 30 checks, the record
+check 17 of 17 against run R9's runs/signoff.csv among them. Its DRC ran the main rules, density
+and the pad rules with no marker and noted "the kit's extra rules were not run: this is a release
+of over 10,000 cells". Its figures equal run R9's: power 74.507 mW, clock 6.799 mW, hold +0.053 ns,
+setup 0.000 ns, 46,524 cells, 715,685 um2, wire 3,521,309 um.
+
+Second recording run, 2 January
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the same build folder (run R10's database; every stage's input stamp matches main at 2945a08,
+so ``make gds`` keeps every stage), ``signoff run signoff/kholm_ti.toml -j 8 --record`` from
+02:20. Its output was piped into a command that closed after 40 lines, so the run ended after its
+last check without writing its verdict, ``report.json`` or runs/signoff.csv: this run is no
+sign-off. Its checks up to ``slack`` printed PASS, as in the first run, and its DRC reports
+(``build/signoff/kholm_ti/drc/*.lyrdb``, read with a count of their items) hold:
 
 .. list-table::
    :header-rows: 1
@@ -95,41 +114,45 @@ Sign-off's DRC, parts and markers (build/signoff/kholm_ti/drc):
    * - part
      - rules
      - markers
-     - time
+     - report written
    * - main deck, front end, back end, wells (tiled)
      - the kit's main rules
-     - 0 (back end: the 1,124 Pad.fR markers inside the kit's I/O cells, noted and not counted, as
-       in run R9)
-     - ended 00:01 to 00:17
+     - 0 (back end: the 1,124 Pad.fR markers inside the kit's I/O cells, which sign-off notes and
+       does not count, as in run R9)
+     - 03:32 to 03:43
    * - density
      - the kit's density rules
      - 0
-     - ended 00:06
-   * - extra rules, part 1, 2, 3
+     - 03:36
+   * - extra rules, parts 1, 2, 3
      - LU.a, LU.d, LU.d1
      - 0
-     - 1,356 s, 1,325 s, 1,285 s
+     - 03:21, 03:21, 03:55
    * - extra rules, part 5
      - Metal1 to Metal5 extra rules, M1Fil to M5Fil, TM1Fil, TM2Fil, slits
      - 0
-     - 1,202 s
-   * - extra rules, part 0
-     - 181 rules: NWell, PWell:block, nBuLay, Activ, AFil (AFil.b among them), TGO, GatPoly, GFil,
-       pSD, nSD:block, salicide and the rest of the front end
-     - not ended (started 23:20, running at 00:50)
-     - 
+     - 03:34
    * - extra rules, part 4
      - LU.c, LU.c1
-     - not ended (started 23:20, running at 00:50)
-     - 
+     - 0
+     - 04:43 (1 hour 40 minutes)
+   * - extra rules, part 0
+     - the front-end and fill rules: NWell, PWell:block, nBuLay, Activ, AFil.a, AFil.a1, AFil.b,
+       AFil.i, TGO, GatPoly, GFil.a to GFil.j, pSD, nSD:block, salicide and the rest of the front
+       end
+     - 0
+     - 05:11 (2 hours 8 minutes)
 
-So the whole chip has not yet passed the extra rules' front-end and fill part: the rule that
-failed in run R9 is in the part that had not ended. Its result, the own checks and the floorplan
-check of ``make signoff``, the new runs/signoff.csv are open.
+So no part of the kit's rules, the extra rules' fill rules among them, found a marker on the
+mended GDS of the whole chip, AFil.b included. The verdict of sign-off itself is the third run's.
 
-The release run beside it (``signoff run --release -j 6``, second checkout of 4700b64, whose
-sign-off configuration and flow are 1084668's) ended at about 01:00 in SIGNOFF PASS with 30 checks,
-the record check 17 of 17 against run R9's runs/signoff.csv among them. Its DRC ran the main rules,
-density and the pad rules with no marker and noted "the kit's extra rules were not run: this is a
-release of over 10,000 cells". Its figures equal run R9's: power 74.507 mW, clock 6.799 mW, hold
-+0.053 ns, setup 0.000 ns, 46,524 cells, 715,685 um2, wire 3,521,309 um.
+``make -k -f scripts/checks.mk checks`` (the own checks of ``make signoff``) on the same database
+and this run's parasitics: clock tree, clock cells, hold buffers, TM2.bR, xprop (RTL and netlist),
+scan shift and keep-out PASS, rc 0. The floorplan check on ``final.odb``: passed (utilization
+53.8%, 46,524 cells, 715,685 um2; 8 chains of 510 to 511 flops; 585 spare cells, 78 flops).
+
+Third recording run, 2 January
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kholm_ti.toml -j 8 --record`` on the same database from 05:12, its output
+to a file.
