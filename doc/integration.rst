@@ -627,13 +627,10 @@ Not checked
 
 - The kit's extra DRC rules were left out of release 1.2's sign-off at e711e3a (run R9), and its
   GDS breaks one of them, AFil.b, where two Activ fill shapes stand 0.345 um apart at
-  (940.655, 1953.918) um. The fill is mended at 1084668 and sign-off now runs the extra rules
-  (``[decks] extra_rules = true``). On the mended GDS (run R10's database) the kit's main deck and
-  extra rules pass on the cut-out around that place, and every DRC part of a sign-off run with the
-  extra rules, the front-end and fill part with AFil.b among them, found 0 markers on the whole
-  chip; that run ended without writing its verdict, so sign-off's verdict on the mended GDS is
-  the next recording run's (runs/fill_spacing.rst). A release run leaves the extra rules out at
-  over 10,000 cells.
+  (940.655, 1953.918) um. The fill is mended at 1084668 and sign-off runs the extra rules
+  (``[decks] extra_rules = true``). The mended GDS (run R10's database) passes sign-off with them,
+  0 markers in every part (runs/fill_spacing.rst). A release run leaves the extra rules out at
+  over 10,000 cells, so a release run alone does not cover them.
 - DRC and LVS treat the kit's SRAMs, pad cells, corners, fillers and bond pads as black boxes.
   The 1,124 markers where a bond pad meets its I/O cell (``Pad.fR``) lie inside the kit's cells and
   are not counted.

@@ -144,7 +144,7 @@ sign-off. Its checks up to ``slack`` printed PASS, as in the first run, and its 
      - 05:11 (2 hours 8 minutes)
 
 So no part of the kit's rules, the extra rules' fill rules among them, found a marker on the
-mended GDS of the whole chip, AFil.b included. The verdict of sign-off itself is the third run's.
+mended GDS of the whole chip, AFil.b included. Sign-off's verdict is the third run's, below.
 
 ``make -k -f scripts/checks.mk checks`` (the own checks of ``make signoff``) on the same database
 and this run's parasitics: clock tree, clock cells, hold buffers, TM2.bR, xprop (RTL and netlist),
@@ -154,5 +154,16 @@ scan shift and keep-out PASS, rc 0. The floorplan check on ``final.odb``: passed
 Third recording run, 2 January
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/kholm_ti.toml -j 8 --record`` on the same database from 05:12, its output
-to a file.
+``signoff run signoff/kholm_ti.toml -j 8 --record`` (the sign-off command of ``make signoff``) on
+the same database, 05:12 to 07:45, its output to a file: ``SIGNOFF PASS kholm_ti: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record``, exit 0. ``drc``: 3 of 3 items passed in
+9,168 s, the extra rules included; every part's report has 0 markers (part 0, the front-end and
+fill rules with AFil.b, written 07:45; part 4 at 07:13); the 1,124 Pad.fR markers inside the kit's
+I/O cells noted and not counted. The 15 figures it wrote to runs/signoff.csv equal run R9's, so the
+file is unchanged: power 74.507 mW, power without the clock 67.708 mW, setup 0.000 ns, hold
++0.053 ns, 715,680 um2 of cells, wire 3.5213 m. Its ``rtl`` check noted 2 of 17,390 compare points
+resting on 20,000 random cycles.
+
+So the mended GDS of run R10's database, which main at 03a0e6f builds, passes sign-off with the
+kit's extra rules, AFil.b among them. Release 1.2's GDS of e711e3a (run R9) still breaks AFil.b
+at (940.655, 1953.918) um and is replaced by this one.

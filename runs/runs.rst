@@ -21,12 +21,13 @@ Overflow is from a global route of the placed database.
      - GDS with the mended Activ fill; the old fill drawn on the same layout repeats run R9's
        AFil.b fault at (940.655, 1953.918) um. Sign-off with the kit's extra rules, first run: every
        check but DRC passed, two DRC parts had not ended; second run (2 January): every DRC part
-       ended with 0 markers, verdict not written (output cut off). The release run (extra rules
+       ended with 0 markers, verdict not written (output cut off); third run: SIGNOFF PASS, 29
+       checks, run R9's figures. The release run (extra rules
        left out): SIGNOFF PASS, 30 checks, run R9's figures
      - sign-off slack passed, 63 of 63 items (figures not read before the run ended)
      - sign-off slack passed
      - 0
-     - main rules and every part of the extra rules 0 (second sign-off run's reports)
+     - main rules and every part of the extra rules 0 (second and third sign-off runs)
      - not read
    * - run R9: ``make gds`` at e711e3a in a clean clone, 8 threads, empty build folder, then
        ``signoff run -j 8 --record``, the own checks, ``make handoff`` and ``signoff run --release``

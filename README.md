@@ -19,10 +19,10 @@ two Activ fill shapes stand 0.345 um apart at (940.655, 1953.918) um, against AF
 mended at 1084668, and sign-off now runs the extra rules (`[decks] extra_rules = true`). Run R10
 rebuilt the chip from an empty folder with the mended fill: the cut-out around that place passes
 the kit's main deck and extra rules, and no pair of fill shapes on any layer stands closer than its
-rule in a space check of the whole chip. A sign-off run with the extra rules on run R10's database
-(2 January) ran every DRC part to its end, and none of them, the extra rules' front-end and fill
-part with AFil.b among them, found a marker; that run's verdict was not written (its output was cut
-off), so a further recording run decides it (runs/fill_spacing.rst). The release run on run R10's
+rule in a space check of the whole chip. `signoff run signoff/kholm_ti.toml -j 8 --record` with the extra rules on run R10's
+database (2 January, 05:12 to 07:45) ended in **SIGNOFF PASS** (29 checks), every DRC part, the
+extra rules' front-end and fill part with AFil.b among them, at 0 markers, with run R9's figures
+(runs/fill_spacing.rst). The release run on run R10's
 database, which leaves the extra rules out at over 10,000 cells, ended in SIGNOFF PASS with 30
 checks and run R9's figures.
 
@@ -92,7 +92,7 @@ corner unless stated (runs/release_1_2.rst, section Power recovery and the outpu
 | full-rate input in a free channel order | no FIFO overflow | pass | `make full-rate` on the RTL of 72ff305, which is main's |
 | routing, DRC, LVS, antennas | clean | pass (the kit's extra rules left out) | sign-off |
 | the kit's extra DRC rules | clean | **fail**: AFil.b, two Activ fill shapes 0.345 um apart at (940.655, 1953.918) um | `make drc-clip` on run R10's copy of run R9's fill (runs/fill_spacing.rst) |
-| the kit's extra DRC rules, mended fill (1084668) | clean | cut-out at the AFil.b place: pass. Whole chip: every part of sign-off's DRC, main and extra rules, 0 markers (the front-end and fill part in 2 h 8 min); the run's verdict was not written | `make drc-clip`, sign-off drc reports, run R10's database, 2 January |
+| the kit's extra DRC rules, mended fill (1084668) | clean | **pass**: cut-out at the AFil.b place pass; whole chip, every part of sign-off's DRC, main and extra rules, 0 markers, SIGNOFF PASS | `make drc-clip`; `signoff run -j 8 --record` on run R10's database, 2 January |
 
 ### Release 1.0 (signed off)
 
@@ -202,8 +202,8 @@ locked testbench is release 1.1's, which neither commit has as tb/kholm_ti_tb.sv
 | Thin margins | setup +0.160 ns, hold +0.044 ns (above) | runs/signoff.rst |
 | Delay cells | clk_core's new tree has none. The builder's clk_rx and clk_spi trees keep delay cells on early leaves (10 leaves), and the closure ECO may add them on clk_core leaves that the route made early | runs/release_1_2.rst |
 | Three mutants survive | 29 of 30 and 18 of 20 caught (run fn5, run R9's sign-off), above the bars; the three are release 1.1's, in `kh_ti_seed_mod` and `kh_regfile`, each analysed | doc/verification.rst |
-| RTL against netlist | sign-off's check passes, with 34 of 17,390 compare points (the combiner's fourth stage) resting on 20,000 random cycles, not a proof (run R9; 35 in run R8) | runs/release_1_2.rst |
-| Release 1.2's GDS and the kit's extra rules | run R9's GDS (e711e3a) breaks AFil.b at one place. On the mended fill (1084668, run R10's database) every DRC part of a sign-off run with the extra rules found 0 markers, but that run ended without its verdict, report or runs/signoff.csv (its output was cut off); a recording run from 05:12 on 2 January decides it. The own checks and the floorplan check pass on that database | runs/fill_spacing.rst |
+| RTL against netlist | sign-off's check passes, with 34 of 17,390 compare points (the combiner's fourth stage) resting on 20,000 random cycles, not a proof (run R9; 35 in run R8; 2 in the 2 January recording run on run R10's database) | runs/release_1_2.rst |
+| Release 1.2's GDS of e711e3a | run R9's GDS breaks the kit's AFil.b at one place and is not clean under the kit's full rules. The GDS with the mended fill (run R10's database, built by main) passes sign-off with the extra rules | runs/fill_spacing.rst |
 | Combiner region | made global placement diverge and is off | runs/channel_buffers.rst |
 | `spi_mosi` input budget | met only through the SCLK tree's insertion | doc/integration.rst |
 
@@ -226,7 +226,7 @@ OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3, and the IHP
 | `make picture-units` | the placed cells coloured by unit |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the model |
 
-`make ci` (`bash .ci/run`) took 22 min 11 s on 8 threads from a clean clone at commit e711e3a, with an empty HOME and run R9's sign-off beside it, and passed. At 4451786, which changes the GDS stage's fill (flow/chip_gds.py) and the sign-off configuration's `[decks]` and adds `make drc-clip`, it passed from a clean clone with an empty HOME in about 26 minutes, beside run R10's two sign-off runs. Later commits change README.md and runs/ only.
+`make ci` (`bash .ci/run`) took 22 min 11 s on 8 threads from a clean clone at commit e711e3a, with an empty HOME and run R9's sign-off beside it, and passed. At 4451786, which changes the GDS stage's fill (flow/chip_gds.py) and the sign-off configuration's `[decks]` and adds `make drc-clip`, it passed from a clean clone with an empty HOME in about 26 minutes, beside run R10's two sign-off runs. Later commits change README.md, runs/ and doc/integration.rst only.
 
 ## Layout of the repository
 
